@@ -1,0 +1,340 @@
+Novara-RPL interface specification
+==================================
+
+The replay unit sits beside the issue queue of one two-thread core. It
+records which scheduler entries were woken on the assumption that a load
+hits, reports those entries as cancelled when the load misses, takes their
+payloads into SRAM, and hands them back to the issue queue once every fill
+they wait for has returned. This document specifies what is seen at the
+ports and ring registers, cycle by cycle, fully enough to verify the unit
+from. The plan (Novara-RPL design plan) derives the sizes, floorplan and
+clocking.
+
+Conventions
+-----------
+
+Cycle *n* of a clock is the period that begins at its rising edge *n*. An
+input "in cycle *n*" is sampled at the edge that ends cycle *n*. Every
+output is driven from a register, so an output "in cycle *n*" was decided
+in cycle *n* - 1. Multi-lane buses are packed, lane *k* of a W-bit field in
+bits [W*k+W-1 : W*k]. Entry indices are 0 to 127. ``SLOTS`` is a parameter
+of the top (12 to 20); this document holds for every legal value.
+
+Sizes
+-----
+
+=========================  =====  ==========================================
+item                       value  note
+=========================  =====  ==========================================
+scheduler entries          128    one matrix row each
+load-shadow slots          SLOTS  one column each
+fill IDs                   16     4-bit ``dc_*_fill_id``
+threads                    2      lanes 0-1 of a pick are thread 0, 2-3 thread 1
+issue ports                4      wake, load and response lanes
+pick lanes                 4      at most two a thread, one a bank
+reissue lanes              2      valid/ready
+payload banks              4      even and odd bank of each thread
+entries a bank             128    111 usable, 17 reserved list tails
+wake age                   4 bit  saturates at 15
+park stamp                 9 bit  compared modulo 512
+=========================  =====  ==========================================
+
+Ports
+-----
+
+All ports of the issue queue (``iq_``) are on the west edge, those of the
+data cache (``dc_``) on the south edge, and the ring, scan and reset ports on
+the north edge. Port budgets are given in the constraints and the plan.
+
+=====================  ===  =====  =========================================
+port                   dir  width  meaning
+=====================  ===  =====  =========================================
+clk                    in   1      core clock, 850 MHz
+rst_n                  in   1      core reset, active low, asynchronous
+ring_clk               in   1      ring clock, 250 MHz, asynchronous to clk
+ring_rst_n             in   1      ring reset, active low, asynchronous
+iq_wake_valid          in   4      issue port k issued a micro-op this cycle
+iq_wake_index          in   4x7    entry of that micro-op
+iq_wake_load           in   4      the micro-op is a load and takes a slot
+iq_wake_vector         in   4x128  entries that the micro-op wakes
+iq_entry_thread        in   128    owning thread of each allocated entry
+iq_load_grant          out  4      port k may issue a load in the next cycle
+iq_cancel_vector       out  128    entries newly cancelled
+iq_pick_valid          out  4      a cancelled entry is picked on lane j
+iq_pick_index          out  4x7    the picked entry
+iq_payload_valid       in   4      payload of the pick two cycles earlier
+iq_payload_index       in   4x7    entry of that payload
+iq_payload_data        in   4x128  the payload
+iq_reissue_valid       out  2      a parked micro-op is offered on lane l
+iq_reissue_thread      out  2      its thread
+iq_reissue_payload     out  2x128  its payload
+iq_reissue_ready       in   2      the issue queue accepts lane l
+dc_resp_valid          in   4      response to the load of port k four
+                                   cycles earlier
+dc_resp_hit            in   4      the load hit
+dc_resp_fill_id        in   4x4    fill ID of a miss
+dc_fill_valid          in   2      a fill returns
+dc_fill_id             in   2x4    its fill ID
+ring_in_valid          in   1      a flit arrives
+ring_in_flit           in   48     the flit
+ring_out_valid         out  1      a flit leaves
+ring_out_flit          out  48     the flit
+scan_en                in   1      scan shift enable
+scan_in                in   16     chain inputs
+scan_out               out  16     chain outputs (low until chains are stitched)
+=====================  ===  =====  =========================================
+
+Clocks and resets
+-----------------
+
+Everything but the ring node runs on ``clk``. The ring node runs on
+``ring_clk``, and the two domains meet only in handshakes through two-flop
+synchronizers. Each reset is synchronized by two flops on the ungated clock
+of its domain and then applied synchronously to every register of the
+domain. Every clock gate is enabled while its domain is in reset.
+
+Let edge *E* be the first rising edge of a domain's clock at which its reset
+input is sampled high. The domain is in reset from the second edge at which
+the reset is sampled low up to cycle *E*. The first cycle in which the
+domain accepts transfers is cycle *E* + 1, and its outputs first leave their
+reset values in cycle *E* + 2. Each reset must be held low for at least four
+rising edges of its own clock. Either reset may be applied while the other
+domain runs, at any time, including in any cycle of a handshake between the
+domains.
+
+While the core domain is in reset, ``iq_load_grant``, ``iq_cancel_vector``,
+``iq_pick_valid`` and ``iq_reissue_valid`` are 0, and ``iq_*`` and ``dc_*``
+inputs are ignored. A core reset empties the matrix, frees every slot and
+park entry, empties every list and clears the error and BIST status. Parked
+micro-ops are lost, so the issue queue and data cache must be reset with
+the unit. The ring keeps running, and reads of core status return the last
+copied value until the copy after the reset arrives (see `Register ring`_).
+
+While the ring domain is in reset, ``ring_out_valid`` is 0 and arriving
+flits are dropped. A ring reset clears the ring node's registers and a start
+request that the core has not yet taken. The core domain is not affected. A
+BIST start request that the core has taken but not yet acknowledged to the
+ring when the core reset begins may be executed once more after the core
+leaves reset.
+
+Load grants and slots
+---------------------
+
+Each load holds one slot from its issue until its response has been
+applied to the matrix. ``iq_load_grant[k]`` in cycle *n* allows port *k* to
+issue one load in cycle *n* + 1. The issue queue registers the grant, so a
+load in cycle *n* + 1 rests on the grant of cycle *n* alone. The unit keeps
+up to two slots reserved for each port and asserts the grant in cycle *n*
+only if, after taking the load of cycle *n* - 1, its reserve holds one slot
+more than the grant of cycle *n* - 1 may still use. A port that issues a
+load in every cycle therefore keeps its grant while free slots last.
+
+A slot is taken by a load in cycle *t* and released at the end of cycle
+*t* + 6, after its column has been cleared in every row. A load with
+``iq_wake_load`` set but no grant in the previous cycle is a protocol error.
+It is recorded in the error register, gets no slot, and its wake is handled
+as that of a non-load.
+
+Wake, matrix and cancel
+-----------------------
+
+Each row of the matrix belongs to one scheduler entry and holds a slot bit
+for each slot, a cancelled bit, a 16-bit fill mask and a wake age. A wake in
+cycle *t* is applied in cycle *t* + 1 (W1), together with the responses of
+cycle *t* - 1. In W1 each row *r* is updated in this order:
+
+1. For every port *k* whose micro-op wakes *r*, the row takes in the
+   producer's slot bits, cancelled bit and fill mask, as they were at the
+   start of W1, and the producer's own slot if the producer is a load.
+2. The slots of hits are cleared.
+3. If the row holds the slot of a miss, it becomes cancelled and the fill
+   IDs of every such miss are added to its fill mask.
+4. The slots of misses are cleared.
+5. A woken row's wake age becomes 0. Every other row's age increases by
+   one, saturating at 15.
+
+A row that becomes cancelled in W1 of cycle *x* is reported once, in
+``iq_cancel_vector`` of cycle *x* + 1. A row that is already cancelled is
+not reported again, although a later miss still adds to its fill mask. Two
+ports waking one row in one cycle take in both producers. A producer that
+issued after its own cancellation passes its cancelled bit on, so its
+consumers are cancelled one cycle after its wake is applied.
+
+A miss reported in cycle *u* cancels every row that holds its slot in W1 of
+cycle *u* + 2, including rows woken in that cycle, and appears in
+``iq_cancel_vector`` in cycle *u* + 3. An entry issued in cycle *t* can only
+hold slots of loads issued in cycle *t* - 1 or earlier, so it is reported
+cancelled no later than cycle *t* + 6. After cycle *t* + 6 the issue queue
+can treat its issue as final.
+
+Data cache
+----------
+
+``dc_resp_valid[k]`` must be 1 in cycle *t* + 4 exactly when port *k* issued
+a granted load in cycle *t*. A response without such a load, or a load
+without a response, is a protocol error. It is recorded, and the load's slot
+is then released as on a hit. ``dc_resp_fill_id`` is read only on a miss.
+
+A miss on fill ID *f* marks *f* outstanding when it is applied in W1. Fill
+*f* is returned by ``dc_fill_valid[j]`` with ``dc_fill_id[j]`` = *f*, at
+least one cycle after the response that named it. Several misses may name
+one outstanding fill. The data cache may reuse ID *f* for a new miss from
+the cycle in which fill *f* returns. Up to two fills return a cycle, with
+different IDs. A fill of an ID that is not outstanding, and a second fill
+of one ID in one cycle, are protocol errors and are ignored.
+
+Pick
+----
+
+An entry is pickable once it is cancelled, holds no slot bit, and neither
+became cancelled nor had a fill added to its mask in W1 of the last two
+cycles. The last rule makes sure that every wake which the issue queue
+could still send for the entry, before it saw the cancellation, has been
+applied.
+
+Each cycle the picker takes up to two pickable entries of each thread, as
+given by ``iq_entry_thread``, one into each bank of that thread. The
+oldest wake age goes first, and among equal ages the lower index. A pick of
+thread 0 appears on lane 0 or 1, of thread 1 on lane 2 or 3, and the lower
+lane of a thread always holds the older entry. A thread's banks are chosen
+alternately. An entry picked in cycle *p* (``iq_pick_valid[j]`` = 1 in cycle
+*p*) has its row cleared at the end of cycle *p*, and is not picked again.
+
+A bank accepts a park while its free entries, less the picks already made
+into it and not yet written, number at least one. A full bank stops picks
+into it only, and the entries wait in the issue queue.
+
+Because a consumer is woken after its producer's last wake, the producer
+has the larger wake age, and is picked before or in the same cycle as the
+consumer, on the lower lane. A cancelled entry is pickable at most eight
+cycles after its last wake, so the order holds for every producer that is
+picked within seven cycles of becoming pickable. Under a longer backlog
+(more than about fourteen pickable entries of one thread, or a full bank)
+saturated ages tie and are taken by index, and a consumer can then be
+parked ahead of its producer.
+
+Payload and park
+----------------
+
+For a pick on lane *j* in cycle *p*, the issue queue drives
+``iq_payload_valid[j]`` = 1 with ``iq_payload_index[j]`` equal to the picked
+entry and the payload in cycle *p* + 2. Any other payload transfer, or a
+missing one, is a protocol error. The entry is then free in the issue queue.
+
+The payload and its link record are written in cycle *p* + 3. The record
+holds the next pointer, the fill mask and a park stamp, which counts the
+parks of the thread. The entry joins the list of the lowest fill ID in its
+mask that is still outstanding, and that ID and every returned one are
+dropped from the stored mask. With no outstanding fill it joins the bank's
+always-ready list. A fill returned in cycle *v* counts as returned for parks
+written in cycle *v* + 1 and later. An entry with a mask bit whose ID was
+reused before the park waits for the new fill of that ID.
+
+Each thread has a list per bank and fill ID and one always-ready list per
+bank. Every list owns a reserved empty entry from reset, and a park writes
+its payload into that entry and links it to a newly taken free entry, so
+each park costs one write and one free entry.
+
+Fill return and reissue
+-----------------------
+
+In the cycle after fill *f* returns, its lists in every bank are detached
+for reissue and restart empty. Reissue walks a detached list one entry a
+cycle per bank. An entry whose stored mask still names an outstanding fill
+*g* is not sent but written back onto *g*'s list in the same bank, with *g*
+dropped from its mask and a new park stamp. Each mask bit therefore delays
+an entry at most once, and every list stays in stamp order.
+
+Each thread offers at most one micro-op a cycle. Its two banks hold the two
+halves of each list pair (one fill ID, or always-ready). A thread never
+sends a micro-op ahead of an older one of the same list pair (lower stamp,
+modulo 512) waiting in its other bank. Order between list pairs, and
+between threads, is free. A bank does one access a cycle, and park writes
+take precedence over reissue reads and write-backs.
+
+``iq_reissue_valid[l]`` offers a micro-op with its thread and payload, and
+the transfer takes place in a cycle with ``iq_reissue_ready[l]`` = 1. A
+valid offer stays unchanged until it is taken. Either lane may carry either
+thread. Within a thread, micro-ops are reissued in the order of their
+transfer cycles, and lane 0 before lane 1 in one cycle. Every parked
+micro-op is reissued exactly once, with its own payload and thread, and
+never before every fill in its mask at pick time has returned.
+
+Without contention, a micro-op is first offered at most four cycles after
+the later of its fill's return and its park write (fill in cycle *v*, offer
+in cycle *v* + 4).
+
+Requests on one resource
+------------------------
+
+=================  =========================================  ================================================
+resource           requests in one cycle                      outcome
+=================  =========================================  ================================================
+row                wakes from several ports                   all producers are taken in
+row                wake and a miss on an inherited slot       cancelled in that cycle
+row                wake and hit on an inherited slot          slot bit cleared in that cycle
+row                pick clear and a wake                      not allowed; the clear wins
+row                a miss on a row already cancelled          mask grows, no second report
+slot               release and new reservation                a released slot is reserved from the next cycle
+bank               park write and reissue read                write first, the read waits
+bank               park write and write-back                  write first, the write-back waits
+list               park and detach of its fill                fills of cycle v detach before parks of v + 1
+fill ID            its fill returns and a new miss names it   new outstanding generation
+fill ID            two fills of one ID                        the second is ignored and recorded
+reissue lanes      both threads offer                         order between threads is free
+=================  =========================================  ================================================
+
+Obligations of the issue queue
+------------------------------
+
+The issue queue must:
+
+- issue a load on port *k* only in the cycle after ``iq_load_grant[k]``;
+- stop issuing an entry from the cycle after its cancellation appears,
+  and leave it out of every wake vector from that cycle until its payload
+  has been transferred and the entry is allocated again;
+- transfer the payload of a pick exactly two cycles after it, on the
+  pick's lane;
+- hold ``iq_entry_thread[e]`` steady while entry *e* is allocated;
+- keep at least two entries a thread free for reissue;
+- count a reissued micro-op's source operands as ready only once each
+  producer has written its result, since a wake that reached the entry
+  after its cancellation is lost.
+
+Register ring
+-------------
+
+A flit is {response, write, node[5:0], register[7:0], data[31:0]}, bit 47
+first. Every flit that arrives in a ring cycle leaves in the next. A request
+(response = 0) whose node equals the top's parameter ``NODE_ID`` is
+answered in place: it leaves with response = 1 and, for a read, the
+register's value in data. Every other flit passes unchanged.
+
+=======  ===========  ====  =====================================================
+address  name         type  content
+=======  ===========  ====  =====================================================
+0x00     ID           RO    [31:24] 0x52, [23:16] SLOTS, [5:0] NODE_ID
+0x01     BIST_CTRL    RW    write bit 0 = 1 requests a BIST run. Bit 0 reads 1
+                            until the core has taken the request
+0x02     BIST_STATUS  RO    [0] busy, [1] done since reset, [2] fail,
+                            [27:16] failing macro
+0x03     ERROR        RO    sticky until core reset: [0] response, [1] payload,
+                            [2] fill, [3] list, [4] load without grant
+=======  ===========  ====  =====================================================
+
+Other addresses read 0 and ignore writes. A write's response carries the
+written data. BIST_STATUS and ERROR are copies of core registers, renewed
+by a handshake at least every 16 ring cycles. Macro bit *i* of the failing
+set counts t0 even lo, t0 even hi, t0 odd lo, t0 odd hi, t0 even link,
+t0 odd link, and then the same for thread 1.
+
+Memory BIST
+-----------
+
+A BIST request stops load grants. Once no slot is in use, no row is
+cancelled and nothing is picked, parked or offered, the run starts: picks
+and reissue stop and March C- runs on all twelve macros at once, with all
+zeros and all ones, over addresses 0 to 255 (0 to 127 for payload macros).
+When it ends, every list is reset to empty and grants resume. A run takes
+about 2,600 core cycles. Any read that differs from the expected value
+sets fail and the macro's bit.
