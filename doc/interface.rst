@@ -44,7 +44,8 @@ Ports
 
 All ports of the issue queue (``iq_``) are on the west edge, those of the
 data cache (``dc_``) on the south edge, and the ring, scan and reset ports on
-the north edge. Port budgets are given in the constraints and the plan.
+the north edge. Port budgets are given in the integration notes
+(Novara-RPL integration notes, Port budgets).
 
 =====================  ===  =====  =========================================
 port                   dir  width  meaning
@@ -248,7 +249,11 @@ an entry at most once, and every list stays in stamp order.
 Each thread offers at most one micro-op a cycle. Its two banks hold the two
 halves of each list pair (one fill ID, or always-ready). A thread never
 sends a micro-op ahead of an older one of the same list pair (lower stamp,
-modulo 512) waiting in its other bank. Order between list pairs, and
+modulo 512) waiting in its other bank. The comparison is exact while the
+stamps of one list pair lie within 256 parks of each other, so an entry
+that waits on one fill while more than 255 other parks of its thread pass
+can be sent after a younger entry of its pair. Data and exactly-once
+delivery do not depend on the stamps. Order between list pairs, and
 between threads, is free. A bank does one access a cycle, and park writes
 take precedence over reissue reads and write-backs.
 

@@ -1,0 +1,254 @@
+Novara-RPL design review
+========================
+
+The plan was reviewed before design work against the requirements alone.
+Concrete cases were worked through it step by step and its budgets
+recomputed, and only faults with a failing case were kept. These are DR-1
+to DR-14. The interface specification, which adds detail to the plan and
+changes part of it, was then reviewed in the same way, which gave R2-1 to
+R2-6. Their fixes stand in the specification and in the integration notes,
+except for R2-2, which is open.
+
+Each finding names the run or check that covers it. The status tells how the
+case is closed: closed by design (the case cannot arise and a check confirms
+the rule), covered by a run (a named run exercises the case), or open. A
+status does not say that the run has passed. Results are kept with the run
+records.
+
+The message model and the pipeline model are the two Murphi models of the
+replay rules, described with their counterexamples in the models chapter of
+this documentation. Sign-off checks are named by the check (sdc, ir, power,
+slack, clocks).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - Entry E depends on loads in slots 2 and 5, which both miss, on fills 3
+       and 9. With one fill tag E is reissued on fill 3, issues again before
+       fill 9, and no later miss can cancel it.
+     - serious
+     - Each row carries a 16-bit mask of missed fills, inherited with the
+       row. A row is pickable only once it holds no slot bit. The link record
+       keeps the mask, and an entry read for reissue while a fill in its mask
+       is outstanding is written back onto that fill's list.
+     - ``double_miss`` (in one cycle and apart), message model
+     - covered by a run
+   * - DR-2
+     - A load in slot 7 wakes A and misses. Column 7 stays set in A's row.
+       Slot 7 is not freed, and sixteen such misses stop all loads. The stale
+       cancelled bit also hides the cancel of a later micro-op in that entry.
+     - serious
+     - The missed columns are cleared after the miss select, and the whole
+       row is cleared at its pick. A slot is freed only after its column is
+       clear in all rows.
+     - ``slot_exhaust``, ``random`` (seeds 1 and 2), pipeline model (a
+       freed slot's column is clear in all rows)
+     - covered by a run
+   * - DR-3
+     - A chained cancel is reported four or more cycles after the miss, and a
+       fill that returns before its parks are written reissues six cycles
+       after the fill. The first latency definitions cannot be met.
+     - minor
+     - Miss to cancel counts the rows that held the slot at C1 (three
+       cycles). A chained cancel follows one cycle after the producer's wake
+       is applied. Fill to reissue counts from the later of the fill and the
+       park write (four cycles).
+     - the worst-case latency figures printed by each run, against limits
+       of 3 and 5 cycles
+     - covered by a run
+   * - DR-4
+     - Fill 5 returns while its lists drain, and the data cache reuses ID 5
+       for a new miss. The new micro-ops join the draining list and are
+       reissued before their own fill.
+     - serious
+     - The lists of a returned fill are detached for reissue and the ID's
+       lists restart empty. A park whose fill has already returned goes to
+       the always-ready list.
+     - ``fill_reuse``, message model with two fill IDs
+     - covered by a run
+   * - DR-5
+     - The issue queue is idle during reset and no clock gate opens. Matrix
+       rows and reissue registers keep their power-up state, and the slots
+       stay taken.
+     - serious
+     - Clock gates are enabled while their domain is in reset, and the
+       reset synchronizers run on the ungated clocks.
+     - four-state reset simulation (``tests/x_reset``) with the interfaces
+       idle, ``resets`` from a random start
+     - covered by a run
+   * - DR-6
+     - One entry is free in a bank and the target list is empty. The park
+       needs an entry for itself and one for the new tail, and fails.
+     - serious
+     - Each list owns one reserved entry from reset. A park then costs one
+       free entry, and 111 entries of each bank are usable.
+     - ``storage_full`` (111 parks into one bank across many fill IDs)
+     - covered by a run
+   * - DR-7
+     - A chain A, B, C is cancelled in one cycle and picked in index order,
+       and C is parked first. C and B take the issue queue's two reissue
+       entries and wait for A, which is never accepted.
+     - serious
+     - Producers are picked first (by wake age since R2-3), parks alternate
+       banks, and a thread never reissues ahead of an older micro-op of the
+       same list pair. The issue queue keeps two entries per thread for
+       reissue. R2-2 remains open.
+     - ``long_chain``, with the testbench's issue queue holding two entries
+       per thread for reissue
+     - covered by a run
+   * - DR-8
+     - The kit's 256x32 model ORs writes into the array and drives X after an
+       idle cycle, and the 128x64 has only a black box.
+     - minor
+     - The project has its own models (plain writes, read data held after a
+       cycle without a read). The walk takes its next address from the head
+       register after a cycle without a read.
+     - ``bist``, whose March elements fail on an OR-write model
+     - covered by a run
+   * - DR-9
+     - The W1 budget assumed SLVT cells. With LVT figures the path is about
+       890 ps derated and leaves 250 ps for wire, and SLVT over the whole cone
+       would take about 20,000 cells, beyond the 28% cap.
+     - serious
+     - Producer indices are decoded to one-hot in W0 and registered beside
+       the rows. W1 is budgeted with LVT, and SLVT is kept to the gather and
+       OR levels.
+     - slack check at placement and sign-off, SLVT share script
+     - covered by a run
+   * - DR-10
+     - Sign-off adds the stated macro power to the power in the macro
+       Liberty (about 2.4 mW each under the virus). The twelve macros then
+       count 51 mW instead of 22.4 mW, and the IR drop is overstated.
+     - serious
+     - Sign-off reads the macros from a run-time copy of their Liberty
+       without power groups, and each macro counts its stated figure
+       alone.
+     - power check, with the macro group at 22.4 mW
+     - covered by a run
+   * - DR-11
+     - IR drop read at the typical corner understates the SS drop by about
+       15%, because a macro of fixed power draws less current at 0.7 V than
+       at 0.63 V.
+     - minor
+     - Power and IR drop are measured at SS, as the targets are stated. The
+       corner is fixed in the specification's limits.
+     - ir check
+     - closed by design
+   * - DR-12
+     - In ``func`` only ``core_clk`` and ``ring_clk`` exist. A scan port
+       budget of 5 ns taken from the shift period cannot be met there.
+     - minor
+     - Scan ports get half the period of the clock they are timed against,
+       in each mode.
+     - sdc check in both modes
+     - closed by design
+   * - DR-13
+     - From a clock pin on the north edge the far macros lie about 190 um
+       away, which costs 330 to 460 ps at SS. An insertion target below
+       300 ps is out of reach.
+     - minor
+     - ``clk`` enters at the middle of the west edge and the insertion target
+       is about 450 ps. OCV on the unshared clock path is counted in the
+       macro hold budget.
+     - skew and insertion script after clock tree synthesis, clocks check,
+       slack check (hold at FF)
+     - covered by a run
+   * - DR-14
+     - With the bump array offset by (25, 35) um, only three bumps of one
+       rail land on the block, and the drop above M7 rises from about 1.0%
+       to 1.7%.
+     - minor
+     - The array is centred on the block's die with VDD at the centre, and
+       the integration notes fix the tile pitch (see R2-6).
+     - integration notes, ir check with sources generated from that rule
+     - closed by design
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R2-1
+     - The grant leaves through an output budget that lets the issue queue
+       act on it only in the next cycle. With one free slot, grants in two
+       consecutive cycles let two loads be issued on that slot.
+     - serious
+     - A grant in cycle *n* permits a load in cycle *n* + 1 only. Each port
+       keeps up to two slots in reserve and is granted only when its reserve
+       holds one slot more than the previous grant can still use (interface
+       specification, Load grants and slots).
+     - ``hazards``, ``slot_exhaust``
+     - covered by a run
+   * - R2-2
+     - Producer P is parked while its consumers C1 and C2 are reissued from
+       an earlier fill. They take the issue queue's two reserved entries, and
+       P can never enter.
+     - serious
+     - None. Order between list pairs is free, and a consumer whose other
+       producer never woke it cannot be ordered behind that producer by any
+       list rule. A port through which the issue queue could hand a reissued
+       micro-op back would be needed.
+     - the message model's counterexample
+     - open
+   * - R2-3
+     - In a loop such as ``sum += a[i]`` each add is woken by the one before,
+       so the chain's wake depth passes 15. A 4-bit depth wraps or
+       saturates, and adds 16 and 17 are picked before add 15.
+     - serious
+     - The picker orders by wake age, the cycles since a row's last wake in
+       4 bits saturating at 15, oldest first. The age is bounded for newly
+       cancelled rows. Under a backlog of more than about fourteen pickable
+       entries of one thread, or with a full bank, saturated ages still tie
+       and go by index (interface specification, Pick).
+     - ``long_chain``
+     - covered by a run
+   * - R2-4
+     - D is picked in cycle 20, while load L2, issued in cycle 20, still
+       names D in its wake vector. The wake is applied after the row is
+       cleared. It is lost to the parked micro-op, and the cleared row takes
+       L2's slot.
+     - serious
+     - A row is pickable only two W1 cycles after it was last cancelled or
+       had its mask changed. The issue queue leaves a cancelled entry out of
+       its wake vectors and counts a reissued micro-op's sources ready only
+       once their producers have written their results.
+     - ``hazards``, pipeline model
+     - covered by a run
+   * - R2-5
+     - P (even bank, stamp 5) and C (odd bank, stamp 6) are parked on
+       fill 1 and also need fill 2, on which Q (even bank, stamp 100) is
+       parked. Written back onto fill 2 with their old stamps, P sits behind
+       Q, C waits for the older P and Q waits for the older C.
+     - serious
+     - A written-back entry gets a new stamp, which keeps each list in stamp
+       order.
+     - ``double_miss`` (the write-back case), message model
+     - covered by a run
+   * - R2-6
+     - The bumps alternate rails on a 50 um step. A tile pitch of 1,050 um
+       moves the next core by 21 bumps, and its VDD straps meet VSS
+       bumps.
+     - serious
+     - The integration notes require a tile pitch that is a multiple of
+       100 um in both directions.
+     - integration notes, ir check with sources generated from that rule
+     - closed by design
