@@ -1,0 +1,16 @@
+module rpl_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // the kit cell is placed by hand because synthesis maps a latch and an AND to two plain cells
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule

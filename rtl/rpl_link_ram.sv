@@ -1,0 +1,35 @@
+module rpl_link_ram (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_wdata
+);
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [31:0] macro_wdata;
+
+  // rows 128 to 255 are used by the test alone
+  assign macro_ce = bist_en ? bist_ce : ce;
+  assign macro_we = bist_en ? bist_we : we;
+  assign macro_addr = bist_en ? bist_addr : {1'b0, addr};
+  assign macro_wdata = bist_en ? {32{bist_wdata}} : wdata;
+
+  fakeram7_256x32 u_macro (
+    .clk(clk),
+    .ce_in(macro_ce),
+    .we_in(macro_we),
+    .addr_in(macro_addr),
+    .wd_in(macro_wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

@@ -1,0 +1,97 @@
+module rpl_ring_core (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start_request,
+  output logic        start_ack,
+  output logic        start,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic        bist_fail,
+  input  logic [11:0] bist_fail_mask,
+  input  logic        error_response,
+  input  logic        error_payload,
+  input  logic        error_fill,
+  input  logic        error_list,
+  input  logic        error_grant,
+  output logic        status_request,
+  output logic [19:0] status_word,
+  input  logic        status_ack
+);
+
+  logic       start_request_synced;
+  logic       status_ack_synced;
+  logic [4:0] errors;
+  logic [3:0] settle_count;
+  logic       settled;
+  logic       load;
+
+  // crossings from the ring
+  rpl_sync #(
+    .WIDTH(1)
+  ) u_start_request_sync (
+    .clk(clk),
+    .data_in(start_request),
+    .data_out(start_request_synced)
+  );
+
+  rpl_sync #(
+    .WIDTH(1)
+  ) u_status_ack_sync (
+    .clk(clk),
+    .data_in(status_ack),
+    .data_out(status_ack_synced)
+  );
+
+  // start handshake
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_ack <= 1'b0;
+      start <= 1'b0;
+    end else begin
+      start_ack <= start_request_synced;
+      start <= start_request_synced && !start_ack;
+    end
+  end
+
+  // sticky errors
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      errors <= '0;
+    end else begin
+      errors <= errors | {error_grant, error_list, error_fill, error_payload, error_response};
+    end
+  end
+
+  // a reset can drop the request while the ring still sees it high for up to three ring cycles,
+  // so the word is not renewed until 15 cycles after the reset
+  assign settled = settle_count == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  // status handshake
+  assign load = settled && !status_request && !status_ack_synced;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_request <= 1'b0;
+    end else if (load) begin
+      status_request <= 1'b1;
+    end else if (status_ack_synced) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  // held without reset, because the ring may still be taking it when a core reset begins
+  always_ff @(posedge clk) begin
+    if (load) begin
+      status_word <= {errors, bist_fail_mask, bist_fail, bist_done, bist_busy};
+    end
+  end
+
+endmodule
