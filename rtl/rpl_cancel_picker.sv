@@ -1,0 +1,249 @@
+module rpl_cancel_picker (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+  input  logic               pick_block,
+
+  input  logic [127:0]       entry_thread,
+  input  logic [127:0]       row_pickable,
+  input  logic [128*4-1:0]   row_age,
+  input  logic [128*16-1:0]  row_mask,
+
+  input  logic [3:0]         bank_credit1,
+  input  logic [3:0]         bank_credit2,
+
+  output logic [3:0]         pick_valid,
+  output logic [27:0]        pick_index,
+  output logic [3:0]         pick_bank,
+  output logic [63:0]        pick_mask,
+  output logic [127:0]       pick_clear,
+  output logic               picks_idle
+);
+
+  localparam int ROWS = 128;
+  localparam int THREADS = 2;
+  localparam int AGES = 16;
+  localparam int FILLS = 16;
+
+  // counts that stop at two, as {two or more, one or more}
+  function automatic logic [1:0] count_two(input logic [1:0] a, input logic [1:0] b);
+    return {a[1] | b[1] | (a[0] & b[0]), a[0] | b[0]};
+  endfunction
+
+  // first and second set bit by index, from a count of the set bits below each bit
+  typedef struct packed {
+    logic            two;
+    logic [ROWS-1:0] first;
+    logic [ROWS-1:0] second;
+  } found_t;
+
+  function automatic found_t first_two(input logic [ROWS-1:0] bits);
+    logic [ROWS-1:0][1:0] below;
+    logic [ROWS-1:0][1:0] wider;
+    below[0] = '0;
+    for (int r = 1; r < ROWS; r++) begin
+      below[r] = {1'b0, bits[r-1]};
+    end
+    for (int span = 1; span < ROWS; span = span * 2) begin
+      wider = below;
+      for (int r = span; r < ROWS; r++) begin
+        wider[r] = count_two(below[r], below[r-span]);
+      end
+      below = wider;
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      first_two.first[r] = bits[r] & ~below[r][0];
+      first_two.second[r] = bits[r] & below[r][0] & ~below[r][1];
+    end
+    first_two.two = count_two(below[ROWS-1], {1'b0, bits[ROWS-1]}) == 2'b11;
+  endfunction
+
+  function automatic logic [ROWS-1:0] first_one(input logic [ROWS-1:0] bits);
+    logic [ROWS-1:0] below;
+    logic [ROWS-1:0] wider;
+    below = {bits[ROWS-2:0], 1'b0};
+    for (int span = 1; span < ROWS; span = span * 2) begin
+      wider = below;
+      for (int r = span; r < ROWS; r++) begin
+        wider[r] = below[r] | below[r-span];
+      end
+      below = wider;
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [6:0] index_of(input logic [ROWS-1:0] one_hot);
+    index_of = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (one_hot[r]) begin
+        index_of = index_of | 7'(r);
+      end
+    end
+  endfunction
+
+  // owning thread of each entry, registered at the west edge
+  // No reset is needed, because a row is pickable only long after the reset and the issue queue holds the
+  // thread of an allocated entry steady.
+  logic [ROWS-1:0] thread;
+
+  always_ff @(posedge clk) begin
+    thread <= entry_thread;
+  end
+
+  // candidates, without the rows whose pick is visible now
+  logic [THREADS-1:0][ROWS-1:0] candidate;
+  logic [ROWS-1:0][AGES-1:0]    age_is;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      candidate[0][r] = row_pickable[r] & ~pick_clear[r] & ~thread[r];
+      candidate[1][r] = row_pickable[r] & ~pick_clear[r] & thread[r];
+      for (int a = 0; a < AGES; a++) begin
+        age_is[r][a] = row_age[r*4 +: 4] == 4'(a);
+      end
+    end
+  end
+
+  // per thread, the rows of the oldest age present and of the next age below it
+  logic [THREADS-1:0][ROWS-1:0] first;
+  logic [THREADS-1:0][ROWS-1:0] second;
+  logic [THREADS-1:0]           has_first;
+  logic [THREADS-1:0]           has_second;
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_thread
+    logic [AGES-1:0]      present;
+    logic [AGES-1:0]      above_one;
+    logic [AGES-1:0]      above_only_one;
+    logic [ROWS-1:0]      oldest;
+    logic [ROWS-1:0]      next_oldest;
+
+    always_comb begin
+      for (int a = 0; a < AGES; a++) begin
+        present[a] = 1'b0;
+        for (int r = 0; r < ROWS; r++) begin
+          present[a] = present[a] | (candidate[t][r] & age_is[r][a]);
+        end
+      end
+    end
+
+    always_comb begin
+      logic [AGES-1:0][1:0] above;
+      logic [AGES-1:0][1:0] wider;
+      for (int a = 0; a < AGES - 1; a++) begin
+        above[a] = {1'b0, present[a+1]};
+      end
+      above[AGES-1] = '0;
+      for (int span = 1; span < AGES; span = span * 2) begin
+        wider = above;
+        for (int a = 0; a < AGES - span; a++) begin
+          wider[a] = count_two(above[a], above[a+span]);
+        end
+        above = wider;
+      end
+      for (int a = 0; a < AGES; a++) begin
+        above_one[a] = above[a][0];
+        above_only_one[a] = above[a][0] & ~above[a][1];
+      end
+    end
+
+    always_comb begin
+      for (int r = 0; r < ROWS; r++) begin
+        oldest[r] = candidate[t][r] & ~(|(age_is[r] & above_one));
+        next_oldest[r] = candidate[t][r] & (|(age_is[r] & above_only_one));
+      end
+    end
+
+    // first pick, and the second from the same age or else the next
+    found_t in_oldest;
+
+    assign in_oldest = first_two(oldest);
+    assign first[t] = in_oldest.first;
+    assign second[t] = in_oldest.two ? in_oldest.second : first_one(next_oldest);
+    assign has_first[t] = |oldest;
+    assign has_second[t] = in_oldest.two | (|next_oldest);
+  end
+
+  // banks, alternating per thread, each pick against the bank's credit
+  logic [THREADS-1:0] next_bank;
+  logic [3:0]         valid_next;
+  logic [3:0]         bank_next;
+  logic [THREADS-1:0] next_bank_next;
+
+  always_comb begin
+    logic [3:0] visible;
+    logic [3:0] bank_open;
+    logic       preferred;
+    logic       other;
+    visible = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (pick_valid[lane]) begin
+        visible[2 * (lane / 2) + int'(pick_bank[lane])] = 1'b1;
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      bank_open[b] = visible[b] ? bank_credit2[b] : bank_credit1[b];
+    end
+    for (int t = 0; t < THREADS; t++) begin
+      preferred = bank_open[2*t + int'(next_bank[t])];
+      other = bank_open[2*t + int'(!next_bank[t])];
+      valid_next[2*t] = !pick_block && has_first[t] && (preferred || other);
+      bank_next[2*t] = preferred ? next_bank[t] : !next_bank[t];
+      valid_next[2*t+1] = !pick_block && has_second[t] && preferred && other;
+      bank_next[2*t+1] = !next_bank[t];
+      if (valid_next[2*t+1]) begin
+        next_bank_next[t] = next_bank[t];
+      end else if (valid_next[2*t]) begin
+        next_bank_next[t] = !bank_next[2*t];
+      end else begin
+        next_bank_next[t] = next_bank[t];
+      end
+    end
+  end
+
+  // pick registers, which rest while nothing is pickable or visible
+  logic pick_clk;
+
+  rpl_clock_gate u_gate (
+    .clk(clk),
+    .enable((|row_pickable) | (|pick_valid) | rst),
+    .test_enable(scan_en),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    if (rst) begin
+      pick_valid <= '0;
+      pick_index <= '0;
+      pick_bank <= '0;
+      pick_clear <= '0;
+      next_bank <= '0;
+    end else begin
+      pick_valid <= valid_next;
+      pick_bank <= bank_next;
+      for (int t = 0; t < THREADS; t++) begin
+        pick_index[2*t*7 +: 7] <= index_of(first[t]);
+        pick_index[(2*t+1)*7 +: 7] <= index_of(second[t]);
+      end
+      pick_clear <= (valid_next[0] ? first[0] : '0) | (valid_next[1] ? second[0] : '0)
+                  | (valid_next[2] ? first[1] : '0) | (valid_next[3] ? second[1] : '0);
+      next_bank <= next_bank_next;
+    end
+  end
+
+  // fill mask of each visible pick
+  // The mask is read in the cycle in which the pick is visible, to keep it off the selection path. A
+  // pickable row's mask no longer changes, and the row is cleared only at the end of that cycle.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      pick_mask[lane*FILLS +: FILLS] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        if (pick_valid[lane] && pick_index[lane*7 +: 7] == 7'(r)) begin
+          pick_mask[lane*FILLS +: FILLS] = pick_mask[lane*FILLS +: FILLS] | row_mask[r*FILLS +: FILLS];
+        end
+      end
+    end
+  end
+
+  assign picks_idle = ~|pick_valid;
+
+endmodule
