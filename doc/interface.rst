@@ -36,7 +36,7 @@ reissue lanes              2      valid/ready
 payload banks              4      even and odd bank of each thread
 entries a bank             128    111 usable, 17 reserved list tails
 wake age                   4 bit  saturates at 15
-park stamp                 9 bit  compared modulo 512
+park stamp                 9 bit  per list pair, compared modulo 512
 =========================  =====  ==========================================
 
 Ports
@@ -224,7 +224,7 @@ missing one, is a protocol error. The entry is then free in the issue queue.
 
 The payload and its link record are written in cycle *p* + 3. The record
 holds the next pointer, the fill mask and a park stamp, which counts the
-parks of the thread. The entry joins the list of the lowest fill ID in its
+writes into the list pair that the entry joins. The entry joins the list of the lowest fill ID in its
 mask that is still outstanding, and that ID and every returned one are
 dropped from the stored mask. With no outstanding fill it joins the bank's
 always-ready list. A fill returned in cycle *v* counts as returned for parks
@@ -249,11 +249,8 @@ an entry at most once, and every list stays in stamp order.
 Each thread offers at most one micro-op a cycle. Its two banks hold the two
 halves of each list pair (one fill ID, or always-ready). A thread never
 sends a micro-op ahead of an older one of the same list pair (lower stamp,
-modulo 512) waiting in its other bank. The comparison is exact while the
-stamps of one list pair lie within 256 parks of each other, so an entry
-that waits on one fill while more than 255 other parks of its thread pass
-can be sent after a younger entry of its pair. Data and exactly-once
-delivery do not depend on the stamps. Order between list pairs, and
+modulo 512) waiting in its other bank. A list pair holds at most 222
+entries, so the comparison modulo 512 is exact. Order between list pairs, and
 between threads, is free. A bank does one access a cycle, and park writes
 take precedence over reissue reads and write-backs.
 

@@ -1,0 +1,327 @@
+module rpl_list_bank (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         init,
+  input  logic         list_block,
+
+  input  logic         pick_now,
+  input  logic         pick_d1,
+  input  logic         pick_d2,
+  output logic         credit1,
+  output logic         credit2,
+
+  input  logic         load,
+  input  logic         load_upper,
+  input  logic [15:0]  load_mask,
+  input  logic [127:0] load_payload,
+
+  input  logic [15:0]  outstanding,
+  input  logic [15:0]  detach,
+
+  input  logic         start,
+  input  logic [16:0]  pair,
+  output logic [16:0]  lists_ready,
+  output logic [16:0]  lists_ready_set,
+  output logic         pair_ready,
+  output logic [6:0]   pair_head,
+  output logic [6:0]   pair_stop,
+
+  input  logic         read,
+  input  logic [6:0]   read_addr,
+  input  logic         held,
+  input  logic         send,
+  input  logic [6:0]   current,
+  input  logic [8:0]   write_stamp,
+  output logic [16:0]  write_list,
+  output logic         park,
+  output logic         park_upper,
+  output logic         write_back,
+  output logic         hold_back,
+
+  output logic         mem_ce,
+  output logic         mem_we,
+  output logic [6:0]   mem_addr,
+  output logic [159:0] mem_wdata,
+  input  logic [127:0] read_payload,
+  input  logic [15:0]  read_mask,
+
+  output logic         idle,
+  output logic         error
+);
+
+  localparam int LISTS = 17;
+  localparam int FILLS = 16;
+  localparam int READY_LIST = 16;
+  localparam int USABLE = 111;
+
+  // lowest set bit
+  function automatic logic [15:0] lowest(input logic [15:0] bits);
+    logic [15:0] seen;
+    seen = bits << 1;
+    for (int distance = 1; distance < 16; distance = distance * 2) begin
+      seen = seen | (seen << distance);
+    end
+    return bits & ~seen;
+  endfunction
+
+  // entry of the lowest set bit
+  function automatic logic [6:0] first_entry(input logic [31:0] bits, input logic [6:0] entries [32]);
+    logic [31:0] found;
+    logic [6:0] value [32];
+    found = bits;
+    value = entries;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (16 >> level); i++) begin
+        value[i] = found[2*i] ? value[2*i] : value[2*i+1];
+        found[i] = found[2*i] | found[2*i+1];
+      end
+    end
+    return value[0];
+  endfunction
+
+  // index of the lowest set bit
+  function automatic logic [6:0] first_index(input logic [127:0] bits);
+    logic [127:0] found;
+    logic [6:0] index [128];
+    found = bits;
+    for (int i = 0; i < 128; i++) begin
+      index[i] = '0;
+    end
+    for (int level = 0; level < 7; level++) begin
+      for (int i = 0; i < (64 >> level); i++) begin
+        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 7'(1 << level));
+        found[i] = found[2*i] | found[2*i+1];
+      end
+    end
+    return index[0];
+  endfunction
+
+  // park stage
+  logic         park_valid;
+  logic         park_enable;
+  logic         park_clk;
+  logic [15:0]  park_pending;
+  logic [127:0] park_payload;
+
+  assign park_enable = load | rst;
+
+  rpl_clock_gate u_park_gate (
+    .clk         (clk),
+    .enable      (park_enable),
+    .test_enable (scan_en),
+    .gated_clk   (park_clk)
+  );
+
+  always_ff @(posedge park_clk) begin
+    park_upper <= load_upper;
+    park_pending <= load_mask;
+    park_payload <= load_payload;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_valid <= 1'b0;
+    end else begin
+      park_valid <= load;
+    end
+  end
+
+  // free entries
+  // entry 127 has no map bit. the search falls to it when no lower entry is free, and the count says whether it is.
+  logic [126:0] free_map;
+  logic [126:0] free_map_next;
+  logic [126:0] take_bit;
+  logic [126:0] release_bit;
+  logic [6:0]   next_free;
+  logic [6:0]   free_count;
+  logic [6:0]   free_count_next;
+  logic         release_valid;
+  logic [6:0]   release_addr;
+
+  assign park = park_valid & |free_count & ~list_block;
+  assign take_bit = park ? 127'd1 << next_free : '0;
+  assign release_bit = release_valid ? 127'd1 << release_addr : '0;
+  assign free_map_next = (free_map & ~take_bit) | release_bit;
+  assign free_count_next = free_count - 7'(park) + 7'(release_valid);
+
+  // any free entry will do, so the search always skips the entry on offer and a take only picks up its result.
+  logic [6:0] free_after;
+  logic [6:0] next_free_next;
+
+  assign free_after = first_index({1'b1, free_map & ~(127'd1 << next_free)});
+  assign next_free_next = release_valid ? release_addr : free_after;
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      free_map <= {{USABLE-1{1'b1}}, {LISTS{1'b0}}};
+      next_free <= 7'(LISTS);
+      free_count <= 7'(USABLE);
+      release_valid <= 1'b0;
+    end else begin
+      free_map <= free_map_next;
+      if (park | ~|free_count) begin
+        next_free <= next_free_next;
+      end
+      free_count <= free_count_next;
+      release_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_addr <= current;
+  end
+
+  // credits against picks not yet written
+  logic [1:0] pending_next;
+  logic [3:0] room_delta;
+  logic [8:0] room_next;
+  logic       room_positive;
+  logic       room_ge1;
+  logic       room_ge2;
+  logic       room_ge3;
+
+  assign pending_next = 2'(pick_now) + 2'(pick_d1) + 2'(pick_d2);
+  assign room_delta = 4'(release_valid) - 4'(park) - 4'(pending_next);
+  assign room_next = {2'b00, free_count} + {{5{room_delta[3]}}, room_delta};
+  assign room_positive = ~room_next[8];
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      room_ge1 <= 1'b1;
+      room_ge2 <= 1'b1;
+      room_ge3 <= 1'b1;
+    end else begin
+      room_ge1 <= room_positive & |room_next[7:0];
+      room_ge2 <= room_positive & |room_next[7:1];
+      room_ge3 <= room_positive & (|room_next[7:2] | &room_next[1:0]);
+    end
+  end
+
+  assign credit1 = pick_now ? room_ge2 : room_ge1;
+  assign credit2 = pick_now ? room_ge3 : room_ge2;
+
+  // list state
+  logic [6:0]  tail [LISTS];
+  logic [6:0]  drain_head [LISTS];
+  logic [6:0]  active_head [FILLS];
+  logic [6:0]  list_stop [LISTS];
+  logic [15:0] active_ready;
+  logic [16:0] drain_ready;
+
+  always_comb begin
+    for (int l = 0; l < FILLS; l++) begin
+      list_stop[l] = active_head[l];
+    end
+    list_stop[READY_LIST] = tail[READY_LIST];
+  end
+
+  // park target
+  logic [15:0] park_fill;
+  logic [16:0] park_list;
+  logic [6:0]  park_tail;
+
+  assign park_fill = lowest(park_pending);
+  assign park_list = {~|park_pending, park_fill};
+
+  // the always-ready list is the last leaf, so it is taken when no fill of the mask is outstanding
+  logic [6:0] tree_tail [32];
+
+  always_comb begin
+    for (int l = 0; l < 32; l++) begin
+      tree_tail[l] = l < LISTS ? tail[l] : 7'd0;
+    end
+  end
+
+  assign park_tail = first_entry({15'd0, 1'b1, park_pending}, tree_tail);
+
+  // write-back target
+  logic [15:0] read_pending;
+  logic [15:0] back_fill;
+  logic [6:0]  back_tail;
+
+  assign read_pending = read_mask & outstanding;
+  assign back_fill = lowest(read_pending);
+  assign hold_back = |read_pending;
+  assign write_back = held & hold_back & ~park & ~list_block;
+
+  assign back_tail = first_entry({16'd0, read_pending}, tree_tail);
+
+  // memory port
+  // a write-back copies the payload straight from rd_out, which holds until the next read of this bank.
+  assign mem_ce = park | write_back | read;
+  assign mem_we = park | write_back;
+  assign mem_addr = park ? park_tail : (write_back ? back_tail : read_addr);
+  assign mem_wdata[159:151] = write_stamp;
+  assign mem_wdata[150:0] = park ? {park_pending & ~park_fill, next_free, park_payload}
+                                 : {read_mask & ~back_fill, current, read_payload};
+
+  // list update
+  logic [6:0]  write_entry;
+  logic [16:0] taken;
+
+  assign write_list = ({LISTS{park}} & park_list) | ({LISTS{write_back}} & {1'b0, back_fill});
+  assign write_entry = park ? next_free : current;
+  assign taken = {LISTS{start}} & pair;
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      for (int l = 0; l < LISTS; l++) begin
+        tail[l] <= 7'(l);
+        drain_head[l] <= 7'(l);
+      end
+      for (int l = 0; l < FILLS; l++) begin
+        active_head[l] <= 7'(l);
+      end
+    end else begin
+      for (int l = 0; l < LISTS; l++) begin
+        if (write_list[l]) begin
+          tail[l] <= write_entry;
+        end
+        if (taken[l]) begin
+          drain_head[l] <= list_stop[l];
+        end
+      end
+      for (int l = 0; l < FILLS; l++) begin
+        if (detach[l]) begin
+          active_head[l] <= tail[l];
+        end
+      end
+    end
+  end
+
+  assign lists_ready_set = {write_list[READY_LIST], active_ready & detach};
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      active_ready <= '0;
+      drain_ready <= '0;
+    end else begin
+      active_ready <= (active_ready | write_list[15:0]) & ~detach;
+      drain_ready <= (drain_ready & ~taken) | lists_ready_set;
+    end
+  end
+
+  assign lists_ready = drain_ready;
+  assign pair_ready = |(pair & drain_ready);
+
+  always_comb begin
+    pair_head = '0;
+    pair_stop = '0;
+    for (int l = 0; l < LISTS; l++) begin
+      pair_head = pair_head | (pair[l] ? drain_head[l] : 7'd0);
+      pair_stop = pair_stop | (pair[l] ? list_stop[l] : 7'd0);
+    end
+  end
+
+  assign idle = (free_count == 7'(USABLE)) & ~park_valid & ~release_valid;
+  assign error = park_valid & ~park;
+
+  // no list takes a write in the cycle that detaches it
+  always_ff @(posedge clk) begin
+    if (!init) begin
+      assert (!(|(write_list[15:0] & detach)));
+    end
+  end
+
+endmodule
