@@ -121,9 +121,10 @@ First review
        890 ps derated and leaves 250 ps for wire, and SLVT over the whole cone
        would take about 20,000 cells, beyond the 28% cap.
      - serious
-     - Producer indices are decoded to one-hot in W0 and registered beside
-       the rows. W1 is budgeted with LVT, and SLVT is kept to the gather and
-       OR levels.
+     - The producer-row gather is taken out of W1. The plan registered
+       one-hot selects in W0; synthesis still gave about 1,150 ps for W1, so
+       the whole gather now runs in W0 from the wake indices and W1 starts
+       from the registered producer rows. SLVT stays within its 28% share.
      - slack check at placement and sign-off, SLVT share script
      - covered by a run
    * - DR-10

@@ -80,13 +80,15 @@ in the first stage of its path, and each output leaves from a register.
    * - stage
      - content
    * - W0
-     - ``iq_wake_*`` arrive and are registered. Producer indices are decoded
-       to one-hot and registered beside the rows, together with the slot of
-       each granted load from the slot tracker.
+     - ``iq_wake_*`` arrive and are registered. Each producer index is
+       decoded and its row (slot bits, cancelled bit, fill mask) is gathered
+       128 to 1 and registered, together with the slot of each granted load.
+       W0 also records which of this cycle's wakes reach each producer, so
+       that W1 adds what those wakes pass on (back-to-back issue).
    * - W1
-     - the matrix is updated in one cycle by the producer-row gather (four
-       ports, 128 to 1), inheritance, hit clear, miss select, OR per row and
-       cancel register, then the miss clear and the wake age.
+     - the matrix is updated in one cycle by the broadcast of the four
+       registered producer rows, inheritance, hit clear, miss select, OR per
+       row and cancel register, then the miss clear and the wake age.
    * - W2
      - ``iq_cancel_vector`` is driven from the cancel register.
 
@@ -302,21 +304,17 @@ Link record and stamp
 
 The record needs 7 bits for the next pointer (128 entries), 16 for the fill
 mask (16 fill IDs) and 9 for the stamp, 7 + 16 + 9 = 32 bits, which is the
-width of the 256x32 macro. A 9-bit stamp compared modulo 512 orders two
-entries correctly as long as their stamps were given fewer than 256 parks and
-write-backs apart, and a thread holds at most 222 parked entries. An entry
-that waits on one fill while more than 256 parks of its thread pass through
-other lists can still be ordered wrongly against a later park on the same
-fill. This affects only the producer-first order within that
-list pair, never data or the rule that each micro-op is reissued once.
+width of the 256x32 macro. The stamp counts the writes into one list pair,
+which holds at most 222 entries, so a 9-bit stamp compared modulo 512 always
+orders two entries of a pair correctly.
 
 W1 path
 ~~~~~~~
 
-The path from the registered wake vectors and one-hot producer selects to the
-cancel register is one cycle, because a miss must also cancel entries woken
-in the same cycle. The figures below are LVT cell delays at SS from the first
-estimate of the logic depth.
+The path from the registered wake vectors to the cancel register is one
+cycle, because a miss must also cancel entries woken in the same cycle. The
+figures below are LVT cell delays at SS from the first estimate of the logic
+depth, with the producer-row gather in W1 as first planned.
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +340,16 @@ estimate of the logic depth.
      - 696
 
 The period of 1,176 ps less 35 ps of uncertainty and 30 ps of skew leaves
-1,111 ps. After the derated cells, 1,111 - 696 = 415 ps remain for wire, or
-about 395 ps of wire delay before the 5% net derate. This margin is an
-estimate and is measured at the first placement. SLVT cells are used only on
-the gather and OR levels, to keep SLVT at or below 28% of cells.
+1,111 ps, so 415 ps would remain for wire. Synthesis of the first RTL with
+the one-hot selects registered in W0 and the gather in W1 gave about
+1,150 ps before wires, so the gather was moved into W0, where the wake
+indices arrive at 470 ps and leave about 600 ps for the decode and the
+128 to 1 selection. W1 then starts from the registered producer rows, about
+15 cell levels to the pickable and cancel registers. A producer that issues
+in the cycle after its own wake is covered by the W0 record of which wakes
+reach it. The slack of both paths is measured at placement (Novara-RPL run
+records). SLVT cells are used only where repair puts them, and their share
+is held at or below 28% of cells.
 
 SRAM read path
 ~~~~~~~~~~~~~~
