@@ -1,0 +1,6 @@
+source [file dirname [info script]]/save_stage.tcl
+
+save_stage $::env(FLOORPLAN_DIR) floorplan
+
+source [file dirname [info script]]/scan_swap.tcl
+save_stage $::env(FLOORPLAN_DIR) scan_swap

@@ -1,0 +1,7 @@
+export FLOORPLAN_UTILIZATION = 48
+export FLOORPLAN_ASPECT = 1.5
+export HOLD_BUFFERS_PER_INPUT = 5
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export SCAN_SYNC_PATTERN = *first_stage*
+export MAX_ROUTING_LAYER = M9
