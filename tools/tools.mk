@@ -1,0 +1,16 @@
+# synthesis
+SYNTH_THREADS ?= 4
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_SUMMARY = grep -h "FLOW-040\|PROOF-001"
+
+# equivalence
+EQUIV_THREADS ?= 4
+EQUIV = python3 tools/eqcheck.py --threads $(EQUIV_THREADS)
+
+# place and route, as OPENROAD_EXE of the flow
+PNR_EXE = /usr/local/bin/laypnr
+PNR = $(PNR_EXE) -exit -no_init
+
+# simulation
+SIM = poppy sim
+SIM_VERILATE = poppy verilate
