@@ -1,0 +1,38 @@
+SYNTH_DIR := build/synth
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# SLOTS is taken from the RTL unless given here, for a trial size
+SLOTS ?=
+export SLOTS
+
+synth: $(SYNTH_DIR)/novara_rpl.v $(SYNTH_DIR)/novara_rpl.sdc views
+
+$(SYNTH_DIR)/novara_rpl.v: $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_DIR) $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/vt.txt
+
+$(SYNTH_DIR)/novara_rpl.sdc: constraints/func.sdc
+	mkdir -p $(SYNTH_DIR)
+	cp $< $@
+
+# SRAM views without power groups, for sign-off
+views: $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
+
+$(SYNTH_DIR)/views/%.lib: signoff/macros.py
+	python3 signoff/macros.py --out $(SYNTH_DIR)/views
+
+# equivalence of a netlist with the RTL, the synthesized one unless NETLIST is given
+NETLIST ?= $(SYNTH_DIR)/novara_rpl.v
+
+equivalence: $(NETLIST) $(SYNTH_DIR)/novara_rpl.v
+	$(EQUIV) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages --work $(SYNTH_DIR)/eqcheck/$(basename $(notdir $(NETLIST)))
+
+# bump feed points of the IR drop check, from the routed layout
+BUMP_DEF ?= build/route/novara_rpl.def
+
+bumps: $(BUMP_DEF) flow/bumps.py
+	python3 flow/bumps.py --def $(BUMP_DEF) --out signoff/power_sources.toml
+
+.PHONY: synth views equivalence bumps
