@@ -1,5 +1,5 @@
 module novara_rpl #(
-  parameter int         SLOTS = 16,
+  parameter int         SLOTS = 12,
   parameter logic [5:0] NODE_ID = 6'd5
 ) (
   input  logic         clk,
