@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Utilization of a placed or routed DEF of novara_rpl against the outline's 48%."""
+
+import argparse
+import sys
+
+from def_cells import core_box, fail, read_def, read_lef
+
+TARGET_PCT = 48.0
+# the outline is sized from the synthesized cells at exactly 48%, and placement, the tree and
+# repair only add buffers, so a point below covers rounding to rows and five above covers the growth
+ALLOWED_PCT = (TARGET_PCT - 1.0, TARGET_PCT + 5.0)
+COUNTED = ("CORE", "CORE WELLTAP", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL", "BLOCK")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    masters, sites = read_lef(args.lef)
+    design = read_def(args.def_path)
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = core_box(design, sites)
+    core_um2 = (x1 - x0) * (y1 - y0) / dbu / dbu
+
+    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    left_out = 0
+    unplaced = 0
+    for name, master_name, placed in design["components"]:
+        master = masters.get(master_name)
+        if master is None or master["width"] is None:
+            fail(f"no LEF view of {master_name} (instance {name})")
+        if not placed:
+            unplaced += 1
+        kind = master["class"]
+        if kind not in COUNTED:
+            left_out += 1
+            continue
+        size = master["width"] * master["height"]
+        if kind == "BLOCK":
+            area["macros"] += size
+        elif kind == "CORE WELLTAP":
+            area["taps"] += size
+        else:
+            area["cells"] += size
+    if unplaced:
+        fail(f"{unplaced} components are not placed")
+    if area["cells"] == 0.0 or area["macros"] == 0.0:
+        fail("the DEF holds no standard cells or no macros")
+
+    used = sum(area.values())
+    utilization = 100.0 * used / core_um2
+    print(f"core {(x1 - x0) / dbu:.3f} x {(y1 - y0) / dbu:.3f} um, {core_um2:.1f} um2")
+    print(f"cells {area['cells']:.1f} um2, taps {area['taps']:.1f} um2, macros {area['macros']:.1f} um2, "
+          f"{left_out} fill and decap cells left out")
+    low, high = ALLOWED_PCT
+    if low <= utilization <= high:
+        print(f"PASS utilization {utilization:.2f}%, {low:g} to {high:g}% allowed")
+        return 0
+    print(f"FAIL utilization {utilization:.2f}%, {low:g} to {high:g}% allowed")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
