@@ -212,8 +212,10 @@ and either may be applied while the other domain runs. While the core domain
 is in reset the unit grants no load, reports no cancel, picks nothing and
 offers nothing, and it ignores its ``iq_`` and ``dc_`` inputs. A core reset
 loses the parked micro-ops, and the issue queue and the data cache must be
-reset with the unit. The cycle-level rules are in the interface
-specification, section Clocks and resets.
+reset with the unit. At power-up both resets must be asserted, and the ring
+reset must have covered four ``ring_clk`` edges before ``rst_n`` is released,
+or the ring's power-up state can start one BIST run. The cycle-level rules
+are in the interface specification, section Clocks and resets.
 
 Register ring and scan
 ----------------------

@@ -101,7 +101,10 @@ domain accepts transfers is cycle *E* + 1, and its outputs first leave their
 reset values in cycle *E* + 2. Each reset must be held low for at least four
 rising edges of its own clock. Either reset may be applied while the other
 domain runs, at any time, including in any cycle of a handshake between the
-domains.
+domains. After power-up the ring domain must have been in reset before the
+core reset ends, because the core takes the ring's BIST request through a
+synchronizer that the ring reset clears. An earlier core release can start
+one BIST run from the ring's power-up state.
 
 While the core domain is in reset, ``iq_load_grant``, ``iq_cancel_vector``,
 ``iq_pick_valid`` and ``iq_reissue_valid`` are 0, and ``iq_*`` and ``dc_*``
