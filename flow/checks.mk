@@ -24,9 +24,12 @@ check_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, 
 check_inputs = @for file in $(1); do [ -f $$file ] || { echo "FAIL $$file is missing"; exit 1; }; done
 
 # utilization and threshold mix
+# the outline rule is judged on the floorplan with the scan flops in, before placement adds buffers
+UTIL_DEF ?= build/floorplan/novara_rpl_scan_swap.def
+
 check-util:
-	$(call check_inputs,$(CHECK_DEF))
-	python3 scripts/check_util.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
+	$(call check_inputs,$(UTIL_DEF))
+	python3 scripts/check_util.py --floorplan --def $(UTIL_DEF) --lef $(CHECK_LEFS)
 
 check-util-bad:
 	mkdir -p $(CHECKS_DIR)

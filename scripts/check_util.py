@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of a placed or routed DEF of novara_rpl against the outline's 48%."""
+"""Utilization of the floorplan of novara_rpl against the outline's 48%."""
 
 import argparse
 import sys
@@ -7,9 +7,10 @@ import sys
 from def_cells import core_box, fail, read_def, read_lef
 
 TARGET_PCT = 48.0
-# the outline is sized from the synthesized cells at exactly 48%, and placement, the tree and
-# repair only add buffers, so a point below covers rounding to rows and five above covers the growth
-ALLOWED_PCT = (TARGET_PCT - 1.0, TARGET_PCT + 5.0)
+# the outline is sized from the synthesized cells at 48%; a point either side covers the rounding
+# of the die to the row and track grids. buffers that placement, the tree and repair add come later
+# and are reported by sign-off's placement figures, not held to this rule
+ALLOWED_PCT = (TARGET_PCT - 1.0, TARGET_PCT + 1.0)
 COUNTED = ("CORE", "CORE WELLTAP", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL", "BLOCK")
 
 
@@ -17,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--floorplan", action="store_true", help="cells need not be placed yet")
     args = parser.parse_args()
 
     masters, sites = read_lef(args.lef)
@@ -45,7 +47,7 @@ def main():
             area["taps"] += size
         else:
             area["cells"] += size
-    if unplaced:
+    if unplaced and not args.floorplan:
         fail(f"{unplaced} components are not placed")
     if area["cells"] == 0.0 or area["macros"] == 0.0:
         fail("the DEF holds no standard cells or no macros")
