@@ -20,16 +20,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "tb_novara_rpl",
-    "files": ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram7_256x32.sv", "tb/tb_novara_rpl.sv"],
+    "files": [
+      "tb/models/fakeram7_128x64.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/rpl_ref_model.sv",
+      "tb/rpl_ring_model.sv",
+      "tb/tb_novara_rpl.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -50,9 +72,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/rpl_ref_model.sv",
-  "macros": ["fakeram7_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "core_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
