@@ -129,8 +129,10 @@ applied to the matrix. ``iq_load_grant[k]`` in cycle *n* allows port *k* to
 issue one load in cycle *n* + 1. The issue queue registers the grant, so a
 load in cycle *n* + 1 rests on the grant of cycle *n* alone. The unit keeps
 up to two slots reserved for each port and asserts the grant in cycle *n*
-only if, after taking the load of cycle *n* - 1, its reserve holds one slot
-more than the grant of cycle *n* - 1 may still use. A port that issues a
+only if, after taking the load of cycle *n* - 1 and the refill of that
+cycle, its reserve holds one slot more than the grant of cycle *n* - 1 may
+still use. A released slot can join a reserve at the end of the cycle in
+which it is released. A port that issues a
 load in every cycle therefore keeps its grant while free slots last.
 
 A slot is taken by a load in cycle *t* and released at the end of cycle
@@ -181,7 +183,8 @@ is then released as on a hit. ``dc_resp_fill_id`` is read only on a miss.
 
 A miss on fill ID *f* marks *f* outstanding when it is applied in W1. Fill
 *f* is returned by ``dc_fill_valid[j]`` with ``dc_fill_id[j]`` = *f*, at
-least one cycle after the response that named it. Several misses may name
+least two cycles after every response that named it, because the miss marks
+the ID outstanding only in W1 two cycles after its response. Several misses may name
 one outstanding fill. The data cache may reuse ID *f* for a new miss from
 the cycle in which fill *f* returns. Up to two fills return a cycle, with
 different IDs. A fill of an ID that is not outstanding, and a second fill
@@ -201,7 +204,8 @@ given by ``iq_entry_thread``, one into each bank of that thread. The
 oldest wake age goes first, and among equal ages the lower index. A pick of
 thread 0 appears on lane 0 or 1, of thread 1 on lane 2 or 3, and the lower
 lane of a thread always holds the older entry. A thread's banks are chosen
-alternately. An entry picked in cycle *p* (``iq_pick_valid[j]`` = 1 in cycle
+alternately. When the bank due for the next park is full, the pick goes into
+the other bank and the alternation continues from there. An entry picked in cycle *p* (``iq_pick_valid[j]`` = 1 in cycle
 *p*) has its row cleared at the end of cycle *p*, and is not picked again.
 
 A bank accepts a park while its free entries, less the picks already made
@@ -217,6 +221,13 @@ picked within seven cycles of becoming pickable. Under a longer backlog
 saturated ages tie and are taken by index, and a consumer can then be
 parked ahead of its producer.
 
+The issue queue can rely on a producer being reissued before its consumer
+only when both are parked in one list pair, neither was written back, and
+their ages did not tie. A consumer parked on the always-ready list after its
+producer's fill returned can pass the producer in its detached list, and a
+producer written back onto another fill's list takes a newer stamp than a
+consumer parked there directly.
+
 Payload and park
 ----------------
 
@@ -225,7 +236,8 @@ For a pick on lane *j* in cycle *p*, the issue queue drives
 entry and the payload in cycle *p* + 2. Any other payload transfer, or a
 missing one, is a protocol error. The entry is then free in the issue queue.
 
-The payload and its link record are written in cycle *p* + 3. The record
+The payload and its link record are written in cycle *p* + 3, so parks are
+written in the order of their picks. The record
 holds the next pointer, the fill mask and a park stamp, which counts the
 writes into the list pair that the entry joins. The entry joins the list of the lowest fill ID in its
 mask that is still outstanding, and that ID and every returned one are
@@ -260,7 +272,8 @@ take precedence over reissue reads and write-backs.
 ``iq_reissue_valid[l]`` offers a micro-op with its thread and payload, and
 the transfer takes place in a cycle with ``iq_reissue_ready[l]`` = 1. A
 valid offer stays unchanged until it is taken. Either lane may carry either
-thread. Within a thread, micro-ops are reissued in the order of their
+thread, but a thread keeps to one lane while it has an offer or a skid entry
+there, so it never has valid offers on both lanes at once. Within a thread, micro-ops are reissued in the order of their
 transfer cycles, and lane 0 before lane 1 in one cycle. Every parked
 micro-op is reissued exactly once, with its own payload and thread, and
 never before every fill in its mask at pick time has returned.
@@ -301,7 +314,11 @@ The issue queue must:
 - transfer the payload of a pick exactly two cycles after it, on the
   pick's lane;
 - hold ``iq_entry_thread[e]`` steady while entry *e* is allocated;
-- keep at least two entries a thread free for reissue;
+- keep at least two entries a thread free for reissue, and use them only
+  for reissued micro-ops that can issue; a reissued micro-op that still
+  waits for a source is moved to an ordinary entry, holding back dispatch
+  if needed, because no reissue order keeps a consumer whose producer never
+  woke it behind that producer;
 - count a reissued micro-op's source operands as ready only once each
   producer has written its result, since a wake that reached the entry
   after its cancellation is lost.
