@@ -7,7 +7,7 @@ include flow/synth.mk
 include flow/layout.mk
 include flow/backend.mk
 include flow/checks.mk
--include model/model.mk
+include model/model.mk
 
 SIGNOFF_CONFIG = signoff/novara_rpl.toml
 SIGNOFF_JOBS ?= 8

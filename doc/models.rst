@@ -1,0 +1,299 @@
+Replay protocol models
+======================
+
+The replay rules of the Novara-RPL interface specification are checked by
+two explicit-state Murphi models, run by rumur. The message model follows
+every message between the issue queue, the data cache and the replay unit.
+The pipeline model steps the matrix and slot tracker one clock edge at a
+time. Both are kept at the smallest size at which requests collide. Their
+sources, and the script that runs them, are in ``model/``.
+
+Message model
+-------------
+
+The model holds three micro-ops of one thread, two loads and two fill IDs.
+The issue queue issues, stops and reissues micro-ops, and holds a reserve of
+two entries for reissue. The data cache answers each load with a hit or a
+miss and returns fills, and it may name a fill ID that is still outstanding
+or reuse one that has returned. The replay unit keeps a matrix row for each
+micro-op, two banks with the per-fill and always-ready lists of the
+specification (write-ahead tails, park stamps and stored fill masks), the
+detached lists, and two reissue lanes. A message that reaches a state that
+does not expect it stops the run with an error.
+
+All dependency graphs of the three micro-ops on the two loads are explored.
+This size is where requests first collide. Two consumers fill the reserve of
+two while their producer is parked. A mask with two fills is relinked from
+one list to the other. A fill ID is shared by two misses or reused after its
+fill. A list pair is split across two banks. Each bank has two spare entries
+besides its three list tails. A second run has one spare entry per bank, so
+that a full bank stops picks.
+
+The model keeps no cycles. A wake is applied before its consumer can issue,
+parks are written in the order of their picks, and a response that names a
+reused fill ID is applied after that ID's previous fill. The wake age is
+replaced by the order it gives. A producer that woke a consumer is picked
+first unless their ages tie, and ties are allowed.
+
+Pipeline model
+--------------
+
+The pipeline model has three rows, two slots, two issue ports, two fill IDs
+and one thread, with the full four-bit wake age. A cycle takes three rule
+firings. The first two choose the inputs of the two issue ports, and the
+third is the clock edge, with the inputs of the data cache. The edge performs W1 with the row update steps of the
+specification in order, loads the cancel register from it and clears the row
+of the pick shown in that cycle after W1. It also decides the next pick from
+the registered rows and settle counts, moves each load through its shadow
+from issue to W1 of cycle t+6, checks the fill of the previous cycle against
+the fill table, and refills the per-port slot reserves and grants. The issue
+queue registers the grant and issues, wakes and stops entries as its
+obligations allow. The data cache answers each load four cycles after its
+issue. A ghost record of the load values each entry consumed, taken when its
+producer issued, shows which entries must be cancelled.
+
+Three rows are the smallest set that holds a load, a producer and a
+consumer. Two ports with a reserve of up to two slots each contend for two
+slots, and two fill IDs let a cancelled row take a second fill.
+
+Properties
+----------
+
+========================================================  =========  =======================================
+property                                                  model      checked as
+========================================================  =========  =======================================
+each micro-op is picked and parked once                   message    pick and park only from the states
+                                                                     before them, and a pick must find the
+                                                                     entry stopped
+each parked micro-op is held by exactly one entry         message    every entry that holds a micro-op is the
+                                                                     one its record names, and each bank
+                                                                     holds its list tails and its parks
+each parked micro-op is reissued exactly once             message    reissue only from a lane offer of a
+                                                                     parked micro-op, and no deadlock
+no reissue before every fill in the mask at pick          message    generation of each mask bit against the
+                                                                     fills returned
+every list stays linked and in stamp order                message    walk of each list and detached list
+no reissue ahead of an older micro-op of its list pair    message    stamps of waiting micro-ops
+producer before consumer where promised                   message    consumer reissued while a producer that
+                                                                     woke it waits in the same list pair
+no deadlock                                               message    a state with no change but waiting
+no message in a state that does not expect it             message    cancel, pick, payload, wake and fill
+no two loads in flight share a slot                       pipeline   a granted load must find a reserved slot
+a freed slot's column is clear in every row               pipeline   at release, at reuse, and in every state
+every entry holding a missed load's slot is cancelled     pipeline   the ghost record against the cancelled
+within three cycles of the miss                                      bit after each W1
+each cancellation is reported once                        pipeline   a report of an entry already stopped
+a pick never clears a row that a legal wake can reach     pipeline   a wake that reaches a picked row, and a
+                                                                     row that is not clean when the entry
+                                                                     leaves the queue
+a legal fill finds its ID outstanding                     both       fill against the fill table
+========================================================  =========  =======================================
+
+The pipeline model also checks the timing of final issue. An entry issued in
+cycle t must have a clean row at the end of cycle t+6, when the issue queue
+treats the issue as final and reuses the entry.
+
+Results
+-------
+
+``make model`` runs the models with three threads and a five-minute limit
+for each run.
+
+===========================  ==========  ===========  ======  =========
+run                          states      rules fired  time    result
+===========================  ==========  ===========  ======  =========
+message, two spare entries   20,316,008  45,096,298   123 s   no error
+message, one spare entry     15,499,645  36,316,663   89 s    no error
+pipeline                     4,333,728   7,600,447    35 s    no error
+===========================  ==========  ===========  ======  =========
+
+The whole target, with translation, compilation and the runs below, takes
+about six minutes. Each of the following runs must stop with the given error.
+The first five take a rule of the next section back out of the model. The
+next three check an order that the specification does not promise. The rest
+put a fault into the design, so that every check is seen to fail.
+
+===================  ===========================================  =====================================================
+run                  change                                       error
+===================  ===========================================  =====================================================
+fill_early           M-1 taken out                                fill of an ID that is not outstanding
+pipeline_fill_gap    M-1 taken out                                a fill finds its ID not outstanding
+reserve_deadlock     M-2 taken out                                deadlock
+reserve_two_fills    M-2 taken out, fill 0 outstanding            producer parked behind its consumers
+offer_order          M-3 taken out                                reissued ahead of an older micro-op of its list pair
+always_ready         order checked across list pairs              consumer reissued ahead of its producer
+age_tie              order checked after an age tie               consumer reissued ahead of its producer
+relink_stamp         order checked after a write-back             consumer reissued ahead of its producer
+data_early           read ignores the stored mask                 reissued before a fill in its mask returned
+detach_keeps_list    detach does not restart the list             a list is broken or out of stamp order
+write_back_stamp     every park takes the oldest stamp            a list is broken or out of stamp order
+read_keeps_entry     read does not free the entry                 a parked micro-op is not held by exactly one entry
+pick_unseen          pick before the queue saw the cancel         pick of an entry that the queue has not stopped
+pipeline_settle      no settle wait                               wake reaches a picked row
+pipeline_grant       grant with one reserved slot                 a granted load finds no reserved slot
+pipeline_order       miss select before inheritance               an entry that consumed a missed load is not cancelled
+pipeline_twice       miss reports cancelled rows again            a cancellation is reported twice
+pipeline_column      missed columns not cleared                   a slot is freed while a row still holds its column
+===================  ===========================================  =====================================================
+
+Rules
+-----
+
+The models added the following rules to the specification. Each rule names
+its directed test in ``tests/cases/``.
+
+**M-1. A fill returns at least two cycles after every response that names its
+ID.** A response in cycle u marks its fill ID outstanding in W1 of cycle u+2.
+A fill returned in cycle u+1 is checked against the fill table in cycle u+2,
+before that W1 takes effect, and is dropped as a protocol error. The ID then
+stays outstanding, and every micro-op parked on it waits forever. Test:
+``model_fill_early.txt``.
+
+**M-2. The issue queue keeps its two reissue entries of a thread for
+micro-ops that can issue.** A reissued micro-op that still waits for a source
+is not counted in them. It is moved to an ordinary entry, and dispatch is
+held back if needed. No order of reissue prevents the deadlock below. A
+consumer whose producer was cancelled before it issued is never woken by
+that producer. Its row then carries none of the producer's fills, no list
+order links the two, and the consumer can be picked and reissued first. Two
+such consumers fill a reserve of two while the producer is still parked.
+Test: ``model_reserve_deadlock.txt``.
+
+**M-3. A thread has at most one valid reissue offer at any time.** With
+offers of one thread on both lanes, the issue queue can take lane 1 first and
+transfer a micro-op ahead of an older one of its list pair. The rate stays one
+micro-op a cycle per thread, since the next offer follows in the cycle after
+a transfer. Test: ``model_offer_order.txt``.
+
+**M-4. A producer is reissued before its consumer only when both are in one
+list pair, neither was written back, and their wake ages did not tie.** The
+issue queue must not rely on any other order. The models found three cases
+that break it, and M-2 keeps each of them from deadlocking:
+
+- A consumer parked after its producer's fill returned joins the always-ready
+  list and can pass the producer in its detached list. Test:
+  ``model_always_ready.txt``.
+- Under a backlog the wake ages saturate and tie, and a consumer with the
+  lower index is picked and parked first. Test: ``model_age_tie.txt``.
+- A producer written back onto a second fill's list gets a newer stamp than a
+  consumer parked directly on that list. Test: ``model_relink_stamp.txt``.
+
+**M-5. Parks are written in the order of their picks.** The payload comes a
+fixed two cycles after each pick, so park stamps follow pick order. The
+order of M-4 rests on this.
+
+**M-6. When the bank due for the next park is full, the pick goes into the
+other bank, and the alternation continues from that bank.**
+
+**M-7. The reserve that decides a grant is counted after the load of the
+cycle and after the refill from slots that were free in that cycle.** A slot
+released at the end of cycle t+6 is reserved at the end of cycle t+7 at the
+earliest.
+
+**M-8. The pick shown in cycle p is decided in cycle p-1 from the registered
+rows, and its row is cleared at the end of cycle p after W1.** An entry that
+becomes cancelled in W1 of cycle x is shown as picked in cycle x+4 at the
+earliest. The last legal wake of the entry is sent in cycle x+1, when its
+cancellation appears, and is applied in W1 of cycle x+2. The two-cycle wait
+therefore leaves one cycle of margin. With a one-cycle wait the pipeline
+model still passes, and with none such a wake reaches a cleared row. The wait after a fill mask
+addition is not needed by any property here, because a fill is added only
+while the row still holds the missed slot, and that alone blocks the pick.
+Both waits are kept as specified.
+
+Counterexamples
+---------------
+
+P is a producer, C, C1 and C2 are consumers, and A and B are loads. Each
+trace is the shortest that its run finds, and a run that must fail uses one
+thread so that it finds the same trace every time.
+
+Reserve deadlock, one fill (``reserve_deadlock``). P, C1 and C2 read A, and C1
+and C2 also read P.
+
+#. A wakes all three and misses with fill 0, which cancels them before P
+   issues. P never wakes C1 or C2.
+#. Fill 0 returns. With their ages tied, C1 is picked into bank 0, C2 into
+   bank 1 and then P into bank 0. All three are parked on the always-ready
+   lists, C1 and C2 with the older stamps.
+#. C1 and C2 are reissued and take both reserve entries, waiting for P. P is
+   offered and never accepted.
+
+Reserve deadlock, two fills (``reserve_two_fills``). P reads A, and C1 and C2
+read B and P.
+
+#. A wakes P and B wakes C1 and C2. A misses with fill 0, which cancels P
+   before it issues, so P never wakes C1 or C2. B misses with fill 1, which
+   cancels C1 and C2.
+#. Fill 1 returns. P is picked first and parked on fill 0's list. C1 and C2
+   carry no fill 0 and are parked on the always-ready lists.
+#. C1 and C2 are reissued and take both reserve entries while fill 0 is
+   outstanding. When it returns, P is offered and never accepted.
+
+Always-ready consumer passes its producer (``always_ready``). P reads A and C
+reads P.
+
+#. A wakes P, P issues and wakes C, and A misses with fill 0, which cancels
+   both.
+#. P is picked into bank 0 and C into bank 1. P is parked on fill 0's list.
+#. Fill 0 returns and P's list is detached. C is then parked on the
+   always-ready list of bank 1.
+#. Bank 1 offers C, which is reissued while P waits in bank 0.
+
+Age tie (``age_tie``). P reads A and C reads P. A wakes P, P wakes C, and A
+misses with fill 0, which returns. With tied ages C is picked first into bank
+0 and P into bank 1. Both are parked on the always-ready lists with C older,
+and C is reissued first.
+
+Write-back stamp (``relink_stamp``). P reads A and B, and C reads P.
+
+#. A and B wake P, and P issues and wakes C. A misses with fill 0 and B with
+   fill 1, which cancels P and C with both fills.
+#. P is picked into bank 0 and C into bank 1. P is parked on fill 0's list,
+   keeping fill 1 in its record.
+#. Fill 0 returns and the list is detached. C is then parked on fill 1's list
+   in bank 1.
+#. Bank 0 reads P, finds fill 1 outstanding and writes P back onto fill 1's
+   list with a stamp newer than C's.
+#. Fill 1 returns, and C, the older of the pair, is reissued first.
+
+Early fill (``pipeline_fill_gap``). A load issues on port 0 in cycle t, and
+its response in cycle t+4 is a miss with fill 0. Fill 0 returns in cycle t+5,
+which the specification allowed. In cycle t+6 the fill is checked against the
+fill table, and W1 of the same cycle applies the miss. The fill finds the ID
+not outstanding. The message model finds the same case (``fill_early``).
+
+Offer order (``offer_order``). Two independent micro-ops read A, which misses
+with fill 0, and fill 0 returns. Both are parked on the always-ready lists of
+the two banks. The older is offered on lane 0 and the younger on lane 1, the
+issue queue is ready on lane 1 only, and the younger is transferred first.
+
+What the models leave out
+-------------------------
+
+Both models have one thread, so the sharing of the reissue lanes and the
+pick lanes between threads is not checked. Neither model covers protocol
+errors, resets, BIST or the register ring.
+
+The message model has no cycles. It leaves out the per-cycle limits on picks,
+bank accesses and reissue, the priority of park writes over reads, the
+four-cycle bound from fill to reissue, and the wake age itself beyond the
+order described above. Each load issues once and no micro-op is a load, so a
+fill ID has at most two generations and chains of loads are not covered.
+Stamps are kept as ranks without the modulo-512 wrap. The issue queue has
+room for every reissued micro-op that cannot issue yet, so the size of the
+queue that M-2 needs is not checked. Payloads are names, not data.
+
+The pipeline model does not hold lists, payloads or reissue, and banks always
+accept parks. Each wake names at most one consumer. Rows are updated
+independently, so a wake of several rows adds no case. The grant is checked
+for safety only. The rate of one load a cycle per port is not. The picker
+follows wake age, but no order of picks is checked here, so ties are covered
+only by the message model. A run with four rows had passed 100 million states
+after five minutes, so the model keeps three.
+
+A first version of the message model counted wake ages cycle by cycle and
+had not finished 66 million states in five minutes. The ages were then
+replaced by the order they give. Graphs are taken in topological order,
+because the rules treat micro-ops alike, and a load that no micro-op reads
+does not issue.
