@@ -318,10 +318,22 @@ module rpl_list_bank (
   assign error = park_valid & ~park;
 
   // no list takes a write in the cycle that detaches it
+  // the check waits for the first reset, because state from power-up breaks it. the flag starts low by its
+  // declaration, which a random start leaves alone, and synthesis does not read it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!init) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !init) begin
       assert (!(|(write_list[15:0] & detach)));
     end
   end
+`endif
 
 endmodule

@@ -298,8 +298,20 @@ module rpl_matrix #(
   assign rows_idle = ~|cancelled;
 
   // a released column is empty in every row
-  for (genvar r = 0; r < ROWS; r++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) (row[r].slot & $past(c1_hit_slots | c1_miss_slots)) == '0);
+  // the check waits for the first reset, because state from power-up breaks it. the flag starts low by its
+  // declaration, which a random start leaves alone, and synthesis does not read it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
   end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) (row[r].slot & $past(c1_hit_slots | c1_miss_slots)) == '0);
+  end
+`endif
 
 endmodule

@@ -43,13 +43,15 @@ module rpl_ring_core (
   );
 
   // start handshake
+  // a request is taken only once settled. a ring that entered reset just before the core left it clears its
+  // power-up request at its next edge, and the synchronizer, which has no reset, carries it two cycles more.
   always_ff @(posedge clk) begin
     if (rst) begin
       start_ack <= 1'b0;
       start <= 1'b0;
     end else begin
-      start_ack <= start_request_synced;
-      start <= start_request_synced && !start_ack;
+      start_ack <= start_request_synced && settled;
+      start <= start_request_synced && settled && !start_ack;
     end
   end
 

@@ -350,8 +350,20 @@ module rpl_slot_tracker #(
   assign slots_idle = ~|held;
 
   // a load finds a slot of its own reserve that no load holds
-  for (genvar k = 0; k < PORTS; k++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) !accepted[k] || (has_one[k] && (head[k] & held) == '0));
+  // the check waits for the first reset, because state from power-up breaks it. the flag starts low by its
+  // declaration, which a random start leaves alone, and synthesis does not read it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
   end
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) !accepted[k] || (has_one[k] && (head[k] & held) == '0));
+  end
+`endif
 
 endmodule
