@@ -184,7 +184,9 @@ is then released as on a hit. ``dc_resp_fill_id`` is read only on a miss.
 A miss on fill ID *f* marks *f* outstanding when it is applied in W1. Fill
 *f* is returned by ``dc_fill_valid[j]`` with ``dc_fill_id[j]`` = *f*, at
 least two cycles after every response that named it, because the miss marks
-the ID outstanding only in W1 two cycles after its response. Several misses may name
+the ID outstanding only in W1 two cycles after its response. A fill one cycle
+after such a response is still accepted, since the fill is checked against
+the misses of that W1 as well, but the data cache must not rely on it. Several misses may name
 one outstanding fill. The data cache may reuse ID *f* for a new miss from
 the cycle in which fill *f* returns. Up to two fills return a cycle, with
 different IDs. A fill of an ID that is not outstanding, and a second fill
