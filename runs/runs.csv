@@ -1,0 +1,10 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+2026-12-23-eco-test,ea8d786-dirty,eco,34.5,0,16.7,,0,
+2026-12-23-route-stock,75b91f3-dirty,final,3.6,0,10.0,770,0,18748
+2026-12-23-route-hold5,75b91f3-dirty,grt,11.1,0,5.2,893,,18649
+2026-12-23-route-delay,75b91f3-dirty,grt,20.7,0,15.0,509,,18500
+2026-12-23-route-delay,75b91f3-dirty,final,2.2,0,8.3,509,0,18500
+2026-12-23-cts,75b91f3-dirty,cts,46.7,0,15.0,,,18282
+2026-12-23-route-margin,75b91f3-dirty,grt,33.6,0,15.2,891,,18619
+2026-12-23-route-margin,75b91f3-dirty,final,23.6,0,11.1,891,0,18619
+2026-12-23-route-density,75b91f3-dirty,final,21.8,0,10.5,273,0,18632
