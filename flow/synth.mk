@@ -5,7 +5,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SLOTS ?=
 export SLOTS
 
-synth: $(SYNTH_DIR)/novara_rpl.v $(SYNTH_DIR)/novara_rpl.sdc views
+synth: $(SYNTH_DIR)/novara_rpl.v $(SYNTH_DIR)/novara_rpl.sdc sram-views
 
 $(SYNTH_DIR)/novara_rpl.v: $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
@@ -18,7 +18,7 @@ $(SYNTH_DIR)/novara_rpl.sdc: constraints/func.sdc
 	cp $< $@
 
 # SRAM views without power groups, for sign-off
-views: $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
+sram-views: $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
 
 $(SYNTH_DIR)/views/%.lib: signoff/macros.py
 	python3 signoff/macros.py --out $(SYNTH_DIR)/views
@@ -35,4 +35,4 @@ BUMP_DEF ?= build/route/novara_rpl.def
 bumps: $(BUMP_DEF) flow/bumps.py
 	python3 flow/bumps.py --def $(BUMP_DEF) --out signoff/power_sources.toml
 
-.PHONY: synth views equivalence bumps
+.PHONY: synth sram-views equivalence bumps
