@@ -8,3 +8,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23-route-margin,75b91f3-dirty,grt,33.6,0,15.2,891,,18619
 2026-12-23-route-margin,75b91f3-dirty,final,23.6,0,11.1,891,0,18619
 2026-12-23-route-density,75b91f3-dirty,final,21.8,0,10.5,273,0,18632
+2026-12-23-place,470f4cd,place,57.8,0,,,,17848
+2026-12-23-final,470f4cd,grt,30.5,0,31.4,317,,18460
+2026-12-23-final,470f4cd,final,9.1,0,11.7,317,0,18460
