@@ -22,9 +22,9 @@ help:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BENCH_DIR) -j $(SIGNOFF_JOBS)
 
-# function group as CI runs it: bench and mutants
+# function group as CI runs it: bench, mutants and, from the RTL freeze on, coverage
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_function -j $(SIGNOFF_JOBS)
 
 # constraints and taps on the placed layout
 signoff-early: $(PLACE_DIR)/checks.txt
