@@ -1,10 +1,18 @@
 include = ["signoff/novara_rpl.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# the constraint audit times each of the 1,800 ports in turn, which took over an hour at the slow corner
+patience = 6
+
+# a run can be pointed at a copy of the layout with -D layout=FOLDER, so that the flow may go on meanwhile
+[vars]
+layout = "build/route"
+netlist = "build/synth"
+
 [files]
-synth = "build/synth/novara_rpl.v"
-def = "build/route/novara_rpl.def"
-gds = "build/route/novara_rpl.gds"
+synth = "$netlist/novara_rpl.v"
+def = "$layout/novara_rpl.def"
+gds = "$layout/novara_rpl.gds"
 
 [[mode]]
 name = "func"
