@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder of a sign-off run that holds ir/")
     parser.add_argument("--png", required=True)
     parser.add_argument("--bin-um", type=float, default=1.5)
+    parser.add_argument("--zoom", type=int, default=2, help="pixels a bin")
     args = parser.parse_args()
 
     rails = {rail: read_drops(Path(args.out) / "ir" / f"{rail}.voltage.csv", nominal) for rail, nominal in RAILS.items()}
@@ -74,7 +75,8 @@ def main():
         print(f"{rail}: worst drop {1e3 * max(worst.values()):.2f} mV")
     print(f"scale: 0 (blue) to {1e3 * top:.2f} mV (red), bins of {args.bin_um} um, VDD left, VSS right")
 
-    write_png(args.png, 2 * columns + gap, lines, [[value for pixel in row for value in pixel] for row in image])
+    rows = [[value for pixel in row for _ in range(args.zoom) for value in pixel] for row in image for _ in range(args.zoom)]
+    write_png(args.png, (2 * columns + gap) * args.zoom, lines * args.zoom, rows)
 
 
 if __name__ == "__main__":

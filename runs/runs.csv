@@ -4,10 +4,12 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23-route-hold5,75b91f3-dirty,grt,11.1,0,5.2,893,,18649
 2026-12-23-route-delay,75b91f3-dirty,grt,20.7,0,15.0,509,,18500
 2026-12-23-route-delay,75b91f3-dirty,final,2.2,0,8.3,509,0,18500
-2026-12-23-cts,75b91f3-dirty,cts,46.7,0,15.0,,,18282
+2026-12-23-route-margin,75b91f3-dirty,cts,46.7,0,15.0,,,18282
 2026-12-23-route-margin,75b91f3-dirty,grt,33.6,0,15.2,891,,18619
 2026-12-23-route-margin,75b91f3-dirty,final,23.6,0,11.1,891,0,18619
 2026-12-23-route-density,75b91f3-dirty,final,21.8,0,10.5,273,0,18632
-2026-12-23-place,470f4cd,place,57.8,0,,,,17848
-2026-12-23-final,470f4cd,grt,30.5,0,31.4,317,,18460
-2026-12-23-final,470f4cd,final,9.1,0,11.7,317,0,18460
+2026-12-23-cts-leaf,c032ec9-dirty,final,9.1,0,11.7,317,0,18460
+2026-12-23-cts,0601a66-dirty,cts,44.0,0,14.9,,,18239
+2026-12-23-route,0601a66-dirty,grt,36.9,0,15.0,350,,18479
+2026-12-23-route,0601a66-dirty,final,34.3,0,10.7,350,0,18479
+2026-12-23-signoff,470f4cd,signoff,25.6,0,11.4,,0,18460
