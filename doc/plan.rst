@@ -438,6 +438,12 @@ With a north edge of width *w*, the area is 1.5 *w*\ :sup:`2`. This gives
 *w* of about 117 um and a west edge of about 176 um after rounding to the
 placement grid.
 
+At RTL freeze (commit 470f4cd, ``SLOTS`` = 12) synthesis gave 12,437 um2 of
+standard cells with the scan flops in, more than twice the estimate, so the
+outline is frozen at 152.658 by 228.960 um (34,952.6 um2, west edge 1.4998
+times the north edge), which the floorplan fills to 48.3%. The placement
+record (Novara-RPL run records) names the units behind the difference.
+
 Macros
 ~~~~~~
 
