@@ -2,6 +2,8 @@ CTS_DIR ?= build/cts
 ROUTE_DIR ?= build/route
 VIEWS_DIR ?= build/views
 SIGNOFF_OUT ?= build/signoff_full
+# a whole sign-off run of this layout took over 44 GB at 8 jobs, and about 35 GB at 4
+SIGNOFF_FULL_JOBS ?= 4
 BACKEND_CORES ?= 8
 BACKEND_MODES := constraints/func.sdc constraints/shift.sdc
 
@@ -67,7 +69,7 @@ $(CTS_DIR)/novara_rpl_cts.odb: $(PLACE_DIR)/checks.txt $(CTS_DIR)/flow.sdc $(CTS
 	cp $(CTS_DIR)/flow.sdc $(CTS_RESULTS)/3_place.sdc
 	$(CTS_ORFS) do-cts > $(CTS_DIR)/cts.log 2>&1 || { tail -40 $(CTS_DIR)/cts.log; exit 1; }
 	$(FLOW_SDC_SOURCE) $(CTS_RESULTS)/4_cts.sdc
-	grep "SRAM\|clk on\|^before\|^after\|^wns\|^tns\|^worst" $(CTS_DIR)/cts.log
+	grep "SRAM\|/clk \|^before\|^after\|^wns\|^tns\|^worst" $(CTS_DIR)/cts.log
 	$(call stage_timing,$(CTS_ORFS),cts,$@,placement,$(CTS_DIR))
 
 cts: $(CTS_DIR)/novara_rpl_cts.odb
@@ -158,7 +160,7 @@ SIGNOFF_CHECKS := check-skew check-slvt check-util scan-sim bist-sim x-reset
 
 signoff: $(ROUTE_DIR)/novara_rpl.gds $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib \
   $(SIGNOFF_CHECKS)
-	status=0; signoff run signoff/novara_rpl.toml -j $(BACKEND_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	status=0; signoff run signoff/novara_rpl.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory check-ir SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; exit $$status
 
 .PHONY: cts route gds views signoff

@@ -42,14 +42,48 @@ proc net_driver { net } {
   return NULL
 }
 
+proc input_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+}
+
+# nets from a leaf buffer's input up to the clock port
+proc feed_chain { leaf_buffer } {
+  set chain {}
+  set buffer $leaf_buffer
+  while { $buffer != "NULL" } {
+    set net [[input_pin $buffer] getNet]
+    lappend chain $net
+    set buffer [net_driver $net]
+  }
+  return $chain
+}
+
+proc mean_flop_arrival { clock } {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+      continue
+    }
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  return [expr { $total / $count }]
+}
+
 # SRAM clock pins back on the register tree
-# Each SRAM gets a buffer of the leaf size, fed from the net that feeds the nearest leaf buffer,
-# so that it sits as deep in the tree as the flops and its 25 fF pin loads no leaf of theirs.
+# Each SRAM gets a buffer of the leaf size beside its pin, fed from a net on the way to the nearest leaf
+# buffer, so that its 25 fF pin loads no leaf of the flops.
 set leaves [register_tree_leaves $block clk]
 if { [llength $leaves] == 0 } {
   utl::error FLW 962 "no register tree below clk"
 }
 set dbu [$block getDefUnits]
+set feeds [dict create]
 set index 0
 foreach name $::sram_clock_pins {
   set inst [$block findInst $name]
@@ -70,13 +104,8 @@ foreach name $::sram_clock_pins {
     }
   }
   set leaf_buffer [net_driver $best]
-  set feed ""
-  foreach iterm [$leaf_buffer getITerms] {
-    if { [$iterm isInputSignal] } {
-      set feed [$iterm getNet]
-    }
-  }
-  $pin connect $feed
+  set chain [feed_chain $leaf_buffer]
+  $pin connect [lindex $chain 0]
 
   # two microns outside the pin edge, which is the east edge of a mirrored SRAM
   set side [expr { [$inst getOrient] in {MY R180} ? 2.0 : -2.0 }]
@@ -84,10 +113,37 @@ foreach name $::sram_clock_pins {
   insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
     -load_pins [list [get_pins $name/clk]] -location $location \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
-  puts "$name/clk on [$feed getName] beside leaf [$leaf_buffer getName], [format %.1f [expr { double($best_distance) / $dbu }]] um away"
+  dict set feeds $name [list [net_driver [$pin getNet]] $chain]
+  puts "$name/clk near leaf [$leaf_buffer getName], [format %.1f [expr { double($best_distance) / $dbu }]] um away"
   incr index
 }
 detailed_placement
+
+# The wire from the feed to a far SRAM makes it late. Each SRAM takes the level of its chain,
+# up to three above the leaf's own, whose arrival comes nearest the mean of the flops.
+set arrivals [dict create]
+for { set level 0 } { $level < 3 } { incr level } {
+  dict for { name feed } $feeds {
+    lassign $feed buffer chain
+    set input [input_pin $buffer]
+    $input disconnect
+    $input connect [lindex $chain [expr { min($level, [llength $chain] - 1) }]]
+  }
+  estimate_parasitics -placement
+  set mean [mean_flop_arrival core_clk]
+  dict for { name feed } $feeds {
+    dict lappend arrivals $name [expr { abs([get_property [get_pins $name/clk] arrival_max_rise] - $mean) }]
+  }
+}
+dict for { name feed } $feeds {
+  lassign $feed buffer chain
+  set gaps [dict get $arrivals $name]
+  set level [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+  set input [input_pin $buffer]
+  $input disconnect
+  $input connect [lindex $chain [expr { min($level, [llength $chain] - 1) }]]
+  puts "$name/clk fed [expr { $level + 1 }] levels above the nearest leaf, [format %.1f [lindex $gaps $level]] ps from the flops' mean"
+}
 
 # timing with the tree: port budgets now follow the mean clock arrival
 set ::clock_tree_built 1
