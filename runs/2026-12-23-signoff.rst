@@ -38,7 +38,23 @@ parasitics      passed
 slack           36 of 36
 corners         passed
 electrical      13 of 13
+clocks          16 of 16
+sdc             23 of 23
+constrained     19 of 19
+exceptions      3 of 3 (14 exceptions, 104 endpoints)
+goals           6 of 6
+record          19 figures written to ``runs/signoff.csv``
 ==============  =========================================================
+
+The run took 85 minutes, most of it in the constraint audit, which traces
+each of the 1,812 ports before and after the exceptions in each mode. It
+ended::
+
+   SIGNOFF FAIL novara_rpl (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power at SS on the virus run was 38.86 mW, with the twelve SRAMs counted at
+their stated 22.4 mW. The synthesized netlist holds 87,836 cells besides the
+twelve macros.
 
 Worst slack by mode and corner, from the run's own reports, in ps:
 
