@@ -14,3 +14,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23-route,0601a66-dirty,final,34.3,0,10.7,350,0,18479
 2026-12-23-signoff,470f4cd,signoff,25.6,0,11.4,,0,18460
 2026-12-23-sram-feed,055501f,final,34.3,0,10.7,,0,18479
+2026-12-23-signoff-sram-feed,055501f,signoff,50.3,0,11.5,,0,18479
