@@ -53,3 +53,12 @@ The project's own checks on the same layout: ``check-ir`` passed (2.18% on
 VDD and 1.70% on VSS at 1.25 times the virus power, against 3%),
 ``check-skew`` passed (29.7 ps at SS), and ``check-slvt`` (20.5%),
 ``check-util`` (48.3%), ``scan-sim``, ``bist-sim`` and ``x-reset`` passed.
+
+Afterwards
+----------
+
+The stale routing row was removed from the pending list. A slack-only run
+with ``--record`` on the same layout passed slack 36 of 36 and renewed the
+setup and hold figures in runs/signoff.csv (50.3 and 11.5 ps); the other
+recorded figures were already within the check's 2%. No whole run has been
+made on these files since.

@@ -10,11 +10,11 @@ novara_rpl,die_area_um2,34952.6
 novara_rpl,die_aspect_ratio,1.49982
 novara_rpl,excepted_endpoints,104
 novara_rpl,exceptions,14
-novara_rpl,hold_slack_ns,0.011436
+novara_rpl,hold_slack_ns,0.011499
 novara_rpl,max_delays_ns,1.176
 novara_rpl,period_ns,1.176
 novara_rpl,power_mw,38.8615
-novara_rpl,setup_slack_ns,0.025556
+novara_rpl,setup_slack_ns,0.050282
 novara_rpl,synth_cells,87836
 novara_rpl,timed_endpoints,44238
 novara_rpl,wire_length_um,1.15472e+06
