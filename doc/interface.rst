@@ -32,7 +32,7 @@ fill IDs                   16     4-bit ``dc_*_fill_id``
 threads                    2      lanes 0-1 of a pick are thread 0, 2-3 thread 1
 issue ports                4      wake, load and response lanes
 pick lanes                 4      at most two a thread, one a bank
-reissue lanes              2      valid/ready
+reissue lanes              2      valid/ready/retry, either thread
 payload banks              4      even and odd bank of each thread
 entries a bank             128    111 usable, 17 reserved list tails
 wake age                   4 bit  saturates at 15
@@ -70,6 +70,7 @@ iq_reissue_valid       out  2      a parked micro-op is offered on lane l
 iq_reissue_thread      out  2      its thread
 iq_reissue_payload     out  2x128  its payload
 iq_reissue_ready       in   2      the issue queue accepts lane l
+iq_reissue_retry       in   2      the issue queue refuses lane l's offer
 dc_resp_valid          in   4      response to the load of port k four
                                    cycles earlier
 dc_resp_hit            in   4      the load hit
@@ -211,7 +212,8 @@ the other bank and the alternation continues from there. An entry picked in cycl
 *p*) has its row cleared at the end of cycle *p*, and is not picked again.
 
 A bank accepts a park while its free entries, less the picks already made
-into it and not yet written, number at least one. A full bank stops picks
+into it and not yet written, number at least one, and no refused micro-op
+waits to be relinked into it (see `Fill return and reissue`_). A full bank stops picks
 into it only, and the entries wait in the issue queue.
 
 Because a consumer is woken after its producer's last wake, the producer
@@ -223,12 +225,9 @@ picked within seven cycles of becoming pickable. Under a longer backlog
 saturated ages tie and are taken by index, and a consumer can then be
 parked ahead of its producer.
 
-The issue queue can rely on a producer being reissued before its consumer
-only when both are parked in one list pair, neither was written back, and
-their ages did not tie. A consumer parked on the always-ready list after its
-producer's fill returned can pass the producer in its detached list, and a
-producer written back onto another fill's list takes a newer stamp than a
-consumer parked there directly.
+Pick order is a performance rule only. The order in which parked micro-ops
+come back is stated under `Fill return and reissue`_, and no correctness
+rule of the issue queue rests on it.
 
 Payload and park
 ----------------
@@ -263,22 +262,70 @@ cycle per bank. An entry whose stored mask still names an outstanding fill
 dropped from its mask and a new park stamp. Each mask bit therefore delays
 an entry at most once, and every list stays in stamp order.
 
-Each thread offers at most one micro-op a cycle. Its two banks hold the two
-halves of each list pair (one fill ID, or always-ready). A thread never
-sends a micro-op ahead of an older one of the same list pair (lower stamp,
-modulo 512) waiting in its other bank. A list pair holds at most 222
-entries, so the comparison modulo 512 is exact. Order between list pairs, and
-between threads, is free. A bank does one access a cycle, and park writes
-take precedence over reissue reads and write-backs.
+A thread's two banks hold the two halves of each list pair (one fill ID, or
+always-ready), and a walk takes one list pair at a time, both halves at
+once. The thread sends the entries that a walk has read into the reissue
+lanes, at most one from each bank a cycle, so up to two a cycle. It never
+sends an entry ahead of an older one of the same list pair (lower stamp,
+modulo 512) that its other bank has still to send or write back in the
+walk, and when it sends one entry from each bank in one cycle, the older
+goes into lane 0 and the other into lane 1. A list pair holds at most 222
+entries, so the comparison modulo 512 is exact. Ready list pairs are walked
+in turn. A bank does one access a cycle: park writes go first, then
+relinks of refused micro-ops (below), then reissue reads and write-backs.
 
-``iq_reissue_valid[l]`` offers a micro-op with its thread and payload, and
-the transfer takes place in a cycle with ``iq_reissue_ready[l]`` = 1. A
-valid offer stays unchanged until it is taken. Either lane may carry either
-thread, but a thread keeps to one lane while it has an offer or a skid entry
-there, so it never has valid offers on both lanes at once. Within a thread, micro-ops are reissued in the order of their
-transfer cycles, and lane 0 before lane 1 in one cycle. Every parked
-micro-op is reissued exactly once, with its own payload and thread, and
-never before every fill in its mask at pick time has returned.
+Each lane holds its offer and up to two micro-ops sent behind it, and offers
+them in the order in which they were sent into it. A thread may send into a
+lane only while the lane has room for one more. When one thread has a walk
+in progress and the other has none, the one sends two micro-ops when both
+of its banks hold one ready to send and both lanes have room, the older into
+lane 0. With room in one lane only, it sends its older micro-op into that
+lane. When both threads have a walk in progress, each sends at most one
+micro-op a cycle: lane 0 goes to the threads in turn, one cycle each, the
+other thread takes lane 1, and a thread whose lane has no room waits.
+
+``iq_reissue_valid[l]`` offers a micro-op with its thread and payload. In a
+cycle in which the offer is valid, ``iq_reissue_ready[l]`` = 1 takes it (the
+transfer), ``iq_reissue_retry[l]`` = 1 with ready = 0 refuses it, and both
+at 0 leave it waiting: a valid offer stays unchanged until it is taken or
+refused. Retry is ignored while ready is 1 or the offer is not valid. A
+refused micro-op is not lost. It keeps its bank entry, and the lane that
+offered it appends it to the tail of its bank's always-ready list, with a
+new park stamp, by one write of that bank; the entry that held it becomes
+the list's reserved tail, so a refusal costs no free entry. After a refusal
+in cycle *n* the lane offers nothing in cycle *n* + 1 and offers the next
+micro-op behind the refused one no earlier than *n* + 2. While the refused
+micro-op waits for its bank, the bank takes no new pick (its picks go into
+the thread's other bank), and the write takes place in cycle *n* + 1 to
+*n* + 4, when the picks made up to cycle *n* have been parked. When both
+lanes refuse micro-ops of one bank, lane 0's is written first, and lane 1's
+up to one cycle later. A relinked micro-op is then walked and offered again
+like any other entry of the always-ready list, behind the entries already
+on it. A micro-op can be refused any number of times.
+
+Every parked micro-op is transferred exactly once, with its own payload and
+thread, and never before every fill in its mask at pick time has returned.
+A bank entry stays in use from the park until the transfer. Either lane
+carries either thread, and one thread can have offers on both lanes at
+once.
+
+The order that the issue queue may rely on is this, and nothing more:
+
+- within one lane, micro-ops are offered in the order in which they were
+  sent into it;
+- in each walk of a list pair, the thread sends that pair's entries in
+  stamp order, and two sent in one cycle have the older in lane 0;
+- so while the issue queue holds ``iq_reissue_ready`` at 1 on both lanes,
+  the entries of one walk are transferred in stamp order, lane 0 before
+  lane 1 in one cycle.
+
+Transfers on different lanes can come in any order when one lane waits, a
+refused micro-op comes back behind younger ones, and a micro-op written
+back onto another list, or parked on the always-ready list after its
+producer's fill returned, can pass its producer. In ordinary operation a
+producer is picked before its consumer or in the same cycle on the lower
+lane (see `Pick`_), and so parked with a lower stamp; the issue queue may
+use this to avoid refusals, never to avoid a deadlock.
 
 Without contention, a micro-op is first offered at most four cycles after
 the later of its fill's return and its park write (fill in cycle *v*, offer
@@ -298,10 +345,22 @@ row                a miss on a row already cancelled          mask grows, no sec
 slot               release and new reservation                a released slot is reserved from the next cycle
 bank               park write and reissue read                write first, the read waits
 bank               park write and write-back                  write first, the write-back waits
+bank               park write and relink of a refused op      park first; picks into the bank stop, the relink
+                                                              is written by cycle n + 4 after the refusal
+bank               relink and reissue read or write-back      relink first, the read or write-back waits
 list               park and detach of its fill                fills of cycle v detach before parks of v + 1
 fill ID            its fill returns and a new miss names it   new outstanding generation
 fill ID            two fills of one ID                        the second is ignored and recorded
-reissue lanes      both threads offer                         order between threads is free
+reissue lanes      both threads have a walk in progress       one micro-op a thread, lane 0 taken in turn
+reissue lanes      both lanes refuse micro-ops of one bank    lane 0's is relinked first, lane 1's a cycle later
+reissue lane       ready and retry both 1                     the offer is taken, retry is ignored
+list pair          relink and park into one thread's two      both written; the park takes the lower stamp
+                   always-ready lists in one cycle
+list pair          relinks from both banks in one cycle       the even bank's takes the lower stamp
+list               refusal of the last parked micro-op of a   relinked and offered again; no free entry needed
+                   thread
+list               refusal in the cycle a fill returns        relinked on the always-ready list; the detached
+                                                              lists and the always-ready pair are walked in turn
 =================  =========================================  ================================================
 
 Obligations of the issue queue
@@ -316,11 +375,16 @@ The issue queue must:
 - transfer the payload of a pick exactly two cycles after it, on the
   pick's lane;
 - hold ``iq_entry_thread[e]`` steady while entry *e* is allocated;
-- keep at least two entries a thread free for reissue, and use them only
-  for reissued micro-ops that can issue; a reissued micro-op that still
-  waits for a source is moved to an ordinary entry, holding back dispatch
-  if needed, because no reissue order keeps a consumer whose producer never
-  woke it behind that producer;
+- keep at least two entries a thread free for reissue, and take an offered
+  micro-op into them only if it can issue: each source operand is written
+  or waits only for a micro-op held in the issue queue. An offered
+  micro-op that waits for a micro-op outside the issue queue (parked in the
+  unit, or refused) is refused with ``iq_reissue_retry``, or taken into an
+  ordinary entry;
+- answer every valid offer within a bounded time, by taking or refusing it,
+  and never refuse one that can issue while the thread has a reserved entry
+  free;
+- rely on no reissue order for correctness (see `Fill return and reissue`_);
 - count a reissued micro-op's source operands as ready only once each
   producer has written its result, since a wake that reached the entry
   after its cancellation is lost.
@@ -356,7 +420,8 @@ Memory BIST
 -----------
 
 A BIST request stops load grants. Once no slot is in use, no row is
-cancelled and nothing is picked, parked or offered, the run starts: picks
+cancelled and nothing is picked, parked, offered or waiting to be
+relinked, the run starts: picks
 and reissue stop and March C- runs on all twelve macros at once, with all
 zeros and all ones, over addresses 0 to 255 (0 to 127 for payload macros).
 When it ends, every list is reset to empty and grants resume. A run takes
