@@ -16,7 +16,8 @@ interface specification. The unit is copied 96 times on the die, and its
 area is weighed against each feature for that reason.
 
 The block is implemented flat as one level, ``novara_rpl``, in ASAP7 at
-850 MHz, with about 50,000 placed instances (estimate) and twelve SRAM macros.
+850 MHz, with about 105,000 placed instances and twelve SRAM macros (see
+`Planned size`_).
 One level keeps timing, scan and IR drop in one database, and there is no
 partition and no timing step across levels.
 
@@ -251,6 +252,46 @@ which banks are taken.
 
 Sizes and margins
 -----------------
+
+Planned size
+~~~~~~~~~~~~
+
+The first estimate of about 50,000 placed instances was made before any RTL
+existed. The first synthesis of the complete RTL measured the size instead,
+and the plan is corrected to it: about 105,000 placed instances at the
+smallest legal ``SLOTS`` (12). Of these, about 88,000 are logic cells from
+synthesis (83,791 at the first synthesis, before registers were kept
+apart for the sign-off checks), about 12,000 are buffers, hold cells and
+clock buffers added by the layout, about 5,000 are tap cells, and 12 are the
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - source
+   * - cells after synthesis, ``SLOTS`` = 12
+     - 83,791
+     - first synthesis, high effort
+   * - cells after synthesis, ``SLOTS`` = 16 and 20
+     - 90,078 and 96,953
+     - first synthesis, high effort
+   * - placed instances, ``SLOTS`` = 12
+     - 104,956
+     - placement of the frozen RTL (99,876 cells, 5,068 taps, 12 SRAMs)
+
+Three units set the size. The matrix keeps a row of ``SLOTS`` slot bits, a
+cancelled bit, a 16-bit fill mask and a 4-bit wake age for each of the 128
+entries, and every row gathers its producers' state from four wake vectors
+in one cycle, so its logic grows with 128 x 4 x (``SLOTS`` + 21). It took
+51,000 cells at ``SLOTS`` = 16. The cancel picker sorts the pickable rows of
+each thread by wake age and takes two a thread a cycle, 24,000 cells. The
+list manager with its four banks, free maps and two walkers took 16,600.
+The rest (reissue lanes, slot tracker, BIST, ring node and top level) is
+under 6,500. No unit carries logic beyond the function, and none is padded
+or cut to meet the estimate.
 
 Load-shadow slots
 ~~~~~~~~~~~~~~~~~
