@@ -33,7 +33,7 @@ set_input_delay {*}$core -max 470 $wake
 set_input_delay {*}$core -min 0 $wake
 
 # issue queue, payloads and other inputs
-set issue_in [get_ports {iq_payload_* iq_entry_thread iq_reissue_ready}]
+set issue_in [get_ports {iq_payload_* iq_entry_thread iq_reissue_ready iq_reissue_retry}]
 set_input_delay {*}$core -max 530 $issue_in
 set_input_delay {*}$core -min 0 $issue_in
 

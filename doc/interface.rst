@@ -264,23 +264,32 @@ an entry at most once, and every list stays in stamp order.
 
 A thread's two banks hold the two halves of each list pair (one fill ID, or
 always-ready), and a walk takes one list pair at a time, both halves at
-once. The thread sends the entries that a walk has read into the reissue
+once. A walk covers exactly the entries that the pair holds when it starts.
+Entries parked, written back or relinked onto the pair during the walk
+belong to its next walk. The ready pairs of a thread are walked in round
+robin, in the order fill ID 0 to 15 and then always-ready, starting after
+the pair last walked. The thread sends the entries that a walk has read into the reissue
 lanes, at most one from each bank a cycle, so up to two a cycle. It never
 sends an entry ahead of an older one of the same list pair (lower stamp,
 modulo 512) that its other bank has still to send or write back in the
 walk, and when it sends one entry from each bank in one cycle, the older
 goes into lane 0 and the other into lane 1. A list pair holds at most 222
-entries, so the comparison modulo 512 is exact. Ready list pairs are walked
-in turn. A bank does one access a cycle: park writes go first, then
+entries and the entries of one walk are consecutive writes into it, so the
+comparison modulo 512 is exact. Whether a fill has returned is judged when
+an entry is sent or written back: a fill returned in cycle *v* counts as
+returned from cycle *v* + 1, as for parks, so a write-back that waits never
+joins a list that was detached meanwhile. A bank does one access a cycle: park writes go first, then
 relinks of refused micro-ops (below), then reissue reads and write-backs.
 
 Each lane holds its offer and up to two micro-ops sent behind it, and offers
 them in the order in which they were sent into it. A thread may send into a
-lane only while the lane has room for one more. When one thread has a walk
+lane only while the lane has room for one more, judged from what the lane
+held at the start of the cycle: a lane with an offer and two micro-ops
+behind it has no room, even in a cycle in which its offer is taken. When one thread has a walk
 in progress and the other has none, the one sends two micro-ops when both
 of its banks hold one ready to send and both lanes have room, the older into
-lane 0. With room in one lane only, it sends its older micro-op into that
-lane. When both threads have a walk in progress, each sends at most one
+lane 0. With one micro-op ready, or room in one lane only, it sends its
+older micro-op into lane 0 if that has room, and otherwise into lane 1. When both threads have a walk in progress, each sends at most one
 micro-op a cycle: lane 0 goes to the threads in turn, one cycle each, the
 other thread takes lane 1, and a thread whose lane has no room waits.
 
@@ -291,15 +300,19 @@ at 0 leave it waiting: a valid offer stays unchanged until it is taken or
 refused. Retry is ignored while ready is 1 or the offer is not valid. A
 refused micro-op is not lost. It keeps its bank entry, and the lane that
 offered it appends it to the tail of its bank's always-ready list, with a
-new park stamp, by one write of that bank; the entry that held it becomes
-the list's reserved tail, so a refusal costs no free entry. After a refusal
+new park stamp and an empty fill mask (every fill in its mask had returned
+when it was sent), by one write of that bank. The payload is written from
+the lane into the list's reserved tail entry, and the bank entry that held
+the micro-op before it was sent, which stayed in use, becomes the new
+reserved tail, so a refusal costs no free entry. After a refusal
 in cycle *n* the lane offers nothing in cycle *n* + 1 and offers the next
 micro-op behind the refused one no earlier than *n* + 2. While the refused
-micro-op waits for its bank, the bank takes no new pick (its picks go into
-the thread's other bank), and the write takes place in cycle *n* + 1 to
-*n* + 4, when the picks made up to cycle *n* have been parked. When both
-lanes refuse micro-ops of one bank, lane 0's is written first, and lane 1's
-up to one cycle later. A relinked micro-op is then walked and offered again
+micro-op waits for its bank, picks shown from cycle *n* + 2 on avoid that
+bank and go into the thread's other bank, so the thread is picked at most
+one entry a cycle. The write takes place in cycle *n* + 1 to *n* + 5, once
+the picks shown up to cycle *n* + 1 have been parked. When both lanes refuse
+micro-ops of one bank in one cycle, lane 0's is written first and lane 1's
+one cycle later, by cycle *n* + 6. A relinked micro-op is then walked and offered again
 like any other entry of the always-ready list, behind the entries already
 on it. A micro-op can be refused any number of times.
 
@@ -315,9 +328,9 @@ The order that the issue queue may rely on is this, and nothing more:
   sent into it;
 - in each walk of a list pair, the thread sends that pair's entries in
   stamp order, and two sent in one cycle have the older in lane 0;
-- so while the issue queue holds ``iq_reissue_ready`` at 1 on both lanes,
-  the entries of one walk are transferred in stamp order, lane 0 before
-  lane 1 in one cycle.
+- so if the issue queue has held ``iq_reissue_ready`` at 1 on both lanes in
+  every cycle since both lanes were last empty, the entries of one walk are
+  transferred in stamp order, lane 0 before lane 1 in one cycle.
 
 Transfers on different lanes can come in any order when one lane waits, a
 refused micro-op comes back behind younger ones, and a micro-op written
@@ -329,7 +342,22 @@ use this to avoid refusals, never to avoid a deadlock.
 
 Without contention, a micro-op is first offered at most four cycles after
 the later of its fill's return and its park write (fill in cycle *v*, offer
-in cycle *v* + 4).
+in cycle *v* + 4). Contention is any of these, in any cycle from the fill
+or park write up to the offer: a park, relink, write-back or read of
+another pair in the thread's banks, another walk of the thread in
+progress, an entry in either lane, or a walk of the other thread.
+
+One thread alone reissues two micro-ops a cycle when only it has a walk in
+progress, the pair it walks alternates between its banks, both lanes hold
+``iq_reissue_ready`` at 1 and nothing is parked, relinked, written back or
+refused meanwhile. Refusals can leave a pair unevenly split between the
+banks, because picks avoid a bank while a relink waits, and its walk then
+sends one micro-op a cycle for the longer half.
+
+When two micro-ops are relinked into one thread's always-ready lists in one
+cycle, the even bank's takes the lower stamp, whatever their ages. This is
+a performance rule only: the younger can come back first and be refused
+again.
 
 Requests on one resource
 ------------------------
@@ -345,14 +373,15 @@ row                a miss on a row already cancelled          mask grows, no sec
 slot               release and new reservation                a released slot is reserved from the next cycle
 bank               park write and reissue read                write first, the read waits
 bank               park write and write-back                  write first, the write-back waits
-bank               park write and relink of a refused op      park first; picks into the bank stop, the relink
-                                                              is written by cycle n + 4 after the refusal
+bank               park write and relink of a refused op      park first; picks avoid the bank from cycle n + 2,
+                                                              the relink is written by cycle n + 5
 bank               relink and reissue read or write-back      relink first, the read or write-back waits
 list               park and detach of its fill                fills of cycle v detach before parks of v + 1
 fill ID            its fill returns and a new miss names it   new outstanding generation
 fill ID            two fills of one ID                        the second is ignored and recorded
 reissue lanes      both threads have a walk in progress       one micro-op a thread, lane 0 taken in turn
-reissue lanes      both lanes refuse micro-ops of one bank    lane 0's is relinked first, lane 1's a cycle later
+reissue lanes      both lanes refuse micro-ops of one bank    lane 0's is relinked first, lane 1's a cycle later,
+                                                              by cycle n + 6
 reissue lane       ready and retry both 1                     the offer is taken, retry is ignored
 list pair          relink and park into one thread's two      both written; the park takes the lower stamp
                    always-ready lists in one cycle
@@ -376,14 +405,17 @@ The issue queue must:
   pick's lane;
 - hold ``iq_entry_thread[e]`` steady while entry *e* is allocated;
 - keep at least two entries a thread free for reissue, and take an offered
-  micro-op into them only if it can issue: each source operand is written
-  or waits only for a micro-op held in the issue queue. An offered
-  micro-op that waits for a micro-op outside the issue queue (parked in the
-  unit, or refused) is refused with ``iq_reissue_retry``, or taken into an
-  ordinary entry;
-- answer every valid offer within a bounded time, by taking or refusing it,
-  and never refuse one that can issue while the thread has a reserved entry
-  free;
+  micro-op into them only if it can issue. A micro-op can issue when each
+  source operand is written, or its producer is held in the issue queue,
+  is not cancelled, and can issue by this rule itself. A micro-op taken in
+  cycle *n* counts as held from cycle *n* + 1. An offered micro-op that
+  waits, directly or through others, for a micro-op outside the issue queue
+  (parked in the unit, offered, refused, or cancelled and not yet picked) is
+  refused with ``iq_reissue_retry``, or taken into an ordinary entry;
+- answer every valid offer within 32 cycles, by taking or refusing it, and
+  never refuse one that can issue while the thread has a reserved entry
+  free. An offer held unanswered also holds the micro-ops behind it in its
+  lane, of either thread;
 - rely on no reissue order for correctness (see `Fill return and reissue`_);
 - count a reissued micro-op's source operands as ready only once each
   producer has written its result, since a wake that reached the entry
@@ -420,8 +452,8 @@ Memory BIST
 -----------
 
 A BIST request stops load grants. Once no slot is in use, no row is
-cancelled and nothing is picked, parked, offered or waiting to be
-relinked, the run starts: picks
+cancelled and nothing is picked, parked, offered, queued in a reissue lane
+or waiting to be relinked, the run starts: picks
 and reissue stop and March C- runs on all twelve macros at once, with all
 zeros and all ones, over addresses 0 to 255 (0 to 127 for payload macros).
 When it ends, every list is reset to empty and grants resume. A run takes

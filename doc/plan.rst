@@ -248,7 +248,7 @@ which banks are taken.
      - fills still awaited, one bit per fill ID
    * - 31:23
      - stamp
-     - park order within the thread, compared modulo 512
+     - write order within the list pair, compared modulo 512
 
 Sizes and margins
 -----------------
@@ -428,7 +428,8 @@ Latency and throughput
      - 4
      - at least 4.0
    * - reissues a cycle
-     - one per thread, two lanes
+     - two, from one thread alone (one from each bank) or one from each
+       thread
      - 2
      - at least 2.0
 

@@ -158,7 +158,7 @@ foreach { band lanes reissue } { west_north {0 1} 0 west_south {2 3} 1 } {
     lappend ports {*}[lane iq_payload_index $payload_lane 4]
   }
   lappend ports [lindex [bits iq_reissue_valid] $reissue] [lindex [bits iq_reissue_thread] $reissue] \
-    [lindex [bits iq_reissue_ready] $reissue]
+    [lindex [bits iq_reissue_ready] $reissue] [lindex [bits iq_reissue_retry] $reissue]
   # data at the outer end, control toward the middle band
   if { $band == "west_north" } {
     set ports [lreverse $ports]
