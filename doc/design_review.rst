@@ -253,3 +253,45 @@ Second review
        100 um in both directions.
      - integration notes, ir check with sources generated from that rule
      - closed by design
+
+Mutants without a port effect
+-----------------------------
+
+Two survivors of the sign-off mutant check cannot change a port or ring
+register in any state that the unit reaches from reset, whatever its inputs.
+The check's proof gives up on both, because each rests on an invariant over
+several cycles. A copy of the RTL with each invariant as an assertion passed
+all twelve bench runs. Mutant numbers are those of the default draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - mutant
+     - reason
+     - confirmed by
+   * - 27: ``room_next[8]`` stuck at 0 in ``room_positive`` of
+       ``rpl_list_bank`` (bank 3)
+     - ``room_next`` is the bank's free entries at the end of the cycle
+       less the picks into it, up to the previous cycle, that are not yet
+       written. It is 111 after reset and after the list clear at the end of
+       BIST, which starts only with no pick in flight. A pick into the bank
+       is made only while its free entries less every unwritten pick, the
+       visible one included, number at least one (interface specification,
+       Pick), so the pick leaves the count at zero or more. A park lowers
+       the free entries and the unwritten picks together, and a release or a
+       missing payload only raises the count. The count is therefore never
+       negative, its sign bit is always 0 and ``room_positive`` is always 1.
+     - assertion that ``room_next[8]`` is 0 in every bank
+   * - 107: ``~pickable[r]`` stuck at 0 in ``group_busy`` of
+       ``rpl_matrix`` (row 26)
+     - The term keeps a row group's clock running while a row is cancelled
+       and not yet pickable. A row is in that state at most eight cycles
+       after its last wake, because every slot bit it holds belongs to a
+       load issued no later than that wake and is cleared by the load's
+       response within six cycles of the issue. Its wake age is 0 at the
+       wake and reaches 15 only fifteen cycles later, so ``age[r] != 15``
+       keeps the group clock running for that whole time and the term never
+       decides it. Every wake restarts the age, an illegal one included, so
+       this holds under any input.
+     - assertion that ``group_busy`` equals its value without the term
