@@ -19,6 +19,7 @@ module novara_rpl #(
   output logic [1:0]   iq_reissue_thread,
   output logic [255:0] iq_reissue_payload,
   input  logic [1:0]   iq_reissue_ready,
+  input  logic [1:0]   iq_reissue_retry,
   input  logic [3:0]   dc_resp_valid,
   input  logic [3:0]   dc_resp_hit,
   input  logic [15:0]  dc_resp_fill_id,
@@ -68,9 +69,22 @@ module novara_rpl #(
   logic [27:0]        mem_addr;
   logic [639:0]       mem_wdata;
   logic [639:0]       mem_rdata;
-  logic [1:0]         offer_valid;
-  logic [255:0]       offer_payload;
-  logic [1:0]         offer_ready;
+  logic [1:0]         walk_busy;
+  logic [3:0]         offer_valid;
+  logic [511:0]       offer_payload;
+  logic [3:0]         offer_side;
+  logic [27:0]        offer_entry;
+  logic [1:0]         accept_first;
+  logic [1:0]         accept_second;
+
+  // reissue lanes to list manager
+  logic [1:0]         take;
+  logic [3:0]         take_bank;
+  logic [13:0]        take_entry;
+  logic [3:0]         relink_valid;
+  logic [3:0]         relink_lane;
+  logic [27:0]        relink_entry;
+  logic [3:0]         relink;
 
   // idle and error
   logic               slots_idle;
@@ -218,9 +232,21 @@ module novara_rpl #(
     .mem_addr(mem_addr),
     .mem_wdata(mem_wdata),
     .mem_rdata(mem_rdata),
+    .walk_busy(walk_busy),
     .offer_valid(offer_valid),
     .offer_payload(offer_payload),
-    .offer_ready(offer_ready),
+    .offer_side(offer_side),
+    .offer_entry(offer_entry),
+    .accept_first(accept_first),
+    .accept_second(accept_second),
+    .take(take),
+    .take_bank(take_bank),
+    .take_entry(take_entry),
+    .relink_valid(relink_valid),
+    .relink_lane(relink_lane),
+    .relink_entry(relink_entry),
+    .lane_payload(iq_reissue_payload),
+    .relink(relink),
     .lists_idle(lists_idle),
     .error_payload(error_payload),
     .error_fill(error_fill),
@@ -232,13 +258,25 @@ module novara_rpl #(
     .rst(rst),
     .scan_en(scan_en),
     .reissue_block(reissue_block),
+    .walk_busy(walk_busy),
     .offer_valid(offer_valid),
     .offer_payload(offer_payload),
-    .offer_ready(offer_ready),
+    .offer_side(offer_side),
+    .offer_entry(offer_entry),
+    .accept_first(accept_first),
+    .accept_second(accept_second),
     .reissue_ready(iq_reissue_ready),
+    .reissue_retry(iq_reissue_retry),
     .reissue_valid(iq_reissue_valid),
     .reissue_thread(iq_reissue_thread),
     .reissue_payload(iq_reissue_payload),
+    .take(take),
+    .take_bank(take_bank),
+    .take_entry(take_entry),
+    .relink_valid(relink_valid),
+    .relink_lane(relink_lane),
+    .relink_entry(relink_entry),
+    .relink(relink),
     .reissue_idle(reissue_idle)
   );
 

@@ -30,7 +30,6 @@ module rpl_list_bank (
   input  logic         read,
   input  logic [6:0]   read_addr,
   input  logic         held,
-  input  logic         send,
   input  logic [6:0]   current,
   input  logic [8:0]   write_stamp,
   output logic [16:0]  write_list,
@@ -38,6 +37,13 @@ module rpl_list_bank (
   output logic         park_upper,
   output logic         write_back,
   output logic         hold_back,
+
+  input  logic [1:0]   take,
+  input  logic [13:0]  take_entry,
+  input  logic         relink_valid,
+  input  logic [6:0]   relink_entry,
+  input  logic [127:0] relink_payload,
+  output logic         relink,
 
   output logic         mem_ce,
   output logic         mem_we,
@@ -136,40 +142,42 @@ module rpl_list_bank (
   logic [6:0]   next_free;
   logic [6:0]   free_count;
   logic [6:0]   free_count_next;
-  logic         release_valid;
-  logic [6:0]   release_addr;
+  logic [1:0]   release_valid;
+  logic [6:0]   release_addr [2];
 
   assign park = park_valid & |free_count & ~list_block;
   assign take_bit = park ? 127'd1 << next_free : '0;
-  assign release_bit = release_valid ? 127'd1 << release_addr : '0;
+  assign release_bit = (release_valid[0] ? 127'd1 << release_addr[0] : '0) | (release_valid[1] ? 127'd1 << release_addr[1] : '0);
   assign free_map_next = (free_map & ~take_bit) | release_bit;
-  assign free_count_next = free_count - 7'(park) + 7'(release_valid);
+  assign free_count_next = free_count - 7'(park) + 7'(release_valid[0]) + 7'(release_valid[1]);
 
   // any free entry will do, so the search always skips the entry on offer and a take only picks up its result.
   logic [6:0] free_after;
   logic [6:0] next_free_next;
 
   assign free_after = first_index({1'b1, free_map & ~(127'd1 << next_free)});
-  assign next_free_next = release_valid ? release_addr : free_after;
+  assign next_free_next = release_valid[0] ? release_addr[0] : (release_valid[1] ? release_addr[1] : free_after);
 
   always_ff @(posedge clk) begin
     if (init) begin
       free_map <= {{USABLE-1{1'b1}}, {LISTS{1'b0}}};
       next_free <= 7'(LISTS);
       free_count <= 7'(USABLE);
-      release_valid <= 1'b0;
+      release_valid <= '0;
     end else begin
       free_map <= free_map_next;
       if (park | ~|free_count) begin
         next_free <= next_free_next;
       end
       free_count <= free_count_next;
-      release_valid <= send;
+      release_valid <= take;
     end
   end
 
+  // an entry is freed when its micro-op is transferred, so a refused one still owns it
   always_ff @(posedge clk) begin
-    release_addr <= current;
+    release_addr[0] <= take_entry[6:0];
+    release_addr[1] <= take_entry[13:7];
   end
 
   // credits against picks not yet written
@@ -182,7 +190,7 @@ module rpl_list_bank (
   logic       room_ge3;
 
   assign pending_next = 2'(pick_now) + 2'(pick_d1) + 2'(pick_d2);
-  assign room_delta = 4'(release_valid) - 4'(park) - 4'(pending_next);
+  assign room_delta = 4'(release_valid[0]) + 4'(release_valid[1]) - 4'(park) - 4'(pending_next);
   assign room_next = {2'b00, free_count} + {{5{room_delta[3]}}, room_delta};
   assign room_positive = ~room_next[8];
 
@@ -198,8 +206,9 @@ module rpl_list_bank (
     end
   end
 
-  assign credit1 = pick_now ? room_ge2 : room_ge1;
-  assign credit2 = pick_now ? room_ge3 : room_ge2;
+  // a waiting relink stops new picks, so the parks in flight drain and the bank comes free for it
+  assign credit1 = (pick_now ? room_ge2 : room_ge1) & ~relink_valid;
+  assign credit2 = (pick_now ? room_ge3 : room_ge2) & ~relink_valid;
 
   // list state
   logic [6:0]  tail [LISTS];
@@ -243,25 +252,28 @@ module rpl_list_bank (
   assign read_pending = read_mask & outstanding;
   assign back_fill = lowest(read_pending);
   assign hold_back = |read_pending;
-  assign write_back = held & hold_back & ~park & ~list_block;
+  assign relink = relink_valid & ~park;
+  assign write_back = held & hold_back & ~park & ~relink & ~list_block;
 
   assign back_tail = first_entry({16'd0, read_pending}, tree_tail);
 
   // memory port
   // a write-back copies the payload straight from rd_out, which holds until the next read of this bank.
-  assign mem_ce = park | write_back | read;
-  assign mem_we = park | write_back;
-  assign mem_addr = park ? park_tail : (write_back ? back_tail : read_addr);
+  // a relink writes the refused payload into the always-ready tail, and its old entry becomes the new tail
+  assign mem_ce = park | relink | write_back | read;
+  assign mem_we = park | relink | write_back;
+  assign mem_addr = park ? park_tail : (relink ? tail[READY_LIST] : (write_back ? back_tail : read_addr));
   assign mem_wdata[159:151] = write_stamp;
   assign mem_wdata[150:0] = park ? {park_pending & ~park_fill, next_free, park_payload}
-                                 : {read_mask & ~back_fill, current, read_payload};
+                                 : (relink ? {16'd0, relink_entry, relink_payload}
+                                           : {read_mask & ~back_fill, current, read_payload});
 
   // list update
   logic [6:0]  write_entry;
   logic [16:0] taken;
 
-  assign write_list = ({LISTS{park}} & park_list) | ({LISTS{write_back}} & {1'b0, back_fill});
-  assign write_entry = park ? next_free : current;
+  assign write_list = ({LISTS{park}} & park_list) | ({LISTS{relink}} & {1'b1, 16'd0}) | ({LISTS{write_back}} & {1'b0, back_fill});
+  assign write_entry = park ? next_free : (relink ? relink_entry : current);
   assign taken = {LISTS{start}} & pair;
 
   always_ff @(posedge clk) begin
@@ -314,7 +326,7 @@ module rpl_list_bank (
     end
   end
 
-  assign idle = (free_count == 7'(USABLE)) & ~park_valid & ~release_valid;
+  assign idle = (free_count == 7'(USABLE)) & ~park_valid & ~|release_valid;
   assign error = park_valid & ~park;
 
   // no list takes a write in the cycle that detaches it

@@ -25,9 +25,22 @@ module rpl_list_manager (
   output logic [639:0] mem_wdata,
   input  logic [639:0] mem_rdata,
 
-  output logic [1:0]   offer_valid,
-  output logic [255:0] offer_payload,
-  input  logic [1:0]   offer_ready,
+  output logic [1:0]   walk_busy,
+  output logic [3:0]   offer_valid,
+  output logic [511:0] offer_payload,
+  output logic [3:0]   offer_side,
+  output logic [27:0]  offer_entry,
+  input  logic [1:0]   accept_first,
+  input  logic [1:0]   accept_second,
+
+  input  logic [1:0]   take,
+  input  logic [3:0]   take_bank,
+  input  logic [13:0]  take_entry,
+  input  logic [3:0]   relink_valid,
+  input  logic [3:0]   relink_lane,
+  input  logic [27:0]  relink_entry,
+  input  logic [255:0] lane_payload,
+  output logic [3:0]   relink,
 
   output logic         lists_idle,
   output logic         error_payload,
@@ -160,7 +173,6 @@ module rpl_list_manager (
   logic [3:0]   read;
   logic [6:0]   read_addr [4];
   logic [3:0]   held;
-  logic [3:0]   send;
   logic [6:0]   current [4];
   logic [8:0]   write_stamp [4];
   logic [16:0]  write_list [4];
@@ -172,6 +184,11 @@ module rpl_list_manager (
   logic [3:0]   bank_error;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [1:0] bank_take;
+
+    assign bank_take[0] = take[0] & (take_bank[1:0] == 2'(b));
+    assign bank_take[1] = take[1] & (take_bank[3:2] == 2'(b));
+
     rpl_list_bank u_bank (
       .clk              (clk),
       .rst              (rst),
@@ -199,7 +216,6 @@ module rpl_list_manager (
       .read             (read[b]),
       .read_addr        (read_addr[b]),
       .held             (held[b]),
-      .send             (send[b]),
       .current          (current[b]),
       .write_stamp      (write_stamp[b]),
       .write_list       (write_list[b]),
@@ -207,6 +223,12 @@ module rpl_list_manager (
       .park_upper       (park_upper[b]),
       .write_back       (write_back[b]),
       .hold_back        (hold_back[b]),
+      .take             (bank_take),
+      .take_entry       (take_entry),
+      .relink_valid     (relink_valid[b]),
+      .relink_entry     (relink_entry[7*b +: 7]),
+      .relink_payload   (relink_lane[b] ? lane_payload[255:128] : lane_payload[127:0]),
+      .relink           (relink[b]),
       .mem_ce           (mem_ce[b]),
       .mem_we           (mem_we[b]),
       .mem_addr         (mem_addr[7*b +: 7]),
@@ -240,17 +262,21 @@ module rpl_list_manager (
       .park_upper       (park_upper[2*t +: 2]),
       .write_back       (write_back[2*t +: 2]),
       .hold_back        (hold_back[2*t +: 2]),
+      .relink           (relink[2*t +: 2]),
       .write_list       ({write_list[2*t+1], write_list[2*t]}),
       .read             (read[2*t +: 2]),
       .read_addr        (thread_read_addr),
       .held             (held[2*t +: 2]),
-      .send             (send[2*t +: 2]),
       .current          (thread_current),
       .write_stamp      (thread_write_stamp),
       .mem_rdata        (mem_rdata[320*t +: 320]),
-      .offer_valid      (offer_valid[t]),
-      .offer_payload    (offer_payload[128*t +: 128]),
-      .offer_ready      (offer_ready[t])
+      .busy             (walk_busy[t]),
+      .offer_valid      (offer_valid[2*t +: 2]),
+      .offer_payload    (offer_payload[256*t +: 256]),
+      .offer_side       (offer_side[2*t +: 2]),
+      .offer_entry      (offer_entry[14*t +: 14]),
+      .accept_first     (accept_first[t]),
+      .accept_second    (accept_second[t])
     );
 
     for (genvar s = 0; s < 2; s++) begin : g_side

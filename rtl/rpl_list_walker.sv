@@ -15,18 +15,22 @@ module rpl_list_walker (
   input  logic [1:0]   park_upper,
   input  logic [1:0]   write_back,
   input  logic [1:0]   hold_back,
+  input  logic [1:0]   relink,
   input  logic [33:0]  write_list,
   output logic [1:0]   read,
   output logic [13:0]  read_addr,
   output logic [1:0]   held,
-  output logic [1:0]   send,
   output logic [13:0]  current,
   output logic [17:0]  write_stamp,
   input  logic [319:0] mem_rdata,
 
-  output logic         offer_valid,
-  output logic [127:0] offer_payload,
-  input  logic         offer_ready
+  output logic         busy,
+  output logic [1:0]   offer_valid,
+  output logic [255:0] offer_payload,
+  output logic [1:0]   offer_side,
+  output logic [13:0]  offer_entry,
+  input  logic         accept_first,
+  input  logic         accept_second
 );
 
   // bits above the lowest set bit
@@ -103,16 +107,34 @@ module rpl_list_walker (
   end
 
   // merge the two banks, older stamp first
-  // the offer takes its payload straight from rd_out, which holds until the next read of that bank.
+  // an entry goes only when the other bank holds no older one still to send or write back. the offers take their
+  // payloads straight from rd_out, which holds until the next read of that bank.
   logic       first_older;
   logic [1:0] candidate;
+  logic [1:0] first;
+  logic [1:0] send;
+  logic       first_side;
 
   assign first_older = older(read_stamp[0], read_stamp[1]);
-  assign candidate[0] = held[0] & ~hold_back[0] & (exhausted[1] | (held[1] & first_older));
-  assign candidate[1] = held[1] & ~hold_back[1] & (exhausted[0] | (held[0] & ~first_older));
-  assign offer_valid = |candidate & ~list_block;
-  assign offer_payload = candidate[1] ? read_payload[1] : read_payload[0];
-  assign send = candidate & {2{offer_ready & ~list_block}};
+  assign candidate[0] = held[0] & ~hold_back[0] & (exhausted[1] | (held[1] & (first_older | ~hold_back[1])));
+  assign candidate[1] = held[1] & ~hold_back[1] & (exhausted[0] | (held[0] & (~first_older | ~hold_back[0])));
+  assign first[0] = candidate[0] & (~candidate[1] | first_older);
+  assign first[1] = candidate[1] & ~first[0];
+  assign first_side = first[1];
+
+  assign busy = ~&exhausted;
+  assign offer_valid[0] = |candidate & ~list_block;
+  assign offer_valid[1] = &candidate & ~list_block;
+  assign offer_payload[127:0] = first_side ? read_payload[1] : read_payload[0];
+  assign offer_payload[255:128] = first_side ? read_payload[0] : read_payload[1];
+  assign offer_side = {~first_side, first_side};
+  assign offer_entry = first_side ? {entry[0], entry[1]} : {entry[1], entry[0]};
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      send[s] = candidate[s] & (first[s] ? accept_first : accept_second) & ~list_block;
+    end
+  end
 
   // bank access
   // the next pair starts in the cycle that sends the last entry only when the other bank is already done, which
@@ -122,9 +144,9 @@ module rpl_list_walker (
   logic [1:0] last_sent;
 
   assign consume = send | write_back;
-  assign bank_free = ~park & ~write_back & {2{~list_block}};
-  assign last_sent[0] = held[0] & ~more[0] & ~hold_back[0] & offer_ready & exhausted[1];
-  assign last_sent[1] = held[1] & ~more[1] & ~hold_back[1] & offer_ready & exhausted[0];
+  assign bank_free = ~park & ~relink & ~write_back & {2{~list_block}};
+  assign last_sent[0] = held[0] & ~more[0] & ~hold_back[0] & accept_first & exhausted[1];
+  assign last_sent[1] = held[1] & ~more[1] & ~hold_back[1] & accept_first & exhausted[0];
   assign start = (&exhausted | |last_sent) & pair_valid & ~list_block;
 
   always_comb begin
@@ -175,7 +197,7 @@ module rpl_list_walker (
   // stamps, counted per list pair
   // the entries of one walk were written one after another into the pair and number at most 222, so their stamps
   // span less than 256 and the compare modulo 512 stays exact however long a fill is outstanding. a count per
-  // thread would not. in one cycle parks go before write-backs and the lower lane first.
+  // thread would not. in one cycle parks go before write-backs and relinks, the lower lane and the even bank first.
   logic [8:0] pair_stamp [17];
   logic [8:0] base [2];
   logic [8:0] stamp [2];
@@ -183,8 +205,8 @@ module rpl_list_walker (
   logic [1:0] second;
   logic       same_list;
 
-  assign second[0] = (park[0] & park[1] & park_upper[0]) | (write_back[0] & park[1]);
-  assign second[1] = (park[0] & park[1] & park_upper[1]) | (write_back[1] & (park[0] | write_back[0]));
+  assign second[0] = (park[0] & park[1] & park_upper[0]) | ((write_back[0] | relink[0]) & park[1]);
+  assign second[1] = (park[0] & park[1] & park_upper[1]) | (write_back[1] & (park[0] | write_back[0])) | (relink[1] & (park[0] | relink[0]));
   assign same_list = |(write_list[16:0] & write_list[33:17]);
 
   always_comb begin

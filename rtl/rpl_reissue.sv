@@ -4,65 +4,134 @@ module rpl_reissue (
   input  logic         scan_en,
   input  logic         reissue_block,
 
-  input  logic [1:0]   offer_valid,
-  input  logic [255:0] offer_payload,
-  output logic [1:0]   offer_ready,
+  input  logic [1:0]   walk_busy,
+  input  logic [3:0]   offer_valid,
+  input  logic [511:0] offer_payload,
+  input  logic [3:0]   offer_side,
+  input  logic [27:0]  offer_entry,
+  output logic [1:0]   accept_first,
+  output logic [1:0]   accept_second,
 
   input  logic [1:0]   reissue_ready,
+  input  logic [1:0]   reissue_retry,
   output logic [1:0]   reissue_valid,
   output logic [1:0]   reissue_thread,
   output logic [255:0] reissue_payload,
 
+  output logic [1:0]   take,
+  output logic [3:0]   take_bank,
+  output logic [13:0]  take_entry,
+  output logic [3:0]   relink_valid,
+  output logic [3:0]   relink_lane,
+  output logic [27:0]  relink_entry,
+  input  logic [3:0]   relink,
+
   output logic         reissue_idle
 );
 
-  // lane of each thread
-  // a thread stays on one lane while it has a micro-op there, so its transfers keep the offer order and it never
-  // shows on both lanes at once. with both lanes empty, thread 0 avoids a lane that was not ready in the last cycle.
-  logic [1:0] ready_seen;
-  logic       swap;
+  // lane state, each lane an offer and two micro-ops behind it
+  logic [1:0] occupied;
+  logic [1:0] refused;
   logic [1:0] skid_valid [2];
   logic [1:0] room;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_seen <= '0;
-    end else begin
-      ready_seen <= reissue_ready;
-    end
-  end
-
-  assign swap = reissue_valid[0] ? reissue_thread[0] : (reissue_valid[1] ? ~reissue_thread[1] : ~ready_seen[0] & ready_seen[1]);
+  logic [1:0] out_side;
+  logic [6:0] out_entry [2];
+  logic [1:0] lane_bank [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       room[l] = ~skid_valid[l][1];
+      lane_bank[l] = {reissue_thread[l], out_side[l]};
     end
   end
 
-  assign offer_ready[0] = (swap ? room[1] : room[0]) & ~reissue_block;
-  assign offer_ready[1] = (swap ? room[0] : room[1]) & ~reissue_block;
+  // lanes for each thread
+  // with both threads walking, each sends one micro-op a cycle and lane 0 alternates between them. a thread
+  // walking alone sends two, the older into lane 0.
+  logic       both;
+  logic       alone;
+  logic       turn;
+  logic [1:0] source_thread;
+  logic [1:0] source_second;
+
+  assign both = &walk_busy;
+  assign alone = walk_busy[1];
+  assign source_thread[0] = both ? turn : alone;
+  assign source_thread[1] = both ? ~turn : alone;
+  assign source_second[0] = 1'b0;
+  assign source_second[1] = ~both & room[0];
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      accept_first[t] = (both ? (t[0] == turn ? room[0] : room[1]) : |room) & ~reissue_block;
+      accept_second[t] = ~both & &room & ~reissue_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= 1'b0;
+    end else if (both) begin
+      turn <= ~turn;
+    end
+  end
+
+  // transfers, refusals and relinks
+  logic [1:0] refuse;
+  logic [1:0] relink_done;
+  logic [1:0] pop;
+  logic [3:0] request [2];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      take[l] = reissue_valid[l] & reissue_ready[l];
+      refuse[l] = reissue_valid[l] & ~reissue_ready[l] & reissue_retry[l];
+      request[l] = refused[l] ? 4'd1 << lane_bank[l] : 4'd0;
+    end
+  end
+
+  assign relink_done[0] = refused[0] & relink[lane_bank[0]];
+  assign relink_done[1] = refused[1] & relink[lane_bank[1]] & ~request[0][lane_bank[1]];
+  assign pop = take | relink_done;
+
+  assign take_bank = {lane_bank[1], lane_bank[0]};
+  assign take_entry = {out_entry[1], out_entry[0]};
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      relink_valid[b] = request[0][b] | request[1][b];
+      relink_lane[b] = ~request[0][b];
+      relink_entry[7*b +: 7] = request[0][b] ? out_entry[0] : out_entry[1];
+    end
+  end
 
   // lanes
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic         thread;
+    logic         second;
     logic         push;
-    logic         pop;
     logic [127:0] incoming;
+    logic [8:0]   incoming_tag;
     logic [127:0] output_payload;
+    logic [8:0]   output_tag;
     logic [127:0] skid_first;
+    logic [8:0]   skid_first_tag;
     logic [127:0] skid_second;
+    logic [8:0]   skid_second_tag;
+    logic         occupied_next;
+    logic         refused_next;
     logic [2:0]   enable;
     logic [2:0]   gated_clk;
 
-    assign thread = swap ^ l[0];
-    assign push = offer_valid[thread] & offer_ready[thread];
-    assign pop = reissue_valid[l] & reissue_ready[l];
-    assign incoming = offer_payload[128*thread +: 128];
+    assign thread = source_thread[l];
+    assign second = source_second[l];
+    assign push = offer_valid[2*thread+second] & room[l] & ~reissue_block;
+    assign incoming = offer_payload[256*thread+128*second +: 128];
+    assign incoming_tag = {thread, offer_side[2*thread+second], offer_entry[14*thread+7*second +: 7]};
 
-    assign enable[0] = (pop & (skid_valid[l][0] | push)) | (~reissue_valid[l] & push) | rst;
-    assign enable[1] = (pop & (skid_valid[l][1] | (skid_valid[l][0] & push))) | (~pop & reissue_valid[l] & ~skid_valid[l][0] & push) | rst;
-    assign enable[2] = (~pop & skid_valid[l][0] & ~skid_valid[l][1] & push) | rst;
+    assign enable[0] = (pop[l] & (skid_valid[l][0] | push)) | (~occupied[l] & push) | rst;
+    assign enable[1] = (pop[l] & (skid_valid[l][1] | (skid_valid[l][0] & push))) | (~pop[l] & occupied[l] & ~skid_valid[l][0] & push) | rst;
+    assign enable[2] = (~pop[l] & skid_valid[l][0] & ~skid_valid[l][1] & push) | rst;
 
     for (genvar r = 0; r < 3; r++) begin : g_gate
       rpl_clock_gate u_gate (
@@ -75,39 +144,56 @@ module rpl_reissue (
 
     always_ff @(posedge gated_clk[0]) begin
       output_payload <= skid_valid[l][0] ? skid_first : incoming;
+      output_tag <= skid_valid[l][0] ? skid_first_tag : incoming_tag;
     end
 
     always_ff @(posedge gated_clk[1]) begin
       skid_first <= skid_valid[l][1] ? skid_second : incoming;
+      skid_first_tag <= skid_valid[l][1] ? skid_second_tag : incoming_tag;
     end
 
     always_ff @(posedge gated_clk[2]) begin
       skid_second <= incoming;
+      skid_second_tag <= incoming_tag;
     end
 
     assign reissue_payload[128*l +: 128] = output_payload;
+    assign reissue_thread[l] = output_tag[8];
+    assign out_side[l] = output_tag[7];
+    assign out_entry[l] = output_tag[6:0];
+
+    // a refused offer leaves the port at once and stays in the lane until its bank has relinked it
+    always_comb begin
+      occupied_next = occupied[l];
+      if (push & ~pop[l]) begin
+        occupied_next = 1'b1;
+      end
+      if (pop[l] & ~push) begin
+        occupied_next = skid_valid[l][0];
+      end
+      refused_next = refuse[l] | (refused[l] & ~relink_done[l]);
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
+        occupied[l] <= 1'b0;
+        refused[l] <= 1'b0;
         reissue_valid[l] <= 1'b0;
         skid_valid[l] <= '0;
-        reissue_thread[l] <= l[0];
       end else begin
-        if (push & ~pop) begin
-          reissue_valid[l] <= 1'b1;
-          skid_valid[l] <= {skid_valid[l][0], reissue_valid[l]};
+        occupied[l] <= occupied_next;
+        refused[l] <= refused_next;
+        reissue_valid[l] <= occupied_next & ~refused_next;
+        if (push & ~pop[l]) begin
+          skid_valid[l] <= {skid_valid[l][0], occupied[l]};
         end
-        if (pop & ~push) begin
-          reissue_valid[l] <= skid_valid[l][0];
+        if (pop[l] & ~push) begin
           skid_valid[l] <= {1'b0, skid_valid[l][1]};
-        end
-        if (push) begin
-          reissue_thread[l] <= thread;
         end
       end
     end
   end
 
-  assign reissue_idle = ~|reissue_valid;
+  assign reissue_idle = ~|occupied;
 
 endmodule
