@@ -2,7 +2,7 @@
 """Write the supply feed points of the bump array for the IR drop check.
 
 Bumps sit on a 50 um array centred on the die, VDD and VSS in a checkerboard with VDD at the
-centre. Each bump is a 20 um square pad, fed where its own rail's M9 straps pass under it, so a
+centre (the signed-off phase) or, with --centre VSS, the other phase. Each bump is a 20 um square pad, fed where its own rail's M9 straps pass under it, so a
 pad becomes points along each such strap across the pad.
 """
 
@@ -46,15 +46,16 @@ def read_def(path):
     return box, straps
 
 
-def feed_points(box, straps, layer, pitch, pad, step):
+def feed_points(box, straps, layer, pitch, pad, step, centre_rail):
     x_low, y_low, x_high, y_high = box
     centre = ((x_low + x_high) / 2, (y_low + y_high) / 2)
     reach = [math.ceil(((high - low) / 2 + pad / 2) / pitch) for low, high in ((x_low, x_high), (y_low, y_high))]
     found = {rail: [] for rail in RAILS}
     bumps = {rail: 0 for rail in RAILS}
+    order = RAILS if centre_rail == RAILS[0] else RAILS[::-1]
     for column in range(-reach[0], reach[0] + 1):
         for row in range(-reach[1], reach[1] + 1):
-            rail = RAILS[(column + row) % 2]
+            rail = order[(column + row) % 2]
             middle = (centre[0] + column * pitch, centre[1] + row * pitch)
             under = []
             for name, x0, y0, x1, y1, _ in straps[rail]:
@@ -83,6 +84,7 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch in um")
     parser.add_argument("--pad", type=float, default=20.0, help="pad side in um")
+    parser.add_argument("--centre", choices=RAILS, default="VDD", help="rail of the bump at the die's centre")
     parser.add_argument("--step", type=float, default=5.0, help="spacing of the points along a strap in um")
     args = parser.parse_args()
 
@@ -90,13 +92,13 @@ def main():
     for rail in RAILS:
         if not any(strap[0] == args.layer for strap in straps[rail]):
             sys.exit(f"{args.layout}: {rail} has no {args.layer} straps")
-    found, bumps = feed_points(box, straps, args.layer, args.pitch, args.pad, args.step)
+    found, bumps = feed_points(box, straps, args.layer, args.pitch, args.pad, args.step, args.centre)
     for rail in RAILS:
         if not found[rail]:
             sys.exit(f"no {rail} bump lies over a {rail} strap")
 
     lines = [f"# from {args.layout} by flow/bumps.py: {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps "
-             f"on a {args.pitch:g} um array centred on the {box[2] - box[0]:g} x {box[3] - box[1]:g} um die", "[power.sources]"]
+             f"on a {args.pitch:g} um array centred on the {box[2] - box[0]:g} x {box[3] - box[1]:g} um die, {args.centre} at the centre", "[power.sources]"]
     for rail in RAILS:
         lines.append(f"{rail} = [")
         lines += [f'  ["{args.layer}", {x:.3f}, {y:.3f}],' for x, y in found[rail]]
