@@ -76,6 +76,34 @@ check-skew-bad:
 check-ir:
 	python3 scripts/check_ir.py --out $(SIGNOFF_OUT)
 
+# one picture per rail from the same solution, on the layout that the run judged
+PYTHON_EXE ?= python3
+IR_MAP_DEF ?= $(CHECK_DEF)
+IR_MAP_DIR ?= doc/images
+IR_MAP_PHASE ?= VDD bump at the centre
+
+ir-maps:
+	$(call check_inputs,$(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(IR_MAP_DEF))
+	mkdir -p $(IR_MAP_DIR)
+	for rail in VDD VSS; do \
+	  $(PYTHON_EXE) flow/ir_map.py --out $(SIGNOFF_OUT) --def $(IR_MAP_DEF) --rail $$rail \
+	    --png $(IR_MAP_DIR)/ir_virus_$$(echo $$rail | tr A-Z a-z).png --title "$(IR_MAP_DEF), $(IR_MAP_PHASE)" || exit 1; \
+	done
+
+# The other bump phase, VSS at the centre, judged by the same check. The run solves both rails after its own
+# power run, and at two jobs it took about 15 minutes and up to 14 GB.
+IR_PHASE_DIR ?= build/ir_phase
+IR_PHASE_OUT ?= build/signoff_ir_vss_centre
+
+ir-phase: $(BUMP_DEF) flow/bumps.py
+	mkdir -p $(IR_PHASE_DIR)
+	python3 flow/bumps.py --def $(BUMP_DEF) --centre VSS --out $(IR_PHASE_DIR)/power_sources_vss_centre.toml
+	signoff run signoff/novara_rpl_vss_centre.toml -D layout=$(patsubst %/,%,$(dir $(BUMP_DEF))) \
+	  --only ir --out $(IR_PHASE_OUT) -j 1
+	python3 scripts/check_ir.py --out $(IR_PHASE_OUT)
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(IR_PHASE_OUT) IR_MAP_DEF=$(BUMP_DEF) \
+	  IR_MAP_DIR=$(IR_PHASE_DIR) IR_MAP_PHASE="VSS bump at the centre"
+
 check-ir-bad:
 	mkdir -p $(CHECKS_DIR)
 	! python3 scripts/check_ir.py --out tests/cases/check_ir_bad > $(CHECKS_DIR)/ir_bad.txt
@@ -154,5 +182,5 @@ checks: check-util check-slvt check-skew check-ir scan-sim bist-sim x-reset
 
 checks-bad: check-util-bad check-slvt-bad check-skew-bad check-ir-bad scan-sim-bad bist-sim-bad x-reset-bad
 
-.PHONY: check-util check-util-bad check-slvt check-slvt-bad check-skew check-skew-bad check-ir check-ir-bad \
+.PHONY: check-util check-util-bad check-slvt check-slvt-bad check-skew check-skew-bad check-ir check-ir-bad ir-maps ir-phase \
   scan-sim scan-sim-bad bist-sim bist-sim-bad x-reset x-reset-bad checks checks-bad
