@@ -64,6 +64,18 @@ doc/images/placement.png: $(PLACE_DIR)/checks.txt flow/picture.tcl flow/png_pale
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 	python3 flow/png_palette.py $(PLACE_DIR)/placement_full.png $@
 
+# units, macros and pin bands of the routed layout, drawn with KLayout's view
+PYTHON_EXE ?= python3
+UNITS_DEF ?= $(ROUTE_DIR)/novara_rpl.def
+UNITS_NETLIST ?= $(ROUTE_DIR)/novara_rpl.v
+UNITS_TITLE ?= routed layout $(UNITS_DEF)
+
+picture-units:
+	mkdir -p build doc/images
+	$(PYTHON_EXE) flow/floorplan_map.py --def $(UNITS_DEF) --netlist $(UNITS_NETLIST) --lef $(LAYOUT_LEFS) \
+	  --png build/floorplan_units_full.png --title "$(UNITS_TITLE)"
+	python3 flow/png_palette.py build/floorplan_units_full.png doc/images/floorplan_units.png
+
 check-layout: $(PLACE_DIR)/checks.txt
 	python3 scripts/check_layout.py --def $(PLACE_DIR)/novara_rpl_detail_place.def \
 	  --config flow/config.mk --lef $(LAYOUT_LEFS)
@@ -79,4 +91,4 @@ check-layout-bad:
 
 FORCE:
 
-.PHONY: floorplan place picture check-layout check-layout-bad FORCE
+.PHONY: floorplan place picture picture-units check-layout check-layout-bad FORCE
