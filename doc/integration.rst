@@ -28,6 +28,41 @@ and swaps the rails over it. An array that is merely offset also breaks the
 sign-off. At an offset of (25, 35) um only three bumps of one rail land on the
 block, and the drop above M7 rises from about 1.0% to 1.7% of the supply.
 
+The other phase, with a VSS bump at the centre, was solved on the routed
+layout of the revised SRAM clock feed with the same power and the same check
+(``make ir-phase``). It also meets 3% at 1.25 times virus power, because the
+drop mostly swaps rails with the phase.
+
+.. list-table:: Worst instance drop, percent of 0.63 V
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - bump at the centre
+     - rail
+     - virus power
+     - 1.25 times
+   * - VDD (signed off)
+     - VDD
+     - 1.75
+     - 2.18
+   * - VDD (signed off)
+     - VSS
+     - 1.36
+     - 1.70
+   * - VSS
+     - VDD
+     - 1.40
+     - 1.75
+   * - VSS
+     - VSS
+     - 1.69
+     - 2.11
+
+A pitch that is an odd multiple of 50 um would therefore hold the IR limit.
+The rule of 100 um stands until the sign-off configuration covers both
+phases, because only the VDD phase is signed off and the result must be
+repeated on the final layout.
+
 Sign-off treats each bump as an ideal source. The drop in the bumps and the
 package adds to the block's drop and is not part of its budget.
 
