@@ -95,7 +95,8 @@ ir-maps:
 IR_PHASE_DIR ?= build/ir_phase
 IR_PHASE_OUT ?= build/signoff_ir_vss_centre
 
-ir-phase: $(BUMP_DEF) flow/bumps.py
+ir-phase:
+	$(call check_inputs,$(BUMP_DEF))
 	mkdir -p $(IR_PHASE_DIR)
 	python3 flow/bumps.py --def $(BUMP_DEF) --centre VSS --out $(IR_PHASE_DIR)/power_sources_vss_centre.toml
 	signoff run signoff/novara_rpl_vss_centre.toml -D layout=$(patsubst %/,%,$(dir $(BUMP_DEF))) \
