@@ -7,7 +7,7 @@ recomputed, and only faults with a failing case were kept. These are DR-1
 to DR-14. The interface specification, which adds detail to the plan and
 changes part of it, was then reviewed in the same way, which gave R2-1 to
 R2-6. Their fixes stand in the specification and in the integration notes,
-except for R2-2, which is open.
+R2-2 was closed by a later change of the ports (L-1).
 
 Each finding names the run or check that covers it. The status tells how the
 case is closed: closed by design (the case cannot arise and a check confirms
@@ -204,12 +204,10 @@ Second review
        an earlier fill. They take the issue queue's two reserved entries, and
        P can never enter.
      - serious
-     - None. Order between list pairs is free, and a consumer whose other
-       producer never woke it cannot be ordered behind that producer by any
-       list rule. A port through which the issue queue could hand a reissued
-       micro-op back would be needed.
-     - the message model's counterexample
-     - open
+     - No list order prevents it. Fixed at the port by L-1 below: the issue
+       queue refuses what cannot issue, and the unit relinks it.
+     - see L-1
+     - see L-1
    * - R2-3
      - In a loop such as ``sum += a[i]`` each add is woken by the one before,
        so the chain's wake depth passes 15. A 4-bit depth wraps or
@@ -253,6 +251,171 @@ Second review
        100 um in both directions.
      - integration notes, ir check with sources generated from that rule
      - closed by design
+
+Review of the landed design
+---------------------------
+
+The design as frozen at the first RTL freeze was reviewed against the
+requirements once its layout had passed sign-off. The three findings below
+reopened the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - L-1
+     - R2-2 stays open in the frozen design. P is parked on a later fill,
+       C1 and C2 are reissued first and take the two reserved entries while
+       the rest of the issue queue is full, and ``iq_reissue_ready`` stays
+       low for ever.
+     - serious
+     - A per-lane ``iq_reissue_retry`` lets the issue queue refuse an offer.
+       The unit keeps the micro-op and its bank entry and appends it to its
+       bank's always-ready list with a new stamp, so progress never rests on
+       reissue order. The reserve holds only micro-ops that can issue, by a
+       transitive rule (interface specification, Fill return and reissue,
+       and Obligations of the issue queue).
+     - message model with the refusal rule (no deadlock, every parked
+       micro-op reissued) and its variant without it, which deadlocks;
+       ``long_chain`` (the model's counterexample), ``random`` and ``virus``
+       with refusals
+     - covered by a run
+   * - L-2
+     - A fill of one thread drains at one micro-op a cycle, because each
+       thread offered at most one a cycle. The workload reached two a cycle
+       only with both threads draining.
+     - moderate
+     - A thread sends one entry from each bank a cycle, the older into
+       lane 0, and a thread walking alone fills both lanes.
+     - ``workload`` (``thread_reissue_per_cycle``), sign-off goal
+     - covered by a run
+   * - L-3
+     - Mutants 8, 26, 27 and 107 of the sign-off draw survived the bench.
+     - minor
+     - 8 and 26 get directed tests (a BIST start written while the core is
+       held in reset, three rows of one age around the picker's window).
+       27 and 107 change no port (see `Mutants without a port effect`_).
+     - ``resets``, ``hazards``
+     - covered by a run
+
+Review of the reissue change
+----------------------------
+
+The changed specification for L-1 and L-2 was reviewed before its RTL was
+written, in ordinary operation, at the limits of banks, lanes and stamps,
+at BIST and reset, and against the budgets. Each finding was fixed in the
+specification before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R3-1
+     - Q waits on a later fill, its consumer P is taken into an ordinary
+       entry, and P's consumers C1 and C2 count as able to issue because P
+       is in the queue. They take the reserve, Q is refused each time it
+       comes back, and the thread hangs as in R2-2.
+     - serious
+     - A micro-op can issue only if each source is written or its producer
+       is in the queue, not cancelled, and can issue by the same rule.
+     - message model (bounded issue queue), ``long_chain``
+     - covered by a run
+   * - R3-2
+     - If a walk of the always-ready pair ran until the list was empty,
+       consumers refused and relinked onto it would keep it from emptying,
+       and their producer's detached fill pair would never get its turn.
+     - serious
+     - A walk covers exactly the entries present when it starts, and ready
+       pairs are walked in round robin (fill IDs 0 to 15, then
+       always-ready).
+     - message model, ``long_chain``
+     - covered by a run
+   * - R3-3
+     - A write-back onto fill *g* waits behind parks and a relink while *g*
+       returns. Written after the detach, it would join *g*'s new empty
+       list and wait for a later use of the ID.
+     - serious
+     - Whether a fill has returned is judged when the entry is sent or
+       written back, from the cycle after the fill, as for parks.
+     - ``double_miss``, ``fill_reuse``
+     - covered by a run
+   * - R3-4
+     - Two refusals of one bank in cycle *n* during a pick burst are
+       written in *n* + 5 and *n* + 6, later than the stated *n* + 4,
+       because the pick shown in *n* + 1 was decided before the refusal.
+     - moderate
+     - Picks shown from *n* + 2 avoid the bank, lane 0's relink is written
+       by *n* + 5 and lane 1's by *n* + 6, and the thread is picked at most
+       one entry a cycle meanwhile.
+     - ``hazards`` (retry with a park write on one bank)
+     - covered by a run
+   * - R3-5
+     - A relinked record that kept a stale mask bit would be written back
+       onto a reused fill ID.
+     - moderate
+     - A relink writes an empty mask.
+     - ``fill_reuse`` with a refusal
+     - covered by a run
+   * - R3-6
+     - The fill-to-reissue bound of five cycles rested on "without
+       contention", which relinks and lane backlogs break.
+     - moderate
+     - Contention is defined in the specification, and the bench's
+       measurement follows it.
+     - every run (``fill_to_reissue_cycles``)
+     - covered by a run
+   * - R3-7
+     - The promise of stamp order while ready is held at 1 fails when a
+       lane still holds micro-ops from an earlier stall.
+     - moderate
+     - The promise holds only if ready has been 1 on both lanes since both
+       lanes were last empty.
+     - reference model order check
+     - covered by a run
+   * - R3-8
+     - One thread's offer held unanswered blocks the other thread's
+       micro-ops queued behind it in the lane, and the answer bound had no
+       figure.
+     - moderate
+     - The issue queue answers every offer within 32 cycles. The coupling
+       between threads in one lane is accepted and stated.
+     - bench answer bound
+     - covered by a run
+   * - R3-9
+     - The models chapter, the plan, the integration notes and the bench
+       still described one offer a thread and the old reserve duty.
+     - moderate
+     - Updated with the change.
+     - documents, ``make model``
+     - closed by design
+   * - R3-10
+     - Two relinks in one cycle take stamps by bank, so a refused consumer
+       can come back ahead of its producer and be refused again.
+     - minor
+     - None. It costs refusals, never progress, and ordering by the old
+       stamps would put a compare into the bank's write path.
+     - ``long_chain``
+     - accepted
+   * - R3-11
+     - Refusals can split a later pair unevenly between the banks, and the
+       one-thread rate of two a cycle then falls.
+     - minor
+     - The conditions under which one thread reaches two a cycle are stated
+       in the specification.
+     - ``workload`` (``thread_reissue_per_cycle``)
+     - covered by a run
 
 Mutants without a port effect
 -----------------------------

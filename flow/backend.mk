@@ -36,6 +36,11 @@ CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/route_report.tcl
 ROUTE_SCRIPTS := flow/route_global.tcl flow/route_detail.tcl flow/route_fill.tcl
 ECO_SCRIPTS := flow/eco_fix.tcl
 
+# sign-off reads the picker's paths up to 15 ps better than the flow, but the clock trees of the matrix groups
+# and of the picker differ by up to 70 ps between draws, so the last repair keeps setup and hold margins in hand
+ECO_SETUP_MARGIN ?= 40
+ECO_HOLD_MARGIN ?= 14
+
 # timing of a stage: $(1) flow call, $(2) stage, $(3) database, $(4) parasitics, $(5) folder
 # one session for each mode and corner, side by side
 define stage_timing
@@ -94,9 +99,10 @@ $(ROUTE_DIR)/novara_rpl_route.odb: $(ROUTE_DIR)/novara_rpl_grt.odb
 	cp $(ROUTE_RESULTS)/5_route.odb $@
 
 # last setup and hold misses, mended on the routed database
-$(ROUTE_DIR)/novara_rpl_eco.odb: $(ROUTE_DIR)/novara_rpl_route.odb $(ECO_SCRIPTS)
+$(ROUTE_DIR)/novara_rpl_eco.odb: $(ROUTE_DIR)/novara_rpl_route.odb $(ECO_SCRIPTS) flow/backend.mk
 	cp $(ROUTE_DIR)/novara_rpl_route.odb $(ROUTE_RESULTS)/5_route.odb
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco > $(ROUTE_DIR)/eco.log 2>&1 || \
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > $(ROUTE_DIR)/eco.log 2>&1 || \
 	  { tail -40 $(ROUTE_DIR)/eco.log; exit 1; }
 	grep "^eco" $(ROUTE_DIR)/eco.log
 	$(call stage_timing,$(ROUTE_ORFS),eco,$(ROUTE_RESULTS)/5_route.odb,extracted,$(ROUTE_DIR))
