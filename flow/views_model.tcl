@@ -19,4 +19,4 @@ read_spef $spef
 
 # the model counts source latency into its arcs, and the top gives its own
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name novara_rpl_$corner -cell_name novara_rpl $::env(VIEW_DIR)/novara_rpl_$corner.lib
+write_timing_model -library_name novara_rpl_$corner -cell_name novara_rpl $::env(VIEW_DIR)/novara_rpl_$corner.raw.lib
