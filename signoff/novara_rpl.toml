@@ -58,3 +58,28 @@ reason = "core to ring handshake bits, each through a two-flop rpl_sync on the r
 scheme = "qualified"
 from = ["u_ring_core.status_word*"]
 reason = "the core holds the status word while its request is up, and the ring node loads it only under the synchronized request"
+
+# hand-off views, written by make views and copied by make handoff
+[[rebuilt]]
+built = "build/views/novara_rpl.lef"
+committed = "views/novara_rpl.lef"
+
+[[rebuilt]]
+built = "build/views/novara_rpl_SS.lib"
+committed = "views/novara_rpl_SS.lib"
+
+[[rebuilt]]
+built = "build/views/novara_rpl_TT.lib"
+committed = "views/novara_rpl_TT.lib"
+
+[[rebuilt]]
+built = "build/views/novara_rpl_FF.lib"
+committed = "views/novara_rpl_FF.lib"
+
+[[rebuilt]]
+built = "build/views/novara_rpl_func.sdc"
+committed = "views/novara_rpl_func.sdc"
+
+[[rebuilt]]
+built = "build/views/novara_rpl_shift.sdc"
+committed = "views/novara_rpl_shift.sdc"
