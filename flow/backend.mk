@@ -175,6 +175,32 @@ handoff: views
 release-hashes: views
 	python3 scripts/release_hashes.py $(VIEWS_DIR)
 
+# model against the flat block at the slow and fast corner
+VIEW_CHECK_CORNERS := SS FF
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
+
+$(VIEW_CHECK_DIR)/wrapper.v: $(VIEWS_DIR)/novara_rpl.v scripts/views_check.py
+	mkdir -p $(VIEW_CHECK_DIR)
+	python3 scripts/views_check.py wrapper $< $@
+
+$(VIEW_CHECK_DIR)/flat_%.txt: $(VIEWS_DIR)/novara_rpl_%.spef $(VIEWS_DIR)/views.sdc flow/views_check.tcl
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=check_flat_$* NUM_CORES=2 \
+	  VIEW_CORNER=$* VIEW_SIDE=flat VIEW_SDC=$(abspath $(VIEWS_DIR))/views.sdc VIEW_DIR=$(abspath $(VIEWS_DIR)) \
+	  VIEW_OUT=$(abspath $@) > $(VIEW_CHECK_DIR)/flat_$*.log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/flat_$*.log; exit 1; }
+	test -s $@
+
+$(VIEW_CHECK_DIR)/model_%.txt: $(VIEWS_DIR)/novara_rpl_%.lib $(VIEWS_DIR)/views.sdc $(VIEW_CHECK_DIR)/wrapper.v flow/views_check.tcl
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=check_model_$* NUM_CORES=1 \
+	  VIEW_CORNER=$* VIEW_SIDE=model VIEW_SDC=$(abspath $(VIEWS_DIR))/views.sdc VIEW_DIR=$(abspath $(VIEWS_DIR)) \
+	  VIEW_WRAPPER=$(abspath $(VIEW_CHECK_DIR))/wrapper.v \
+	  VIEW_OUT=$(abspath $@) > $(VIEW_CHECK_DIR)/model_$*.log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/model_$*.log; exit 1; }
+	test -s $@
+
+view-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).txt $(VIEW_CHECK_DIR)/model_$(corner).txt)
+	python3 scripts/views_check.py table $(VIEW_CHECK_DIR) $(VIEW_CHECK_CORNERS) > $(VIEW_CHECK_DIR)/table.txt; status=$$?; \
+	  sed -n '/^largest/,$$p' $(VIEW_CHECK_DIR)/table.txt; exit $$status
+
 # sign-off from a clean checkout: the layout through GDS, then the sign-off command and the project's own checks
 # check-ir reads the sign-off run's drop figures, so it follows the run; a failed run still gets it
 SIGNOFF_CHECKS := check-skew check-slvt check-util scan-sim bist-sim x-reset
@@ -184,4 +210,4 @@ signoff: $(ROUTE_DIR)/novara_rpl.gds $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SY
 	status=0; signoff run signoff/novara_rpl.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory check-ir SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; exit $$status
 
-.PHONY: cts route gds views handoff release-hashes signoff
+.PHONY: cts route gds views handoff release-hashes view-check signoff
