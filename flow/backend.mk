@@ -201,6 +201,14 @@ view-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corn
 	python3 scripts/views_check.py table $(VIEW_CHECK_DIR) $(VIEW_CHECK_CORNERS) > $(VIEW_CHECK_DIR)/table.txt; status=$$?; \
 	  sed -n '/^largest/,$$p' $(VIEW_CHECK_DIR)/table.txt; exit $$status
 
+# pins by edge and layer, for the integration notes
+$(VIEWS_DIR)/pins.txt: $(ROUTE_DIR)/novara_rpl.def scripts/pin_table.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/pin_table.py $< > $@
+
+pin-table: $(VIEWS_DIR)/pins.txt
+	cat $<
+
 # sign-off from a clean checkout: the layout through GDS, then the sign-off command and the project's own checks
 # check-ir reads the sign-off run's drop figures, so it follows the run; a failed run still gets it
 SIGNOFF_CHECKS := check-skew check-slvt check-util scan-sim bist-sim x-reset
@@ -210,4 +218,4 @@ signoff: $(ROUTE_DIR)/novara_rpl.gds $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SY
 	status=0; signoff run signoff/novara_rpl.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory check-ir SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; exit $$status
 
-.PHONY: cts route gds views handoff release-hashes view-check signoff
+.PHONY: cts route gds views handoff release-hashes view-check pin-table signoff
