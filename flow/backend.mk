@@ -201,6 +201,15 @@ view-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corn
 	python3 scripts/views_check.py table $(VIEW_CHECK_DIR) $(VIEW_CHECK_CORNERS) > $(VIEW_CHECK_DIR)/table.txt; status=$$?; \
 	  sed -n '/^largest/,$$p' $(VIEW_CHECK_DIR)/table.txt; exit $$status
 
+# worst slack of the SRAM paths, in ps, with the hand-off constraints of func
+sram-slack: $(foreach corner,SS FF,$(VIEWS_DIR)/novara_rpl_$(corner).spef) $(VIEWS_DIR)/novara_rpl_func.sdc flow/sram_slack.tcl
+	for corner in SS FF; do \
+	  $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sram_slack.tcl RUN_LOG_NAME_STEM=sram_slack_$$corner NUM_CORES=2 \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(VIEWS_DIR))/novara_rpl_func.sdc VIEW_DIR=$(abspath $(VIEWS_DIR)) \
+	    > $(VIEWS_DIR)/sram_slack_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/sram_slack_$$corner.log; exit 1; }; \
+	  grep "^sram" $(VIEWS_DIR)/sram_slack_$$corner.log; \
+	done
+
 # pins by edge and layer, for the integration notes
 $(VIEWS_DIR)/pins.txt: $(ROUTE_DIR)/novara_rpl.def scripts/pin_table.py
 	mkdir -p $(VIEWS_DIR)
@@ -218,4 +227,4 @@ signoff: $(ROUTE_DIR)/novara_rpl.gds $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SY
 	status=0; signoff run signoff/novara_rpl.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory check-ir SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; exit $$status
 
-.PHONY: cts route gds views handoff release-hashes view-check pin-table signoff
+.PHONY: cts route gds views handoff release-hashes view-check sram-slack pin-table signoff
