@@ -3,89 +3,73 @@ Novara-RPL integration notes
 
 Novara-RPL is hardened once and placed in each core beside the issue queue.
 Its west edge faces the issue queue, its south edge the data cache and its
-north edge the register ring. The outline is a rectangle with the west edge
-1.5 times the north edge, about 117 by 176 um on the current estimate, and is
-fixed at RTL freeze. Signals inside the block use M1 to M7, and M8 and M9
-carry only its power straps. The chip routes no signal over the block.
+north edge the register ring. The outline is 152.658 by 228.960 um, with the
+west edge 1.5 times the north edge, and is fixed at RTL freeze. Signals
+inside the block use M1 to M7, and M8 and M9 carry only its power straps.
+The chip routes no signal over the block.
 
 Behaviour at the ports is defined by the Novara-RPL interface specification.
 These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
-Bumps
------
+Figures marked (dev) come from the development layout, which the flow of
+commit 055501f routed from the RTL without ``iq_reissue_retry``. They are
+renewed on the final layout by the make target or report named with each.
 
-The block's IR drop is signed off with the supply bumps in one fixed phase.
-The bumps lie on a 50 um array centred on the block's die and alternate VDD
-and VSS in a checkerboard, with a VDD bump at the centre. Each bump is a
-20 um square pad that contacts the M9 straps of its rail.
+Pins
+----
 
-All copies of the core must see the same phase. The core tile pitch must
-therefore be a multiple of 100 um in both directions. One step of 50 um along
-either axis puts a bump of the other rail where the block expects one of its
-own rail. A pitch of 1,050 um, for example, moves the next core by 21 bumps
-and swaps the rails over it. An array that is merely offset also breaks the
-sign-off. At an offset of (25, 35) um only three bumps of one rail land on the
-block, and the drop above M7 rises from about 1.0% to 1.7% of the supply.
+Signal pins are on three edges and none on the east edge. Every pin is a
+rectangle at the die edge, on M4 or M6 at the west edge and on M5 or M7 at
+the north and south edges. ``make pin-table`` lists every port with its
+edge, layer, bit count and span along the edge from the routed DEF.
 
-Sign-off treats each bump as an ideal source. The drop in the bumps and the
-package adds to the block's drop and is not part of its budget.
-
-Issue queue
------------
-
-The issue queue must keep the obligations listed in the interface
-specification, section Obligations of the issue queue. The table gives what
-happens when one is broken.
-
-.. list-table::
+.. list-table:: Pins (dev)
    :header-rows: 1
-   :widths: 45 55
+   :widths: 10 48 12 30
 
-   * - obligation
-     - when broken
-   * - issue a load on port *k* only in the cycle after ``iq_load_grant[k]``
-     - recorded in the ERROR register (bit 4). The load gets no slot, and
-       its wake is handled as that of a non-load.
-   * - stop issuing a cancelled entry, and leave it out of the wake vectors
-       until it is allocated again
-     - not detected. A wake that reaches a picked row gives the cleared row
-       a stale slot.
-   * - transfer each payload two cycles after its pick, on the pick's lane
-     - recorded in the ERROR register (bit 1)
-   * - hold ``iq_entry_thread`` steady while the entry is allocated
-     - not detected. The entry can be picked for the wrong thread.
-   * - keep at least two entries per thread free for reissue
-     - ``iq_reissue_ready`` can wait on a pick, and the thread can deadlock.
-   * - count a reissued micro-op's sources ready only once their producers
-       have written their results
-     - not detected. A wake lost while the entry was parked lets the
-       micro-op issue on a stale operand.
+   * - edge
+     - ports
+     - layers
+     - span from the south or west corner
+   * - west
+     - ``iq_payload_data``, ``iq_reissue_payload``
+     - M4, M6
+     - 0.6 to 228.4 um
+   * - west
+     - ``iq_wake_vector``, ``iq_entry_thread``, ``iq_cancel_vector``,
+       ``iq_payload_valid``, ``iq_payload_index``, ``iq_reissue_valid``,
+       ``iq_reissue_thread``, ``iq_reissue_ready``
+     - M4, M6
+     - 39.8 to 189.3 um
+   * - west
+     - ``clk``, ``iq_wake_valid``, ``iq_wake_index``, ``iq_wake_load``,
+       ``iq_load_grant``, ``iq_pick_valid``, ``iq_pick_index``
+     - M4, M6
+     - 108.3 to 120.9 um (``clk`` at 114.54 um, M4)
+   * - north
+     - ``rst_n``, ``ring_rst_n``, ``ring_clk``
+     - M5
+     - 1.0 to 1.8 um
+   * - north
+     - ``ring_in_valid``, ``ring_in_flit``, ``ring_out_valid``,
+       ``ring_out_flit``
+     - M5, M7
+     - 2.3 to 37.2 um
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M5, M7
+     - 37.5 to 49.7 um
+   * - south
+     - ``dc_resp_valid``, ``dc_resp_hit``, ``dc_resp_fill_id``,
+       ``dc_fill_valid``, ``dc_fill_id``
+     - M5, M7
+     - 1.6 to 48.4 um
 
-The reissue reserve of two entries per thread is what lets a chain of
-cancelled micro-ops drain. The unit picks producers before their consumers
-and never reissues a micro-op ahead of an older one of the same list pair
-(one fill ID, or always-ready). The producer of a chain therefore reaches
-the reserve first. Under a long backlog saturated wake ages can tie, and a
-consumer can then be parked ahead of its producer (interface specification,
-section Pick).
-
-One case is not closed. A consumer whose other producer never woke it can
-be reissued from an earlier fill while that producer is still parked. Two
-such consumers fill the reserve, and the producer cannot enter. No rule of
-the unit orders them, because order between list pairs is free. Closing it
-would take a port through which the issue queue hands a reissued micro-op
-back to the unit. The case is R2-2 of the Novara-RPL design review.
-
-Data cache
-----------
-
-The data cache must report a hit or miss for each granted load exactly four
-cycles after its issue and return a fill at least one cycle after the
-response that named it. Up to two fills return a cycle, with different IDs,
-and a fill ID may be used for a new miss from the cycle in which its fill
-returns. A missing or extra response, and a fill of an ID that is not
-outstanding, are recorded in the ERROR register (bits 0 and 2).
+The final layout adds ``iq_reissue_retry[1:0]`` on the west edge beside
+``iq_reissue_ready``. The supply pins are ``VDD`` and ``VSS``, with their
+straps on M9 (1.4 um wide, 10 um apart) as the contacts for the bumps
+(section Power and bumps).
 
 Port budgets
 ------------
@@ -121,7 +105,7 @@ is assumed to be driven by ``BUFx4_ASAP7_75t_R``, and each output drives
      - 530 ps
      - 646 ps
    * - west
-     - ``iq_entry_thread``, ``iq_reissue_ready``
+     - ``iq_entry_thread``, ``iq_reissue_ready``, ``iq_reissue_retry``
      - in
      - ``core_clk``
      - 530 ps
@@ -176,7 +160,12 @@ is assumed to be driven by ``BUFx4_ASAP7_75t_R``, and each output drives
      - 2.0 ns
      - 2.0 ns
 
-In mode ``shift`` all ports get half the shift period, 5.0 ns.
+In mode ``shift`` all ports get half the shift period, 5.0 ns. The budgets
+assume the clock uncertainty of the block's sign-off (35 ps for setup, 8 ps
+for hold), which the top must not exceed at the block's ports. The resets
+and the crossings are bounded to one core period (1.176 ns) without a hold
+check. ``iq_reissue_retry`` takes the budget of ``iq_reissue_ready`` once
+the final layout has it.
 
 Clocks
 ------
@@ -198,9 +187,63 @@ Clocks
      - 4.0 ns (250 MHz)
      - 10 ns (100 MHz)
 
-The two clocks are asynchronous to each other. The block's clock insertion
-is about 450 ps at SS (estimate). It is measured at sign-off and given with
-the timing views.
+The two clocks are asynchronous to each other. Each has its own tree inside
+the block, rooted at its pin. The insertion delay is the arrival at the
+registers, from the clock pin, on the extracted layout without derates.
+
+.. list-table:: Insertion delay and skew (dev)
+   :header-rows: 1
+   :widths: 16 10 26 16 16 16
+
+   * - clock
+     - corner
+     - registers and SRAMs
+     - mean
+     - skew
+     - source
+   * - ``core_clk``
+     - SS
+     - 355.8 to 385.6 ps
+     - 358.9 ps
+     - 29.7 ps
+     - ``make check-skew``
+   * - ``core_clk``
+     - TT
+     -
+     - 250.5 ps
+     -
+     - sign-off
+   * - ``core_clk``
+     - FF
+     - 180.7 to 212.0 ps
+     - 189.4 ps
+     - 31.4 ps
+     - ``make check-skew``
+   * - ``ring_clk``
+     - SS
+     - 125.3 to 129.9 ps
+     - 122.9 ps
+     - 4.6 ps
+     - ``make check-skew``
+   * - ``ring_clk``
+     - TT
+     -
+     - 84.0 ps
+     -
+     - sign-off
+   * - ``ring_clk``
+     - FF
+     - 63.5 to 65.8 ps
+     - 62.7 ps
+     - 2.2 ps
+     - ``make check-skew``
+
+The mean is the figure ``clock_arrival_CLOCK_func_CORNER_ns`` of the
+sign-off report, taken over the flops alone with the derates of sign-off,
+so it need not fall inside the range of the skew check. The port budgets
+count from it, so the neighbour's registers must be clocked that much after
+the block's clock pin. Sign-off holds the registers on port paths close to the
+mean at every corner (port skew 18.5 ps, dev).
 
 Resets
 ------
@@ -217,7 +260,74 @@ reset must have covered four ``ring_clk`` edges before ``rst_n`` is released,
 or the ring's power-up state can start one BIST run. The cycle-level rules
 are in the interface specification, section Clocks and resets.
 
-Register ring and scan
+Issue queue
+-----------
+
+The issue queue must keep the obligations listed in the interface
+specification, section Obligations of the issue queue. The table gives what
+happens when one is broken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - obligation
+     - when broken
+   * - issue a load on port *k* only in the cycle after ``iq_load_grant[k]``
+     - recorded in the ERROR register (bit 4). The load gets no slot, and
+       its wake is handled as that of a non-load.
+   * - stop issuing a cancelled entry, and leave it out of the wake vectors
+       until it is allocated again
+     - not detected. A wake that reaches a picked row gives the cleared row
+       a stale slot.
+   * - transfer each payload two cycles after its pick, on the pick's lane
+     - recorded in the ERROR register (bit 1)
+   * - hold ``iq_entry_thread`` steady while the entry is allocated
+     - not detected. The entry can be picked for the wrong thread.
+   * - keep at least two entries per thread free for reissue, and take an
+       offered micro-op into them only if it can issue
+     - ``iq_reissue_ready`` can wait on a pick, and the thread can deadlock.
+   * - refuse with ``iq_reissue_retry`` an offer whose source waits for a
+       micro-op outside the issue queue, unless an ordinary entry takes it
+     - two such consumers can fill the reserve ahead of their producer, and
+       the thread deadlocks.
+   * - answer every valid offer within a bounded time, and never refuse one
+       that can issue while the thread has a reserved entry free
+     - not detected. The lane stalls, or a micro-op circulates without end.
+   * - count a reissued micro-op's sources ready only once their producers
+       have written their results
+     - not detected. A wake lost while the entry was parked lets the
+       micro-op issue on a stale operand.
+
+The reissue reserve of two entries per thread is what lets a chain of
+cancelled micro-ops drain. The unit picks producers before their consumers
+and never reissues a micro-op ahead of an older one of the same list pair
+(one fill ID, or always-ready), so in ordinary operation the producer of a
+chain reaches the reserve first. The order is not guaranteed across list
+pairs, after a write-back, after a refusal, or under a long backlog in which
+wake ages tie (interface specification, section Pick).
+
+The refusal covers those cases. A consumer whose producer is still parked
+in the unit, or was refused, can not issue, so the issue queue refuses it
+rather than let it hold a reserved entry. The unit relinks the refused
+micro-op at the tail of its bank's always-ready list, costing no free
+entry, and offers it again behind the entries already there. After a
+refusal in cycle *n* the lane offers nothing in *n* + 1, so each refusal
+costs the lane at least one cycle. Case R2-2 of the Novara-RPL design
+review is answered by this rule once the RTL with ``iq_reissue_retry`` is
+signed off.
+
+Data cache
+----------
+
+The data cache must report a hit or miss for each granted load exactly four
+cycles after its issue and return a fill at least two cycles after every
+response that named it (one cycle is accepted, but must not be relied on). Up to two fills return a cycle, with different IDs,
+and a fill ID may be used for a new miss from the cycle in which its fill
+returns. A missing or extra response, and a fill of an ID that is not
+outstanding, are recorded in the ERROR register (bits 0 and 2).
+
+Register ring and BIST
 ----------------------
 
 The ring node answers requests whose node field equals the top's parameter
@@ -226,22 +336,141 @@ and all copies of the layout answer to the same node. A ring must therefore
 pass at most one replay unit, or the block must be hardened once for each
 node ID that is needed.
 
+Memory BIST is run through the ring registers. A write of 1 to bit 0 of
+BIST_CTRL (0x01) requests a run. The unit stops load grants, waits until
+nothing is in flight, and runs March C- on all twelve macros in about 2,600
+core cycles, after which every list is empty and grants resume. BIST_STATUS
+(0x02) gives busy, done and fail, and bits 27:16 name the failing macros.
+The top polls it until done is set. Note that the run starts only once
+every parked micro-op has been transferred, so the issue queue must keep
+taking offers after the request. The register map is in the interface
+specification, section Register ring.
+
+Scan
+----
+
 There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``. The scan flops
-have only an inverted output, and the data invert at each flop along a
-chain. ``scan_en`` must be held at 0 in normal operation. Chain lengths are
-recorded at stitching and delivered with the netlist.
+to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``, and in mode
+``shift`` both clocks run at 100 MHz. ``scan_en`` is held at 1 for shift and
+must be held at 0 in normal operation. The scan flops have only an inverted
+output, so the data invert at each flop along a chain. Chain lengths are
+recorded at stitching and delivered with the netlist. ``make scan-sim``
+flushes every chain on the final netlist.
+
+Power and bumps
+---------------
+
+The block has one supply, ``VDD`` at 0.63 V at SS, and ``VSS``. Its IR drop
+is signed off with the supply bumps in one fixed phase.
+The bumps lie on a 50 um array centred on the block's die and alternate VDD
+and VSS in a checkerboard, with a VDD bump at the centre. Each bump is a
+20 um square pad that contacts the M9 straps of its rail.
+
+All copies of the core must see the same phase. The core tile pitch must
+therefore be a multiple of 100 um in both directions. One step of 50 um along
+either axis puts a bump of the other rail where the block expects one of its
+own rail. A pitch of 1,050 um, for example, moves the next core by 21 bumps
+and swaps the rails over it. An array that is merely offset also breaks the
+sign-off. At an offset of (25, 35) um only three bumps of one rail land on the
+block, and the drop above M7 rises from about 1.0% to 1.7% of the supply.
+
+Sign-off treats each bump as an ideal source. The drop in the bumps and the
+package adds to the block's drop and is not part of its budget.
+
+On the die of 152.658 by 228.960 um the array lands 7 VDD and 8 VSS bumps
+(``signoff/power_sources.toml``, written by the flow from the DEF). Power at
+the virus workload is 38.94 mW, of which 22.55 mW are the stated SRAM
+figures (sign-off report, dev), and the drop at that power is 1.75% of the
+supply.
+
+SRAM timing and power
+---------------------
+
+The kit gives each SRAM one typical view without a slow or fast corner, and
+its power figures are not used. The block times the macros with that view
+at every corner, with twice the on-chip derate of the logic (10% on their
+own delays). Power counts each ``fakeram7_128x64`` as 2.0 mW and each
+``fakeram7_256x32`` as 1.6 mW, 22.4 mW for the twelve. Both are estimates.
+
+.. list-table:: Worst slack of the SRAM paths, ``func`` (dev, ``make sram-slack``)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - path
+     - SS
+     - FF
+   * - macro read data to a register
+     - 68.6 ps
+     - 402.7 ps
+   * - register to a macro input, setup
+     - 99.1 ps
+     - 409.8 ps
+   * - register to a macro input, hold
+     - 96.4 ps
+     - 21.1 ps
+
+The read path is the margin that matters. Its 68.6 ps at SS cover a macro
+clock-to-output of up to about 308 ps, 41% over the typical 218 ps, since
+the derated figure of 240 ps already holds 22 ps of it. A slow macro moves
+only paths inside the block, so the ports and the Liberty views are not
+affected. If real SRAM views are slower than that, the block must be timed
+again before the top can rely on its views. The IR drop rests on the stated
+power and moves with it in proportion.
 
 Hand-off views
 --------------
 
-The following views will be built by the Makefile from the signed-off
-database and delivered:
+``make views`` writes every view from the routed database into
+``build/views``. ``make handoff`` copies the LEF, the Liberty and the SDC
+into ``views/``, where they are committed, and sign-off compares the
+committed copies with a fresh build (check ``rebuilt``). The GDS, netlist
+and SPEF are not committed, and ``make release-hashes`` prints their SHA-256
+for the release record.
 
-- GDS of the block, merged with the macro layouts
-- LEF abstract
-- Liberty timing model for each sign-off corner (SS for setup, FF for hold)
-- Verilog netlist with the scan chains stitched
-- SPEF for each sign-off corner
-- SDC for ``func`` and ``shift``
-- IR drop map of the power virus run
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``novara_rpl.gds``
+     - layout, merged with the macro layouts
+   * - ``novara_rpl.lef``
+     - abstract, with every occupied layer blocked
+   * - ``novara_rpl_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of each corner, from mode ``func``
+   * - ``novara_rpl.v``
+     - netlist with the scan chains stitched
+   * - ``novara_rpl_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics, the same at each corner since the kit has one set of
+       extraction rules
+   * - ``novara_rpl_func.sdc``, ``novara_rpl_shift.sdc``
+     - the block's constraints of each mode, with the mean clock arrival
+       resolved to one register clock pin chosen over all three corners
+
+Each Liberty view is written in a session of its own corner, from the
+constraints of ``func`` without port drivers. It includes:
+
+- the clock insertion delay of the block's own tree, in every setup, hold
+  and clock-to-output arc, with the source latency at 0;
+- the block's 5% on-chip derates, in its setup and hold arcs only;
+- clock-to-output delays as tables of the load, so that the top's own
+  loads apply.
+
+It leaves out:
+
+- the clock uncertainty (35 ps setup, 8 ps hold), which the top adds in its
+  own constraints;
+- any derate on the clock-to-output arcs. The top must set its cell-delay
+  derate of 5% early and late, which then applies to those arcs alone, since
+  cell-delay derates do not touch check arcs. ``make view-check`` finds the
+  model within 1.0 ps of the flat block that way, and 5% optimistic on
+  every output without it (Novara-RPL run record, Liberty model against the
+  routed block);
+- the drivers of the inputs and the loads of the outputs, which come from
+  the top's netlist;
+- the paths of exceptions with ``-through`` or ``-to``, and the shift mode,
+  since ``scan_en`` is 0 in ``func``. Scan shift at the top is timed with
+  the netlist and SPEF.
+
+The IR drop map of the virus run is delivered beside the views.
