@@ -14,8 +14,8 @@ SIGNOFF_JOBS ?= 8
 BENCH_DIR = build/bench
 
 help:
-	@echo "stages: synth floorplan place cts route gds views"
-	@echo "checks: bench ci signoff-function signoff-early equivalence-placed check-layout model"
+	@echo "stages: synth floorplan place cts route gds views handoff"
+	@echo "checks: bench ci signoff-function signoff-early equivalence-placed check-layout model view-check"
 	@echo "sign-off: signoff (rebuilds to GDS, runs the sign-off command and the own scripts)"
 
 # testbench runs of the RTL in the simulator that sign-off uses

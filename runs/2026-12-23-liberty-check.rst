@@ -46,20 +46,20 @@ Result
 With the top's derates on the model, no check is optimistic by more than
 0.5 ps, and the target passes. Differences are model minus block, in ps.
 
-=========  ============================  =========  ============================  =========
-interface  largest at SS                 diff       largest at FF                 diff
-=========  ============================  =========  ============================  =========
-wake       ``iq_wake_load[1]`` setup     +0.1       ``iq_wake_index[0]`` setup    +0.1
-grant      ``iq_load_grant[0]`` late     -0.5       ``iq_load_grant[3]`` early    -0.3
-payload    ``iq_payload_valid[3]`` setup 0.0        ``iq_payload_index[0]`` setup +0.1
-cancel     ``iq_cancel_vector[0]`` late  +0.9       ``iq_cancel_vector[127]``     +0.2
-pick       ``iq_pick_index[0]`` late     +1.0       ``iq_pick_valid[3]`` late     +0.5
-reissue    ``iq_reissue_thread[1]`` late +0.5       ``iq_reissue_payload[255]``   +0.2
-data cache ``dc_fill_valid[1]`` setup    +0.4       ``dc_fill_valid[1]`` setup    +0.1
-ring       ``ring_out_valid`` early      -0.2       ``ring_out_valid`` early      -0.1
-scan       ``scan_out[0]`` early         -0.3       ``scan_out[0]`` early         -0.2
-retry      no port on this layout        n/a        no port on this layout        n/a
-=========  ============================  =========  ============================  =========
+==========  ====================================  ======  ====================================  ======
+interface   largest at SS                         diff    largest at FF                         diff
+==========  ====================================  ======  ====================================  ======
+wake        ``iq_wake_load[1]`` setup             +0.1    ``iq_wake_index[0]`` setup            +0.1
+grant       ``iq_load_grant[0]`` early            -0.5    ``iq_load_grant[3]`` early            -0.3
+payload     ``iq_payload_valid[3]`` setup         0.0     ``iq_payload_index[0]`` setup         +0.1
+cancel      ``iq_cancel_vector[0]`` late          +0.9    ``iq_cancel_vector[127]`` late        +0.2
+pick        ``iq_pick_index[0]`` late             +1.0    ``iq_pick_valid[3]`` late             +0.5
+reissue     ``iq_reissue_thread[1]`` late         +0.5    ``iq_reissue_payload[255]`` late      +0.2
+data cache  ``dc_fill_valid[1]`` setup            +0.4    ``dc_fill_valid[1]`` setup            +0.1
+ring        ``ring_out_valid`` early              -0.2    ``ring_out_valid`` early              -0.1
+scan        ``scan_out[0]`` early                 -0.3    ``scan_out[0]`` early                 -0.2
+retry       no port on this layout                n/a     no port on this layout                n/a
+==========  ====================================  ======  ====================================  ======
 
 The largest difference, +1.0 ps on the late clock-to-output of
 ``iq_pick_index[0]`` at SS, is on the safe side. The whole table is
