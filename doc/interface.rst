@@ -272,8 +272,10 @@ the pair last walked. The thread sends the entries that a walk has read into the
 lanes, at most one from each bank a cycle, so up to two a cycle. It never
 sends an entry ahead of an older one of the same list pair (lower stamp,
 modulo 512) that its other bank has still to send or write back in the
-walk, and when it sends one entry from each bank in one cycle, the older
-goes into lane 0 and the other into lane 1. A list pair holds at most 222
+walk. It sends one entry from each bank in one cycle only when their stamps
+are consecutive, since the older one's bank could otherwise hold an entry
+between them, and then the older goes into lane 0 and the other into
+lane 1. A list pair holds at most 222
 entries and the entries of one walk are consecutive writes into it, so the
 comparison modulo 512 is exact. Whether a fill has returned is judged when
 an entry is sent or written back: a fill returned in cycle *v* counts as

@@ -110,12 +110,16 @@ module rpl_list_walker (
   // an entry goes only when the other bank holds no older one still to send or write back. the offers take their
   // payloads straight from rd_out, which holds until the next read of that bank.
   logic       first_older;
+  logic       consecutive;
   logic [1:0] candidate;
   logic [1:0] first;
   logic [1:0] send;
   logic       first_side;
 
   assign first_older = older(read_stamp[0], read_stamp[1]);
+
+  // two go together only with consecutive stamps, since the older one's bank may hold the next entry
+  assign consecutive = (read_stamp[1] - read_stamp[0] == 9'd1) | (read_stamp[0] - read_stamp[1] == 9'd1);
   assign candidate[0] = held[0] & ~hold_back[0] & (exhausted[1] | (held[1] & (first_older | ~hold_back[1])));
   assign candidate[1] = held[1] & ~hold_back[1] & (exhausted[0] | (held[0] & (~first_older | ~hold_back[0])));
   assign first[0] = candidate[0] & (~candidate[1] | first_older);
@@ -124,7 +128,7 @@ module rpl_list_walker (
 
   assign busy = ~&exhausted;
   assign offer_valid[0] = |candidate & ~list_block;
-  assign offer_valid[1] = &candidate & ~list_block;
+  assign offer_valid[1] = &candidate & consecutive & ~list_block;
   assign offer_payload[127:0] = first_side ? read_payload[1] : read_payload[0];
   assign offer_payload[255:128] = first_side ? read_payload[0] : read_payload[1];
   assign offer_side = {~first_side, first_side};
@@ -132,7 +136,7 @@ module rpl_list_walker (
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      send[s] = candidate[s] & (first[s] ? accept_first : accept_second) & ~list_block;
+      send[s] = candidate[s] & (first[s] ? accept_first : accept_second & consecutive) & ~list_block;
     end
   end
 
