@@ -287,11 +287,12 @@ happens when one is broken.
    * - keep at least two entries per thread free for reissue, and take an
        offered micro-op into them only if it can issue
      - ``iq_reissue_ready`` can wait on a pick, and the thread can deadlock.
-   * - refuse with ``iq_reissue_retry`` an offer whose source waits for a
-       micro-op outside the issue queue, unless an ordinary entry takes it
+   * - refuse with ``iq_reissue_retry`` an offer whose source waits,
+       directly or through other micro-ops, for one outside the issue queue,
+       unless an ordinary entry takes it
      - two such consumers can fill the reserve ahead of their producer, and
        the thread deadlocks.
-   * - answer every valid offer within a bounded time, and never refuse one
+   * - answer every valid offer within 32 cycles, and never refuse one
        that can issue while the thread has a reserved entry free
      - not detected. The lane stalls, or a micro-op circulates without end.
    * - count a reissued micro-op's sources ready only once their producers
@@ -308,7 +309,7 @@ pairs, after a write-back, after a refusal, or under a long backlog in which
 wake ages tie (interface specification, section Pick).
 
 The refusal covers those cases. A consumer whose producer is still parked
-in the unit, or was refused, can not issue, so the issue queue refuses it
+in the unit, was refused, or waits itself for such a micro-op, cannot issue, so the issue queue refuses it
 rather than let it hold a reserved entry. The unit relinks the refused
 micro-op at the tail of its bank's always-ready list, costing no free
 entry, and offers it again behind the entries already there. After a
