@@ -83,9 +83,13 @@ run() {
   fi
 }
 
-# the models as specified
-run messages          rpl_messages.m pass
-run messages_full     rpl_messages.m pass 's/  SPARE: 2;/  SPARE: 1;/'
+# the models as specified. The liveness pass would take hours over every
+# graph, so it runs only on the graphs of the reserve case.
+no_liveness='/^liveness /,$d'
+run messages          rpl_messages.m pass "$no_liveness"
+run messages_full     rpl_messages.m pass "$no_liveness" 's/  SPARE: 2;/  SPARE: 1;/'
+run messages_progress rpl_messages.m pass \
+  's/ruleset edges: 0..7; reads0: 1..3; reads1: 0..3; reads2: 0..3 do/ruleset edges: 3..3; reads0: 1..1; reads1: 1..2; reads2: 1..2 do/'
 run pipeline          rpl_pipeline.m pass
 
 # each rule that the models added, removed again on the graph of its trace
@@ -93,27 +97,32 @@ run fill_early        rpl_messages.m "fill of an ID that is not outstanding" \
   's/  FILL_AFTER_APPLY: true;/  FILL_AFTER_APPLY: false;/' "$(one_graph 0 1 0 2)"
 run reserve_deadlock  rpl_messages.m "deadlock" \
   's/  READY_RESERVE: true;/  READY_RESERVE: false;/' "$(one_graph 3 1 1 1)"
+run no_retry          rpl_messages.m "deadlock" \
+  's/  RETRY: true;/  RETRY: false;/' "$(one_graph 3 1 1 1)"
+# without deadlock detection, so that the liveness check is seen to fail
+rumur_flags="--deadlock-detection off"
+run reserve_held      rpl_messages.m 'liveness property "every micro-op issues and the queue drains" violated' \
+  's/  RESERVED_PRODUCERS: true;/  RESERVED_PRODUCERS: false;/' "$(one_graph 3 1 2 2)"
 # the case as first described, with the producer's fill still outstanding:
 # the search stops at the state that leads to the deadlock
-rumur_flags="--deadlock-detection off"
 run reserve_two_fills rpl_messages.m 'invariant "producer parked behind its consumers" failed' \
   's/  READY_RESERVE: true;/  READY_RESERVE: false;/' \
   's/  AGE_TIES: true;/  AGE_TIES: false;/' \
   's/    load\[l\].state = L_ISSUED & (cache\[f\].busy | cache\[f\].gen < LOADS)/    load[l].state = L_ISSUED \& f = l \& (cache[f].busy | cache[f].gen < LOADS)/' \
-  '$a invariant "producer parked behind its consumers" !(queue[1] = Q_BACK \& queue[2] = Q_BACK \& held[0].state = U_PARKED \& outstanding[0]);' \
+  '$a invariant "producer parked behind its consumers" !(queue[1] = Q_RESERVED \& queue[2] = Q_RESERVED \& held[0].state = U_PARKED \& outstanding[0]);' \
   "$(one_graph 3 1 2 2)"
 rumur_flags=
-run offer_order       rpl_messages.m "reissued ahead of an older micro-op of its list pair" \
-  's/  ONE_OFFER_PER_THREAD: true;/  ONE_OFFER_PER_THREAD: false;/' "$(one_graph 0 1 1 1)"
+run offer_order       rpl_messages.m "sent ahead of an older micro-op of its list pair" \
+  's/       | !older_elsewhere(head_op(b, s)) \& free_lane())/       | free_lane())/' "$(one_graph 0 1 1 1)"
 run pipeline_fill_gap rpl_pipeline.m "a fill finds its ID not outstanding" \
   's/  FILL_GAP: 2;/  FILL_GAP: 1;/'
 
 # orders that the specification does not promise
-run always_ready      rpl_messages.m "consumer reissued ahead of its producer" \
+run always_ready      rpl_messages.m "consumer sent ahead of its producer" \
   's/  CHECK_THREAD_ORDER: false;/  CHECK_THREAD_ORDER: true;/' "$(one_graph 1 1 0 0)"
-run age_tie           rpl_messages.m "consumer reissued ahead of its producer" \
+run age_tie           rpl_messages.m "consumer sent ahead of its producer" \
   's/  CHECK_TIED_ORDER: false;/  CHECK_TIED_ORDER: true;/' "$(one_graph 1 1 0 0)"
-run relink_stamp      rpl_messages.m "consumer reissued ahead of its producer" \
+run relink_stamp      rpl_messages.m "consumer sent ahead of its producer" \
   's/  CHECK_RELINKED_ORDER: false;/  CHECK_RELINKED_ORDER: true;/' "$(one_graph 1 3 0 3)"
 
 # broken designs, so that every check is seen to fail
@@ -124,8 +133,8 @@ run detach_keeps_list rpl_messages.m "a list is broken or out of stamp order" \
   's/^ *store\[b\].list\[f\].head := store\[b\].list\[f\].tail;//' "$(one_graph 0 1 0 2)"
 run write_back_stamp  rpl_messages.m "a list is broken or out of stamp order" \
   's/  held\[i\].stamp := next_stamp();/  held[i].stamp := 0;/' "$(one_graph 0 1 1 1)"
-run read_keeps_entry  rpl_messages.m "a parked micro-op is not held by exactly one entry" \
-  's/^    free_cell(b, h);//' "$(one_graph 0 1 0 2)"
+run take_keeps_entry  rpl_messages.m "a parked micro-op is not held by exactly one entry" \
+  's/^  free_cell(b, held\[i\].entry);//' "$(one_graph 0 1 0 2)"
 run pick_unseen       rpl_messages.m "pick of an entry that the queue has not stopped" \
   's/  return held\[i\].state = U_LIVE & row\[i\].cancelled & no_slot(i) & !cancel_msg\[i\];/  return held[i].state = U_LIVE \& row[i].cancelled \& no_slot(i);/' \
   "$(one_graph 0 1 0 2)"

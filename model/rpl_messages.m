@@ -9,8 +9,9 @@ const
 
   -- rules that the models added to the specification
   READY_RESERVE: true;
+  RESERVED_PRODUCERS: true;
   FILL_AFTER_APPLY: true;
-  ONE_OFFER_PER_THREAD: true;
+  RETRY: true;
 
   -- orders that the specification does not promise
   AGE_TIES: true;
@@ -28,7 +29,6 @@ type
   count_t: 0..FILLS+SPARE+1;
   ready_t: 1..SPARE;
   ready_len_t: 0..SPARE;
-  lane_t: 0..LANES-1;
   gen_t: 0..LOADS;
   stamp_t: 0..OPS;
   source_t: 0..1;
@@ -36,8 +36,8 @@ type
   fill_set: array [fill_t] of boolean;
   gen_set: array [fill_t] of gen_t;
 
-  queue_state: enum { Q_WAIT, Q_ISSUED, Q_STOPPED, Q_PARKED, Q_BACK, Q_DONE };
-  unit_state: enum { U_LIVE, U_PICKED, U_PARKED, U_OFFERED };
+  queue_state: enum { Q_WAIT, Q_ISSUED, Q_STOPPED, Q_PARKED, Q_RESERVED, Q_DONE };
+  unit_state: enum { U_LIVE, U_PICKED, U_PARKED, U_OFFERED, U_REFUSED };
   load_state: enum { L_IDLE, L_ISSUED, L_HIT, L_MISS };
 
   row_t: record
@@ -104,11 +104,6 @@ type
     gen: gen_t;
   end;
 
-  lane_rec: record
-    valid: boolean;
-    op: op_t;
-  end;
-
   cache_fill_t: record
     busy: boolean;
     gen: gen_t;
@@ -130,7 +125,6 @@ var
   response: array [load_t] of response_t;
   cancel_msg: array [op_t] of boolean;
   fill_msg: array [fill_t] of fill_msg_t;
-  lane: array [lane_t] of lane_rec;
 
   -- replay unit
   row: array [op_t] of row_t;
@@ -158,6 +152,24 @@ function sources_written(i: op_t): boolean;
 begin
   return (forall l: load_t do !load_dep[i][l] | load_written(l) end)
     & (forall p: op_t do !op_dep[i][p] | queue[p] = Q_DONE end);
+end;
+
+-- a producer in an ordinary entry can still be cancelled, so only one in
+-- the reserve is sure to issue
+function producer_held(p: op_t): boolean;
+begin
+  if RESERVED_PRODUCERS then
+    return queue[p] = Q_RESERVED;
+  else
+    return queue[p] = Q_WAIT | queue[p] = Q_ISSUED | queue[p] = Q_RESERVED;
+  endif;
+end;
+
+-- the issue queue sees loads only as written or still to come, and a load
+-- always comes
+function admissible(i: op_t): boolean;
+begin
+  return forall p: op_t do !op_dep[i][p] | queue[p] = Q_DONE | producer_held(p) end;
 end;
 
 function no_slot(i: op_t): boolean;
@@ -190,14 +202,19 @@ begin
   return free > store[b].pending;
 end;
 
-function reserve_full(): boolean;
+function reserve_free(): boolean;
 var n: 0..OPS;
 begin
   n := 0;
   for i: op_t do
-    if queue[i] = Q_BACK & (!READY_RESERVE | sources_written(i)) then n := n + 1; endif;
+    if queue[i] = Q_RESERVED then n := n + 1; endif;
   end;
-  return n >= RESERVE;
+  return n < RESERVE;
+end;
+
+function relink_waiting(b: bank_t): boolean;
+begin
+  return exists i: op_t do held[i].state = U_REFUSED & held[i].bank = b end;
 end;
 
 function lowest_free(b: bank_t): entry_t;
@@ -219,7 +236,7 @@ end;
 
 function waiting_reissue(i: op_t): boolean;
 begin
-  return held[i].state = U_PARKED | held[i].state = U_OFFERED;
+  return held[i].state = U_PARKED | held[i].state = U_OFFERED | held[i].state = U_REFUSED;
 end;
 
 function same_pair(i: op_t; j: op_t): boolean;
@@ -258,14 +275,15 @@ begin
   end;
 end;
 
-function offers_waiting(): boolean;
-begin
-  return exists l: lane_t do lane[l].valid end;
-end;
-
+-- the lanes are alike here, so an offer is kept as a state of the micro-op
 function free_lane(): boolean;
+var n: 0..OPS;
 begin
-  return exists l: lane_t do !lane[l].valid end;
+  n := 0;
+  for i: op_t do
+    if held[i].state = U_OFFERED then n := n + 1; endif;
+  end;
+  return n < LANES;
 end;
 
 function parked_count(b: bank_t): count_t;
@@ -273,7 +291,7 @@ var n: count_t;
 begin
   n := 0;
   for i: op_t do
-    if held[i].state = U_PARKED then
+    if waiting_reissue(i) then
       if held[i].bank = b then n := n + 1; endif;
     endif;
   end;
@@ -299,13 +317,13 @@ begin
       endif;
       last := held[i].stamp;
       first := false;
-      e := store[b].cell[e].next;
+      if k < count | check_tail then e := store[b].cell[e].next; endif;
     endif;
   end;
   return !check_tail | e = tail;
 end;
 
--- every written entry holds a parked micro-op that points back at it, and
+-- every written entry holds a waiting micro-op that points back at it, and
 -- each bank holds its list tails besides its parks
 function ownership_ok(): boolean;
 var holders: array [op_t] of count_t; used: count_t; i: op_t;
@@ -318,7 +336,7 @@ begin
         used := used + 1;
         if !isundefined(store[b].cell[e].op) then
           i := store[b].cell[e].op;
-          if held[i].state != U_PARKED then return false; endif;
+          if !waiting_reissue(i) then return false; endif;
           if held[i].bank != b | held[i].entry != e then return false; endif;
           holders[i] := holders[i] + 1;
         endif;
@@ -327,7 +345,7 @@ begin
     if used != FILLS + 1 + parked_count(b) then return false; endif;
   end;
   for j: op_t do
-    if (held[j].state = U_PARKED) != (holders[j] = 1) then return false; endif;
+    if waiting_reissue(j) != (holders[j] = 1) then return false; endif;
   end;
   return true;
 end;
@@ -342,6 +360,82 @@ begin
          k > store[b].ready_len
          | chain_ok(b, store[b].ready[k].head, store[b].ready[k].count, 0, false)
        end)
+  end;
+end;
+
+-- entry numbers carry no meaning, so each bank is renumbered in list order
+-- after every change. Stale links and masks of offered entries are dropped.
+procedure compact(b: bank_t);
+var
+  map: array [entry_t] of entry_t;
+  placed: array [entry_t] of boolean;
+  copy: array [entry_t] of cell_t;
+  n: count_t;
+  e: entry_t;
+begin
+  for k: entry_t do placed[k] := false; end;
+  n := 0;
+
+  -- lists, then detached lists, then offered entries
+  for l: list_t do
+    e := store[b].list[l].head;
+    for k: 0..FILLS+SPARE do
+      if k <= store[b].list[l].count then
+        if !placed[e] then map[e] := n; placed[e] := true; n := n + 1; endif;
+        if k < store[b].list[l].count then e := store[b].cell[e].next; endif;
+      endif;
+    end;
+  end;
+  for r: ready_t do
+    if r <= store[b].ready_len then
+      e := store[b].ready[r].head;
+      for k: 1..FILLS+SPARE+1 do
+        if k <= store[b].ready[r].count then
+          if !placed[e] then map[e] := n; placed[e] := true; n := n + 1; endif;
+          if k < store[b].ready[r].count then
+            e := store[b].cell[e].next;
+          else
+            undefine store[b].cell[e].next;
+          endif;
+        endif;
+      end;
+    endif;
+  end;
+  for i: op_t do
+    if (held[i].state = U_OFFERED | held[i].state = U_REFUSED) & held[i].bank = b then
+      e := held[i].entry;
+      undefine store[b].cell[e].next;
+      undefine store[b].cell[e].mask;
+      if !placed[e] then map[e] := n; placed[e] := true; n := n + 1; endif;
+    endif;
+  end;
+
+  copy := store[b].cell;
+  for k: entry_t do
+    undefine store[b].cell[k];
+    store[b].cell[k].used := false;
+  end;
+  for k: entry_t do
+    if placed[k] then
+      store[b].cell[map[k]] := copy[k];
+      if !isundefined(copy[k].next) then
+        store[b].cell[map[k]].next := map[copy[k].next];
+      endif;
+    endif;
+  end;
+  for l: list_t do
+    store[b].list[l].head := map[store[b].list[l].head];
+    store[b].list[l].tail := map[store[b].list[l].tail];
+  end;
+  for r: ready_t do
+    if r <= store[b].ready_len then
+      store[b].ready[r].head := map[store[b].ready[r].head];
+    endif;
+  end;
+  for i: op_t do
+    if waiting_reissue(i) & held[i].bank = b then
+      held[i].entry := map[held[i].entry];
+    endif;
   end;
 end;
 
@@ -378,17 +472,17 @@ procedure renumber();
 var rank: array [op_t] of stamp_t;
 begin
   for i: op_t do
-    if waiting_reissue(i) then
+    if held[i].state = U_PARKED then
       rank[i] := 0;
       for j: op_t do
-        if waiting_reissue(j) then
+        if held[j].state = U_PARKED then
           if held[j].stamp < held[i].stamp then rank[i] := rank[i] + 1; endif;
         endif;
       end;
     endif;
   end;
   for i: op_t do
-    if waiting_reissue(i) then held[i].stamp := rank[i]; endif;
+    if held[i].state = U_PARKED then held[i].stamp := rank[i]; endif;
   end;
 end;
 
@@ -397,7 +491,7 @@ var n: stamp_t;
 begin
   n := 0;
   for i: op_t do
-    if waiting_reissue(i) then n := n + 1; endif;
+    if held[i].state = U_PARKED then n := n + 1; endif;
   end;
   return n;
 end;
@@ -428,10 +522,33 @@ begin
   renumber();
 end;
 
-procedure advance(b: bank_t; s: source_t; h: entry_t);
-var n: entry_t;
+-- a refused micro-op is written into the always-ready tail, and the entry
+-- that held it becomes the new tail, so no free entry is needed
+procedure relink(i: op_t);
+var b: bank_t; t: entry_t; e: entry_t;
 begin
-  n := store[b].cell[h].next;
+  b := held[i].bank;
+  e := held[i].entry;
+  t := store[b].list[FILLS].tail;
+  store[b].cell[t].op := i;
+  for f: fill_t do store[b].cell[t].mask[f] := false; end;
+  store[b].cell[t].next := e;
+  undefine store[b].cell[e].op;
+  undefine store[b].cell[e].mask;
+  undefine store[b].cell[e].next;
+  store[b].list[FILLS].tail := e;
+  store[b].list[FILLS].count := store[b].list[FILLS].count + 1;
+  held[i].stamp := next_stamp();
+  held[i].state := U_PARKED;
+  held[i].entry := t;
+  held[i].pair_list := FILLS;
+  held[i].pair_gen := 0;
+  held[i].relinked := true;
+  renumber();
+end;
+
+procedure advance(b: bank_t; s: source_t; h: entry_t);
+begin
   if s = 0 then
     store[b].ready[1].count := store[b].ready[1].count - 1;
     if store[b].ready[1].count = 0 then
@@ -443,10 +560,10 @@ begin
       undefine store[b].ready[store[b].ready_len];
       store[b].ready_len := store[b].ready_len - 1;
     else
-      store[b].ready[1].head := n;
+      store[b].ready[1].head := store[b].cell[h].next;
     endif;
   else
-    store[b].list[FILLS].head := n;
+    store[b].list[FILLS].head := store[b].cell[h].next;
     store[b].list[FILLS].count := store[b].list[FILLS].count - 1;
   endif;
 end;
@@ -545,6 +662,7 @@ begin
   undefine fill_msg[f];
   fill_msg[f].valid := false;
   check_storage();
+  for b: bank_t do compact(b); end;
 end;
 
 procedure reset_all();
@@ -570,10 +688,6 @@ begin
     fill_msg[f].valid := false;
     outstanding[f] := false;
     returned[f] := 0;
-  end;
-  for l: lane_t do
-    undefine lane[l];
-    lane[l].valid := false;
   end;
   for b: bank_t do
     for e: entry_t do
@@ -683,48 +797,64 @@ ruleset i: op_t do
   end;
 end;
 
-ruleset l: lane_t do
-  rule "accept reissue"
-    lane[l].valid & !reserve_full()
-  ==>
-  var i: op_t;
-  begin
-    i := lane[l].op;
-    if queue[i] != Q_PARKED | held[i].state != U_OFFERED then
-      error "reissue of a micro-op that is not parked";
+function takeable(i: op_t): boolean;
+begin
+  return reserve_free() & (!READY_RESERVE | admissible(i));
+end;
+
+procedure refuse(i: op_t);
+begin
+  if queue[i] != Q_PARKED | held[i].state != U_OFFERED then
+    error "refusal of a micro-op that is not offered";
+  endif;
+  held[i].state := U_REFUSED;
+  if store[held[i].bank].pending = 0 then
+    relink(i);
+    check_storage();
+    compact(held[i].bank);
+  endif;
+end;
+
+procedure take(i: op_t; q: queue_state);
+var b: bank_t;
+begin
+  if queue[i] != Q_PARKED then
+    error "reissue of a micro-op that is not parked";
+  endif;
+  for f: fill_t do
+    if held[i].mask[f] & returned[f] < held[i].need[f] then
+      error "reissued before a fill in its mask returned";
     endif;
-    for f: fill_t do
-      if held[i].mask[f] & returned[f] < held[i].need[f] then
-        error "reissued before a fill in its mask returned";
-      endif;
-    end;
-    for j: op_t do
-      if j != i & waiting_reissue(j) then
-        if same_pair(i, j) & held[j].stamp < held[i].stamp then
-          error "reissued ahead of an older micro-op of its list pair";
-        endif;
-      endif;
-    end;
-    for p: op_t do
-      if op_dep[i][p] & woken_by_op[i][p] & waiting_reissue(p) then
-        if (CHECK_THREAD_ORDER | same_pair(i, p))
-           & (CHECK_TIED_ORDER | !held[p].tied & !held[i].tied)
-           & (CHECK_RELINKED_ORDER | !held[p].relinked & !held[i].relinked) then
-          error "consumer reissued ahead of its producer";
-        endif;
-      endif;
-    end;
-    lane[l].valid := false;
-    undefine lane[l].op;
-    queue[i] := Q_BACK;
-    release(i);
-    renumber();
+  end;
+  b := held[i].bank;
+  queue[i] := q;
+  free_cell(b, held[i].entry);
+  release(i);
+  check_storage();
+  compact(b);
+end;
+
+-- the ordinary entries are full of younger micro-ops that wait for these,
+-- so a reissued micro-op can enter the reserve only
+ruleset i: op_t do
+  rule "take into the reserve"
+    held[i].state = U_OFFERED & reserve_free() & (!READY_RESERVE | admissible(i))
+  ==>
+  begin
+    take(i, Q_RESERVED);
+  end;
+
+  rule "refuse"
+    RETRY & held[i].state = U_OFFERED & !takeable(i)
+  ==>
+  begin
+    refuse(i);
   end;
 end;
 
 ruleset i: op_t do
   rule "reissued micro-op issues"
-    queue[i] = Q_BACK & sources_written(i)
+    queue[i] = Q_RESERVED & sources_written(i)
   ==>
   begin
     queue[i] := Q_DONE;
@@ -807,10 +937,35 @@ end;
 
 -- replay unit
 
+procedure check_send_order(i: op_t);
+begin
+  for j: op_t do
+    if j != i & held[j].state = U_PARKED then
+      if same_pair(i, j) & held[j].stamp < held[i].stamp then
+        error "sent ahead of an older micro-op of its list pair";
+      endif;
+    endif;
+  end;
+  for p: op_t do
+    if op_dep[i][p] & woken_by_op[i][p] & held[p].state = U_PARKED then
+      if (CHECK_THREAD_ORDER | same_pair(i, p))
+         & (CHECK_TIED_ORDER | !held[p].tied & !held[i].tied)
+         & (CHECK_RELINKED_ORDER | !held[p].relinked & !held[i].relinked) then
+        error "consumer sent ahead of its producer";
+      endif;
+    endif;
+  end;
+end;
+
 -- parks alternate between the banks, and a full bank is passed over
+function accepts(b: bank_t): boolean;
+begin
+  return room(b) & !relink_waiting(b);
+end;
+
 function bank_choice(b: bank_t): boolean;
 begin
-  return room(b) & (b = next_bank | !room(next_bank));
+  return accepts(b) & (b = next_bank | !accepts(next_bank));
 end;
 
 function other_bank(b: bank_t): bank_t;
@@ -868,16 +1023,28 @@ begin
   undefine picked[picked_count];
   append(b, target, i, stored);
   check_storage();
+  compact(b);
+end;
+
+-- a relink waits for the parks of picks made before the refusal
+ruleset i: op_t do
+  rule "relink refused micro-op"
+    held[i].state = U_REFUSED & store[held[i].bank].pending = 0
+  ==>
+  begin
+    relink(i);
+    check_storage();
+    compact(held[i].bank);
+  end;
 end;
 
 ruleset b: bank_t; s: source_t do
   rule "reissue read"
     source_valid(b, s)
     & (lowest_outstanding(store[b].cell[source_head(b, s)].mask) != FILLS
-       | !older_elsewhere(head_op(b, s)) & free_lane()
-         & (!ONE_OFFER_PER_THREAD | !offers_waiting()))
+       | !older_elsewhere(head_op(b, s)) & free_lane())
   ==>
-  var h: entry_t; i: op_t; target: list_t; stored: fill_set; sent: boolean;
+  var h: entry_t; i: op_t; target: list_t; stored: fill_set;
   begin
     h := source_head(b, s);
     if !store[b].cell[h].used | isundefined(store[b].cell[h].op) then
@@ -892,23 +1059,21 @@ ruleset b: bank_t; s: source_t do
       stored[f] := store[b].cell[h].mask[f] & outstanding[f] & f != target;
     end;
     advance(b, s, h);
-    free_cell(b, h);
     if target != FILLS then
+      free_cell(b, h);
       held[i].relinked := true;
       append(b, target, i, stored);
     else
+      check_send_order(i);
       held[i].state := U_OFFERED;
-      undefine held[i].entry;
-      sent := false;
-      for l: lane_t do
-        if !sent & !lane[l].valid then
-          lane[l].valid := true;
-          lane[l].op := i;
-          sent := true;
-        endif;
-      end;
+      undefine held[i].stamp;
+      renumber();
+      if RETRY & !takeable(i) then
+        refuse(i);
+      endif;
     endif;
     check_storage();
+    compact(b);
   end;
 end;
 
@@ -925,5 +1090,8 @@ end;
 
 invariant "the queue and the unit agree on parked micro-ops"
   forall i: op_t do
-    (queue[i] = Q_PARKED) = (held[i].state = U_PARKED | held[i].state = U_OFFERED)
+    (queue[i] = Q_PARKED) = waiting_reissue(i)
   end;
+
+liveness "every micro-op issues and the queue drains"
+  forall i: op_t do queue[i] = Q_DONE end;
