@@ -12,28 +12,43 @@ Message model
 -------------
 
 The model holds three micro-ops of one thread, two loads and two fill IDs.
-The issue queue issues, stops and reissues micro-ops, and holds a reserve of
-two entries for reissue. The data cache answers each load with a hit or a
-miss and returns fills, and it may name a fill ID that is still outstanding
-or reuse one that has returned. The replay unit keeps a matrix row for each
-micro-op, two banks with the per-fill and always-ready lists of the
-specification (write-ahead tails, park stamps and stored fill masks), the
-detached lists, and two reissue lanes. A message that reaches a state that
-does not expect it stops the run with an error.
+The issue queue issues, stops and reissues micro-ops. The data cache answers
+each load with a hit or a miss and returns fills, and it may name a fill ID
+that is still outstanding or reuse one that has returned. The replay unit
+keeps a matrix row for each micro-op, two banks with the per-fill and
+always-ready lists of the specification (write-ahead tails, park stamps and
+stored fill masks), the detached lists, and two reissue lanes. A message
+that reaches a state that does not expect it stops the run with an error.
+
+The issue queue is modelled full. Its ordinary entries are held by younger
+micro-ops that wait for the three modelled ones, so a reissued micro-op can
+only enter one of the two reserved entries. The queue takes an offer into
+the reserve only if the reserve has a free entry and every producer of the
+micro-op has written its result or sits in the reserve itself. Any other
+offer is refused with retry. The unit then relinks the refused micro-op at
+the tail of its bank's always-ready list with a new park stamp, writing its
+payload into the list's reserved tail and making the entry that held it the
+new tail. The relink waits for the parks of picks already made into the
+bank, and the bank takes no pick until the relink is written. The relinked
+micro-op is walked and offered again like any other entry. A bank entry stays
+in use from the park until the transfer, and one thread can have offers on
+both lanes.
 
 All dependency graphs of the three micro-ops on the two loads are explored.
-This size is where requests first collide. Two consumers fill the reserve of
-two while their producer is parked. A mask with two fills is relinked from
-one list to the other. A fill ID is shared by two misses or reused after its
-fill. A list pair is split across two banks. Each bank has two spare entries
-besides its three list tails. A second run has one spare entry per bank, so
-that a full bank stops picks.
+This size is where requests first collide. Two consumers take both lanes or
+the reserve of two while their producer is parked. A mask with two fills is
+relinked from one list to the other. A fill ID is shared by two misses or
+reused after its fill. A list pair is split across two banks. Each bank has
+two spare entries besides its three list tails. A second run has one spare
+entry per bank, so that a full bank stops picks.
 
 The model keeps no cycles. A wake is applied before its consumer can issue,
 parks are written in the order of their picks, and a response that names a
 reused fill ID is applied after that ID's previous fill. The wake age is
 replaced by the order it gives. A producer that woke a consumer is picked
-first unless their ages tie, and ties are allowed.
+first unless their ages tie, and ties are allowed. Entry numbers carry no
+meaning, so each bank is renumbered in list order after every change, which
+keeps equal states from being counted twice.
 
 Pipeline model
 --------------
@@ -68,15 +83,17 @@ each micro-op is picked and parked once                   message    pick and pa
 each parked micro-op is held by exactly one entry         message    every entry that holds a micro-op is the
                                                                      one its record names, and each bank
                                                                      holds its list tails and its parks
-each parked micro-op is reissued exactly once             message    reissue only from a lane offer of a
+each parked micro-op is reissued exactly once             message    transfer only from a lane offer of a
                                                                      parked micro-op, and no deadlock
 no reissue before every fill in the mask at pick          message    generation of each mask bit against the
                                                                      fills returned
 every list stays linked and in stamp order                message    walk of each list and detached list
-no reissue ahead of an older micro-op of its list pair    message    stamps of waiting micro-ops
-producer before consumer where promised                   message    consumer reissued while a producer that
+each walk sends a list pair in stamp order                message    stamps of parked micro-ops at each send
+producer sent before consumer where promised              message    consumer sent while a producer that
                                                                      woke it waits in the same list pair
 no deadlock                                               message    a state with no change but waiting
+every micro-op is reissued and the queue drains           message    liveness: from every reachable state,
+                                                                     one with every micro-op done
 no message in a state that does not expect it             message    cancel, pick, payload, wake and fill
 no two loads in flight share a slot                       pipeline   a granted load must find a reserved slot
 a freed slot's column is clear in every row               pipeline   at release, at reuse, and in every state
@@ -99,19 +116,28 @@ Results
 ``make model`` runs the models with three threads and a five-minute limit
 for each run.
 
-===========================  ==========  ===========  ======  =========
-run                          states      rules fired  time    result
-===========================  ==========  ===========  ======  =========
-message, two spare entries   20,316,008  45,096,298   123 s   no error
-message, one spare entry     15,499,645  36,316,663   89 s    no error
-pipeline                     4,333,728   7,600,447    35 s    no error
-===========================  ==========  ===========  ======  =========
+==============================  ==========  ===========  ======  =========
+run                             states      rules fired  time    result
+==============================  ==========  ===========  ======  =========
+message, two spare entries      15,754,805  41,971,584   272 s   no error
+message, one spare entry        9,004,475   24,399,687   123 s   no error
+message, progress graphs        357,186     964,049      27 s    no error
+pipeline                        4,333,728   7,600,447    35 s    no error
+==============================  ==========  ===========  ======  =========
+
+The liveness property is checked in the progress run only, on the four
+graphs in which P reads load A and C1 and C2 read P and one load each. Its
+pass over the seen states proves only about a thousand states a second on
+the whole message model, so the two runs over every graph leave it out and
+check deadlock alone. A run by hand over every graph in which C1 and C2 read
+P (48 start states, 2,978,178 states) passed the liveness check in 226 s.
 
 The whole target, with translation, compilation and the runs below, takes
-about six minutes. Each of the following runs must stop with the given error.
-The first five take a rule of the next section back out of the model. The
-next three check an order that the specification does not promise. The rest
-put a fault into the design, so that every check is seen to fail.
+about ten minutes. Each of the following runs must stop with the given
+error. The first seven take a rule of the next section back out of the model
+or leave out the refusal. The next three check an order that the
+specification does not promise. The rest put a fault into the design, so
+that every check is seen to fail.
 
 ===================  ===========================================  =====================================================
 run                  change                                       error
@@ -119,15 +145,18 @@ run                  change                                       error
 fill_early           M-1 taken out                                fill of an ID that is not outstanding
 pipeline_fill_gap    M-1 taken out                                a fill finds its ID not outstanding
 reserve_deadlock     M-2 taken out                                deadlock
+no_retry             no refusal, the queue waits on its offers    deadlock
+reserve_held         M-9 taken out, no deadlock detection         liveness property "every micro-op issues and the
+                                                                  queue drains" violated
 reserve_two_fills    M-2 taken out, fill 0 outstanding            producer parked behind its consumers
-offer_order          M-3 taken out                                reissued ahead of an older micro-op of its list pair
-always_ready         order checked across list pairs              consumer reissued ahead of its producer
-age_tie              order checked after an age tie               consumer reissued ahead of its producer
-relink_stamp         order checked after a write-back             consumer reissued ahead of its producer
+offer_order          send ignores the other bank's older entry    sent ahead of an older micro-op of its list pair
+always_ready         order checked across list pairs              consumer sent ahead of its producer
+age_tie              order checked after an age tie               consumer sent ahead of its producer
+relink_stamp         order checked after a write-back             consumer sent ahead of its producer
 data_early           read ignores the stored mask                 reissued before a fill in its mask returned
 detach_keeps_list    detach does not restart the list             a list is broken or out of stamp order
 write_back_stamp     every park takes the oldest stamp            a list is broken or out of stamp order
-read_keeps_entry     read does not free the entry                 a parked micro-op is not held by exactly one entry
+take_keeps_entry     transfer does not free the entry             a parked micro-op is not held by exactly one entry
 pick_unseen          pick before the queue saw the cancel         pick of an entry that the queue has not stopped
 pipeline_settle      no settle wait                               wake reaches a picked row
 pipeline_grant       grant with one reserved slot                 a granted load finds no reserved slot
@@ -150,24 +179,30 @@ stays outstanding, and every micro-op parked on it waits forever. Test:
 ``model_fill_early.txt``.
 
 **M-2. The issue queue keeps its two reissue entries of a thread for
-micro-ops that can issue.** A reissued micro-op that still waits for a source
-is not counted in them. It is moved to an ordinary entry, and dispatch is
-held back if needed. No order of reissue prevents the deadlock below. A
-consumer whose producer was cancelled before it issued is never woken by
-that producer. Its row then carries none of the producer's fills, no list
-order links the two, and the consumer can be picked and reissued first. Two
-such consumers fill a reserve of two while the producer is still parked.
-Test: ``model_reserve_deadlock.txt``.
+micro-ops that can issue, and refuses an offer that cannot enter.** No order
+of reissue prevents the deadlock below. A consumer whose producer was
+cancelled before it issued is never woken by that producer. Its row then
+carries none of the producer's fills, no list order links the two, and the
+consumer can be picked and reissued first. Two such consumers fill a reserve
+of two while the producer is still parked (``reserve_deadlock``). A queue
+that keeps them out of the reserve but waits on their offers instead blocks
+both lanes, and the producer is never sent (``no_retry``). The specification
+now has both halves: the reserve holds only micro-ops that can issue, and
+the refusal relinks an offer at the tail of the always-ready list. With them
+the model has no deadlock, and the progress run shows that every parked
+micro-op is reissued and the queue drains. Test:
+``model_reserve_deadlock.txt``.
 
-**M-3. A thread has at most one valid reissue offer at any time.** With
-offers of one thread on both lanes, the issue queue can take lane 1 first and
-transfer a micro-op ahead of an older one of its list pair. The rate stays one
-micro-op a cycle per thread, since the next offer follows in the cycle after
-a transfer. Test: ``model_offer_order.txt``.
+**M-3. Withdrawn.** It allowed one valid reissue offer per thread, so that
+transfers followed stamp order. The specification now lets one thread offer
+on both lanes and promises stamp order only for the sends of a walk. The
+model checks that order when an entry is sent (``offer_order``), and a
+transfer may come in any order. Test: ``model_offer_order.txt``.
 
-**M-4. A producer is reissued before its consumer only when both are in one
-list pair, neither was written back, and their wake ages did not tie.** The
-issue queue must not rely on any other order. The models found three cases
+**M-4. A producer is sent before its consumer only when both are in one list
+pair, neither was written back or refused, and their wake ages did not
+tie.** This is a performance rule. The issue queue can use it to avoid
+refusals, but no correctness rule rests on it. The models found three cases
 that break it, and M-2 keeps each of them from deadlocking:
 
 - A consumer parked after its producer's fill returned joins the always-ready
@@ -201,6 +236,17 @@ addition is not needed by any property here, because a fill is added only
 while the row still holds the missed slot, and that alone blocks the pick.
 Both waits are kept as specified.
 
+**M-9. A producer counts for the reserve only once it has written its
+result or is itself in a reserved entry.** The interface specification
+(Obligations of the issue queue) also accepts a producer that is held in the
+issue queue, and the model fails with that rule (``reserve_held``). A
+producer that the queue still holds can be cancelled after its consumers
+have entered the reserve, since its load has not yet answered. It is then
+parked, comes back to a full reserve and is refused on every offer. A micro-op in
+the reserve issues only on written operands, so it cannot be cancelled, and
+the stricter rule lets the reserve always drain. The specification needs
+this change before R2-2 of the design review can be closed.
+
 Counterexamples
 ---------------
 
@@ -217,7 +263,49 @@ and C2 also read P.
    bank 1 and then P into bank 0. All three are parked on the always-ready
    lists, C1 and C2 with the older stamps.
 #. C1 and C2 are reissued and take both reserve entries, waiting for P. P is
-   offered and never accepted.
+   offered, refused and relinked on its own, which returns the state
+   unchanged.
+
+Reissue without refusal (``no_retry``). The graph and the first two steps
+are those of ``reserve_deadlock``, and this trace is the directed case below.
+
+#. C1 is read from bank 0 and offered on lane 0, and C2 from bank 1 on
+   lane 1.
+#. The reserve cannot take them, because P is parked. Without a refusal both
+   lanes wait, and P, behind C1 in bank 0, is never sent.
+
+As a directed sequence, with load A = 20, P = 2, C1 = 0 and C2 = 1 in
+thread 0, and the queue's ordinary entries of thread 0 full:
+
+=========  ===============================================================
+cycle      event
+=========  ===============================================================
+0          port 0 issues A (granted in cycle -1), wake vector {0, 1, 2}
+1 to 7     the queue does not issue P
+4          response on port 0: miss, fill ID 0
+6          fill 0
+7          ``iq_cancel_vector`` = {0, 1, 2}
+10         C1 picked into bank 0, C2 into bank 1 (tied ages)
+11         P picked into bank 0
+13         C1 and C2 parked on the always-ready lists of their banks
+14         P parked on bank 0's always-ready list, behind C1
+by 17      C1 offered on lane 0, C2 on lane 1
+after 17   without retry, ready stays 0 on both lanes and P is never
+           offered. With retry, C1 and C2 are refused and relinked, P is
+           taken into the reserve and issues, and C1 and C2 follow
+=========  ===============================================================
+
+Producer held in the queue (``reserve_held``). P reads A, and C1 and C2 read
+B and P.
+
+#. A wakes P and B wakes C1 and C2. A misses with fill 1, which cancels P in
+   the unit, but P issues before the queue sees the cancel.
+#. Fill 1 returns, and B misses with fill 1 again, which cancels C1 and C2.
+   Fill 1 returns.
+#. C1 and C2 are parked on the always-ready lists and offered. P is still
+   held in the queue, so both enter the reserve.
+#. The queue then sees P's cancel. P is parked, offered and refused on every
+   offer, because the reserve is full of its consumers.
 
 Reserve deadlock, two fills (``reserve_two_fills``). P reads A, and C1 and C2
 read B and P.
@@ -265,8 +353,8 @@ not outstanding. The message model finds the same case (``fill_early``).
 
 Offer order (``offer_order``). Two independent micro-ops read A, which misses
 with fill 0, and fill 0 returns. Both are parked on the always-ready lists of
-the two banks. The older is offered on lane 0 and the younger on lane 1, the
-issue queue is ready on lane 1 only, and the younger is transferred first.
+the two banks. Bank 1 sends the younger while the older still waits in bank
+0.
 
 What the models leave out
 -------------------------
@@ -277,12 +365,22 @@ errors, resets, BIST or the register ring.
 
 The message model has no cycles. It leaves out the per-cycle limits on picks,
 bank accesses and reissue, the priority of park writes over reads, the
-four-cycle bound from fill to reissue, and the wake age itself beyond the
-order described above. Each load issues once and no micro-op is a load, so a
-fill ID has at most two generations and chains of loads are not covered.
-Stamps are kept as ranks without the modulo-512 wrap. The issue queue has
-room for every reissued micro-op that cannot issue yet, so the size of the
-queue that M-2 needs is not checked. Payloads are names, not data.
+four-cycle bound from fill to reissue, the cycle bounds of a refusal and its
+relink, and the wake age itself beyond the order described above. Each load
+issues once and no micro-op is a load, so a fill ID has at most two
+generations and chains of loads are not covered. Stamps are kept as ranks
+without the modulo-512 wrap. Payloads are names, not data.
+
+The issue queue of the model is always full, and it answers an offer that
+cannot enter at once with a refusal. Taking a micro-op into a free ordinary
+entry, and waiting on an offer before refusing it, are not modelled. A lane
+holds one offer and no micro-ops sent behind it. With the two entries that
+the specification allows behind an offer, a single consumer on a waiting lane
+would block its producer, so the design can hang with one consumer where the
+model needs two.
+With three micro-ops a producer in the reserve never waits for a parked
+micro-op, so a chain of four micro-ops through the reserve is not covered.
+Liveness is checked on the four graphs of the progress run only.
 
 The pipeline model does not hold lists, payloads or reissue, and banks always
 accept parks. Each wake names at most one consumer. Rows are updated
