@@ -329,8 +329,11 @@ specification before the RTL.
        comes back, and the thread hangs as in R2-2.
      - serious
      - A micro-op can issue only if each source is written or its producer
-       is in the queue, not cancelled, and can issue by the same rule.
-     - message model (bounded issue queue), ``long_chain``
+       sits in a reserved entry. The message model showed that a producer
+       merely held in the queue is not enough, since it can still be
+       cancelled and parked behind its consumers (rule M-9).
+     - message model (bounded issue queue, progress run and its variant
+       ``reserve_held``), ``long_chain``
      - covered by a run
    * - R3-2
      - If a walk of the always-ready pair ran until the list was empty,

@@ -287,9 +287,9 @@ happens when one is broken.
    * - keep at least two entries per thread free for reissue, and take an
        offered micro-op into them only if it can issue
      - ``iq_reissue_ready`` can wait on a pick, and the thread can deadlock.
-   * - refuse with ``iq_reissue_retry`` an offer whose source waits,
-       directly or through other micro-ops, for one outside the issue queue,
-       unless an ordinary entry takes it
+   * - take an offer into the reserve only if each source is written or
+       its producer sits in a reserved entry, and otherwise refuse it with
+       ``iq_reissue_retry`` unless an ordinary entry takes it
      - two such consumers can fill the reserve ahead of their producer, and
        the thread deadlocks.
    * - answer every valid offer within 32 cycles, and never refuse one

@@ -408,12 +408,12 @@ The issue queue must:
 - hold ``iq_entry_thread[e]`` steady while entry *e* is allocated;
 - keep at least two entries a thread free for reissue, and take an offered
   micro-op into them only if it can issue. A micro-op can issue when each
-  source operand is written, or its producer is held in the issue queue,
-  is not cancelled, and can issue by this rule itself. A micro-op taken in
-  cycle *n* counts as held from cycle *n* + 1. An offered micro-op that
-  waits, directly or through others, for a micro-op outside the issue queue
-  (parked in the unit, offered, refused, or cancelled and not yet picked) is
-  refused with ``iq_reissue_retry``, or taken into an ordinary entry;
+  source operand is written or its producer sits in a reserved entry
+  itself, from the cycle after that producer was taken. A producer in an
+  ordinary entry does not count, even if it has issued, because it can
+  still be cancelled and parked behind its consumers. Any other offered
+  micro-op is refused with ``iq_reissue_retry``, or taken into an ordinary
+  entry;
 - answer every valid offer within 32 cycles, by taking or refusing it, and
   never refuse one that can issue while the thread has a reserved entry
   free. An offer held unanswered also holds the micro-ops behind it in its

@@ -64,6 +64,14 @@ doc/images/placement.png: $(PLACE_DIR)/checks.txt flow/picture.tcl flow/png_pale
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 	python3 flow/png_palette.py $(PLACE_DIR)/placement_full.png $@
 
+# the routed layout, drawn the same way
+picture-route: $(ROUTE_DIR)/novara_rpl.def flow/picture.tcl flow/png_palette.py
+	mkdir -p doc/images
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(ROUTE_DIR)/novara_rpl.def \
+	  PICTURE_PNG=$(ROUTE_DIR)/layout_full.png PICTURE_WIDTH=450 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	python3 flow/png_palette.py $(ROUTE_DIR)/layout_full.png doc/images/layout.png
+
 # units, macros and pin bands of the routed layout, drawn with KLayout's view
 PYTHON_EXE ?= python3
 UNITS_DEF ?= $(ROUTE_DIR)/novara_rpl.def
@@ -91,4 +99,4 @@ check-layout-bad:
 
 FORCE:
 
-.PHONY: floorplan place picture picture-units check-layout check-layout-bad FORCE
+.PHONY: floorplan place picture picture-route picture-units check-layout check-layout-bad FORCE

@@ -200,6 +200,8 @@ foreach clock {core_clk ring_clk} {
   }
   set latencies {}
   set sram_latencies {}
+  set flop_latencies {}
+  set sram_lines {}
   foreach entry [dict get $sinks $clock] {
     lassign $entry name kind
     set value [latency $name]
@@ -210,6 +212,9 @@ foreach clock {core_clk ring_clk} {
     lappend latencies $value
     if { $kind == "sram" } {
       lappend sram_latencies $value
+      lappend sram_lines [format "%s: SRAM %s at %.1f ps" $clock $name $value]
+    } else {
+      lappend flop_latencies $value
     }
   }
   set low [tcl::mathfunc::min {*}$latencies]
@@ -217,6 +222,12 @@ foreach clock {core_clk ring_clk} {
   set spread [expr { $high - $low }]
   lappend lines [format "%s: %d sinks (%d SRAM), latency %.1f to %.1f ps, skew %.1f ps" \
     $clock [llength $latencies] [llength $sram_latencies] $low $high $spread]
+  if { [llength $flop_latencies] > 0 } {
+    lappend lines [format "%s: registers %.1f to %.1f ps, mean %.1f ps" $clock \
+      [tcl::mathfunc::min {*}$flop_latencies] [tcl::mathfunc::max {*}$flop_latencies] \
+      [expr { [tcl::mathop::+ {*}$flop_latencies] / double([llength $flop_latencies]) }]]
+  }
+  lappend lines {*}$sram_lines
   if { [llength $sram_latencies] > 0 } {
     lappend lines [format "%s: SRAM clock pins %.1f to %.1f ps" $clock \
       [tcl::mathfunc::min {*}$sram_latencies] [tcl::mathfunc::max {*}$sram_latencies]]
