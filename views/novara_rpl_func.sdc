@@ -24,8 +24,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
-set core [list -clock core_clk -reference_pin [get_pins {u_matrix.g_group[5].row_q[132]$_SDFF_PP0_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_flit[0]$_SDFF_PP0_/CLK}]]
+set core [list -clock core_clk -reference_pin [get_pins {u_matrix.g_group[6].event_q[12]$_SDFF_PP0_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_node.status_copy[13]$_SDFF_PP0_/CLK}]]
 
 # issue queue, wake
 set wake [get_ports iq_wake_*]
@@ -33,7 +33,7 @@ set_input_delay {*}$core -max 470 $wake
 set_input_delay {*}$core -min 0 $wake
 
 # issue queue, payloads and other inputs
-set issue_in [get_ports {iq_payload_* iq_entry_thread iq_reissue_ready}]
+set issue_in [get_ports {iq_payload_* iq_entry_thread iq_reissue_ready iq_reissue_retry}]
 set_input_delay {*}$core -max 530 $issue_in
 set_input_delay {*}$core -min 0 $issue_in
 
