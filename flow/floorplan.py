@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--site", default="asap7sc7p5t")
     parser.add_argument("--utilization", type=float, required=True, help="percent of the core")
     parser.add_argument("--aspect", type=float, required=True, help="height over width")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die frozen at this size, um, in place of the one sized from --utilization")
     parser.add_argument("--halo", type=float, required=True, help="row keep-out around macros, um")
     parser.add_argument("--hold-buffers", type=int, default=5, help="hold buffers per macro input")
     parser.add_argument("--hold-buffer", default="BUFx2_ASAP7_75t_R")
@@ -164,6 +166,11 @@ def main():
     core_area = (std_area + macro_area) / (args.utilization / 100.0)
     height = round(math.sqrt(core_area * args.aspect) / height_grid) * height_grid
     width = round(height / args.aspect / site_width) * site_width
+    if args.outline:
+        width, height = args.outline
+        if abs(height / height_grid - round(height / height_grid)) > 1e-6 or \
+           abs(width / site_width - round(width / site_width)) > 1e-6:
+            fail(f"outline {width} x {height} um is off the row and site grid")
     height = round(height, 3)
     width = round(width, 3)
     aspect = height / width

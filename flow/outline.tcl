@@ -10,6 +10,7 @@ exec $::env(PYTHON_EXE) [file dirname [info script]]/floorplan.py \
   --site $::env(PLACE_SITE) \
   --utilization $::env(FLOORPLAN_UTILIZATION) \
   --aspect $::env(FLOORPLAN_ASPECT) \
+  --outline {*}$::env(FLOORPLAN_OUTLINE) \
   --halo $::env(MACRO_ROWS_HALO_X) \
   --hold-buffers $::env(HOLD_BUFFERS_PER_INPUT) \
   --hold-buffer $::env(HOLD_BUF_CELL) \
