@@ -1,216 +1,216 @@
-# from build/route/novara_rpl.def by flow/bumps.py: 7 VDD and 8 VSS bumps on a 50 um array centred on the 154.062 x 231.12 um die, VDD at the centre
+# from build/route/novara_rpl.def by flow/bumps.py: 7 VDD and 8 VSS bumps on a 50 um array centred on the 152.658 x 228.96 um die, VDD at the centre
 [power.sources]
 VDD = [
-  ["M9", 31.000, 55.560],
-  ["M9", 31.000, 60.560],
-  ["M9", 31.000, 65.560],
-  ["M9", 31.000, 70.560],
-  ["M9", 31.000, 75.560],
-  ["M9", 21.000, 55.560],
-  ["M9", 21.000, 60.560],
-  ["M9", 21.000, 65.560],
-  ["M9", 21.000, 70.560],
-  ["M9", 21.000, 75.560],
-  ["M9", 26.000, 55.560],
-  ["M9", 26.000, 60.560],
-  ["M9", 26.000, 65.560],
-  ["M9", 26.000, 70.560],
-  ["M9", 26.000, 75.560],
-  ["M9", 36.000, 55.560],
-  ["M9", 36.000, 60.560],
-  ["M9", 36.000, 65.560],
-  ["M9", 36.000, 70.560],
-  ["M9", 36.000, 75.560],
-  ["M9", 31.000, 155.560],
-  ["M9", 31.000, 160.560],
-  ["M9", 31.000, 165.560],
-  ["M9", 31.000, 170.560],
-  ["M9", 31.000, 175.560],
-  ["M9", 21.000, 155.560],
-  ["M9", 21.000, 160.560],
-  ["M9", 21.000, 165.560],
-  ["M9", 21.000, 170.560],
-  ["M9", 21.000, 175.560],
-  ["M9", 26.000, 155.560],
-  ["M9", 26.000, 160.560],
-  ["M9", 26.000, 165.560],
-  ["M9", 26.000, 170.560],
-  ["M9", 26.000, 175.560],
-  ["M9", 36.000, 155.560],
-  ["M9", 36.000, 160.560],
-  ["M9", 36.000, 165.560],
-  ["M9", 36.000, 170.560],
-  ["M9", 36.000, 175.560],
-  ["M9", 81.000, 5.560],
-  ["M9", 81.000, 10.560],
-  ["M9", 81.000, 15.560],
-  ["M9", 81.000, 20.560],
-  ["M9", 81.000, 25.560],
-  ["M9", 71.000, 5.560],
-  ["M9", 71.000, 10.560],
-  ["M9", 71.000, 15.560],
-  ["M9", 71.000, 20.560],
-  ["M9", 71.000, 25.560],
-  ["M9", 81.000, 105.560],
-  ["M9", 81.000, 110.560],
-  ["M9", 81.000, 115.560],
-  ["M9", 81.000, 120.560],
-  ["M9", 81.000, 125.560],
-  ["M9", 71.000, 105.560],
-  ["M9", 71.000, 110.560],
-  ["M9", 71.000, 115.560],
-  ["M9", 71.000, 120.560],
-  ["M9", 71.000, 125.560],
-  ["M9", 81.000, 205.560],
-  ["M9", 81.000, 210.560],
-  ["M9", 81.000, 215.560],
-  ["M9", 81.000, 220.560],
-  ["M9", 81.000, 225.560],
-  ["M9", 71.000, 205.560],
-  ["M9", 71.000, 210.560],
-  ["M9", 71.000, 215.560],
-  ["M9", 71.000, 220.560],
-  ["M9", 71.000, 225.560],
-  ["M9", 131.000, 55.560],
-  ["M9", 131.000, 60.560],
-  ["M9", 131.000, 65.560],
-  ["M9", 131.000, 70.560],
-  ["M9", 131.000, 75.560],
-  ["M9", 121.000, 55.560],
-  ["M9", 121.000, 60.560],
-  ["M9", 121.000, 65.560],
-  ["M9", 121.000, 70.560],
-  ["M9", 121.000, 75.560],
-  ["M9", 131.000, 155.560],
-  ["M9", 131.000, 160.560],
-  ["M9", 131.000, 165.560],
-  ["M9", 131.000, 170.560],
-  ["M9", 131.000, 175.560],
-  ["M9", 121.000, 155.560],
-  ["M9", 121.000, 160.560],
-  ["M9", 121.000, 165.560],
-  ["M9", 121.000, 170.560],
-  ["M9", 121.000, 175.560],
+  ["M9", 31.000, 54.480],
+  ["M9", 31.000, 59.480],
+  ["M9", 31.000, 64.480],
+  ["M9", 31.000, 69.480],
+  ["M9", 31.000, 74.480],
+  ["M9", 21.000, 54.480],
+  ["M9", 21.000, 59.480],
+  ["M9", 21.000, 64.480],
+  ["M9", 21.000, 69.480],
+  ["M9", 21.000, 74.480],
+  ["M9", 26.000, 54.480],
+  ["M9", 26.000, 59.480],
+  ["M9", 26.000, 64.480],
+  ["M9", 26.000, 69.480],
+  ["M9", 26.000, 74.480],
+  ["M9", 36.000, 54.480],
+  ["M9", 36.000, 59.480],
+  ["M9", 36.000, 64.480],
+  ["M9", 36.000, 69.480],
+  ["M9", 36.000, 74.480],
+  ["M9", 31.000, 154.480],
+  ["M9", 31.000, 159.480],
+  ["M9", 31.000, 164.480],
+  ["M9", 31.000, 169.480],
+  ["M9", 31.000, 174.480],
+  ["M9", 21.000, 154.480],
+  ["M9", 21.000, 159.480],
+  ["M9", 21.000, 164.480],
+  ["M9", 21.000, 169.480],
+  ["M9", 21.000, 174.480],
+  ["M9", 26.000, 154.480],
+  ["M9", 26.000, 159.480],
+  ["M9", 26.000, 164.480],
+  ["M9", 26.000, 169.480],
+  ["M9", 26.000, 174.480],
+  ["M9", 36.000, 154.480],
+  ["M9", 36.000, 159.480],
+  ["M9", 36.000, 164.480],
+  ["M9", 36.000, 169.480],
+  ["M9", 36.000, 174.480],
+  ["M9", 81.000, 4.480],
+  ["M9", 81.000, 9.480],
+  ["M9", 81.000, 14.480],
+  ["M9", 81.000, 19.480],
+  ["M9", 81.000, 24.480],
+  ["M9", 71.000, 4.480],
+  ["M9", 71.000, 9.480],
+  ["M9", 71.000, 14.480],
+  ["M9", 71.000, 19.480],
+  ["M9", 71.000, 24.480],
+  ["M9", 81.000, 104.480],
+  ["M9", 81.000, 109.480],
+  ["M9", 81.000, 114.480],
+  ["M9", 81.000, 119.480],
+  ["M9", 81.000, 124.480],
+  ["M9", 71.000, 104.480],
+  ["M9", 71.000, 109.480],
+  ["M9", 71.000, 114.480],
+  ["M9", 71.000, 119.480],
+  ["M9", 71.000, 124.480],
+  ["M9", 81.000, 204.480],
+  ["M9", 81.000, 209.480],
+  ["M9", 81.000, 214.480],
+  ["M9", 81.000, 219.480],
+  ["M9", 81.000, 224.480],
+  ["M9", 71.000, 204.480],
+  ["M9", 71.000, 209.480],
+  ["M9", 71.000, 214.480],
+  ["M9", 71.000, 219.480],
+  ["M9", 71.000, 224.480],
+  ["M9", 131.000, 54.480],
+  ["M9", 131.000, 59.480],
+  ["M9", 131.000, 64.480],
+  ["M9", 131.000, 69.480],
+  ["M9", 131.000, 74.480],
+  ["M9", 121.000, 54.480],
+  ["M9", 121.000, 59.480],
+  ["M9", 121.000, 64.480],
+  ["M9", 121.000, 69.480],
+  ["M9", 121.000, 74.480],
+  ["M9", 131.000, 154.480],
+  ["M9", 131.000, 159.480],
+  ["M9", 131.000, 164.480],
+  ["M9", 131.000, 169.480],
+  ["M9", 131.000, 174.480],
+  ["M9", 121.000, 154.480],
+  ["M9", 121.000, 159.480],
+  ["M9", 121.000, 164.480],
+  ["M9", 121.000, 169.480],
+  ["M9", 121.000, 174.480],
 ]
 VSS = [
-  ["M9", 33.500, 5.560],
-  ["M9", 33.500, 10.560],
-  ["M9", 33.500, 15.560],
-  ["M9", 33.500, 20.560],
-  ["M9", 33.500, 25.560],
-  ["M9", 23.500, 5.560],
-  ["M9", 23.500, 10.560],
-  ["M9", 23.500, 15.560],
-  ["M9", 23.500, 20.560],
-  ["M9", 23.500, 25.560],
-  ["M9", 18.500, 5.560],
-  ["M9", 18.500, 10.560],
-  ["M9", 18.500, 15.560],
-  ["M9", 18.500, 20.560],
-  ["M9", 18.500, 25.560],
-  ["M9", 28.500, 5.560],
-  ["M9", 28.500, 10.560],
-  ["M9", 28.500, 15.560],
-  ["M9", 28.500, 20.560],
-  ["M9", 28.500, 25.560],
-  ["M9", 33.500, 105.560],
-  ["M9", 33.500, 110.560],
-  ["M9", 33.500, 115.560],
-  ["M9", 33.500, 120.560],
-  ["M9", 33.500, 125.560],
-  ["M9", 23.500, 105.560],
-  ["M9", 23.500, 110.560],
-  ["M9", 23.500, 115.560],
-  ["M9", 23.500, 120.560],
-  ["M9", 23.500, 125.560],
-  ["M9", 18.500, 105.560],
-  ["M9", 18.500, 110.560],
-  ["M9", 18.500, 115.560],
-  ["M9", 18.500, 120.560],
-  ["M9", 18.500, 125.560],
-  ["M9", 28.500, 105.560],
-  ["M9", 28.500, 110.560],
-  ["M9", 28.500, 115.560],
-  ["M9", 28.500, 120.560],
-  ["M9", 28.500, 125.560],
-  ["M9", 33.500, 205.560],
-  ["M9", 33.500, 210.560],
-  ["M9", 33.500, 215.560],
-  ["M9", 33.500, 220.560],
-  ["M9", 33.500, 225.560],
-  ["M9", 23.500, 205.560],
-  ["M9", 23.500, 210.560],
-  ["M9", 23.500, 215.560],
-  ["M9", 23.500, 220.560],
-  ["M9", 23.500, 225.560],
-  ["M9", 18.500, 205.560],
-  ["M9", 18.500, 210.560],
-  ["M9", 18.500, 215.560],
-  ["M9", 18.500, 220.560],
-  ["M9", 18.500, 225.560],
-  ["M9", 28.500, 205.560],
-  ["M9", 28.500, 210.560],
-  ["M9", 28.500, 215.560],
-  ["M9", 28.500, 220.560],
-  ["M9", 28.500, 225.560],
-  ["M9", 83.500, 55.560],
-  ["M9", 83.500, 60.560],
-  ["M9", 83.500, 65.560],
-  ["M9", 83.500, 70.560],
-  ["M9", 83.500, 75.560],
-  ["M9", 73.500, 55.560],
-  ["M9", 73.500, 60.560],
-  ["M9", 73.500, 65.560],
-  ["M9", 73.500, 70.560],
-  ["M9", 73.500, 75.560],
-  ["M9", 68.500, 55.560],
-  ["M9", 68.500, 60.560],
-  ["M9", 68.500, 65.560],
-  ["M9", 68.500, 70.560],
-  ["M9", 68.500, 75.560],
-  ["M9", 83.500, 155.560],
-  ["M9", 83.500, 160.560],
-  ["M9", 83.500, 165.560],
-  ["M9", 83.500, 170.560],
-  ["M9", 83.500, 175.560],
-  ["M9", 73.500, 155.560],
-  ["M9", 73.500, 160.560],
-  ["M9", 73.500, 165.560],
-  ["M9", 73.500, 170.560],
-  ["M9", 73.500, 175.560],
-  ["M9", 68.500, 155.560],
-  ["M9", 68.500, 160.560],
-  ["M9", 68.500, 165.560],
-  ["M9", 68.500, 170.560],
-  ["M9", 68.500, 175.560],
-  ["M9", 133.500, 5.560],
-  ["M9", 133.500, 10.560],
-  ["M9", 133.500, 15.560],
-  ["M9", 133.500, 20.560],
-  ["M9", 133.500, 25.560],
-  ["M9", 123.500, 5.560],
-  ["M9", 123.500, 10.560],
-  ["M9", 123.500, 15.560],
-  ["M9", 123.500, 20.560],
-  ["M9", 123.500, 25.560],
-  ["M9", 133.500, 105.560],
-  ["M9", 133.500, 110.560],
-  ["M9", 133.500, 115.560],
-  ["M9", 133.500, 120.560],
-  ["M9", 133.500, 125.560],
-  ["M9", 123.500, 105.560],
-  ["M9", 123.500, 110.560],
-  ["M9", 123.500, 115.560],
-  ["M9", 123.500, 120.560],
-  ["M9", 123.500, 125.560],
-  ["M9", 133.500, 205.560],
-  ["M9", 133.500, 210.560],
-  ["M9", 133.500, 215.560],
-  ["M9", 133.500, 220.560],
-  ["M9", 133.500, 225.560],
-  ["M9", 123.500, 205.560],
-  ["M9", 123.500, 210.560],
-  ["M9", 123.500, 215.560],
-  ["M9", 123.500, 220.560],
-  ["M9", 123.500, 225.560],
+  ["M9", 33.500, 4.480],
+  ["M9", 33.500, 9.480],
+  ["M9", 33.500, 14.480],
+  ["M9", 33.500, 19.480],
+  ["M9", 33.500, 24.480],
+  ["M9", 23.500, 4.480],
+  ["M9", 23.500, 9.480],
+  ["M9", 23.500, 14.480],
+  ["M9", 23.500, 19.480],
+  ["M9", 23.500, 24.480],
+  ["M9", 18.500, 4.480],
+  ["M9", 18.500, 9.480],
+  ["M9", 18.500, 14.480],
+  ["M9", 18.500, 19.480],
+  ["M9", 18.500, 24.480],
+  ["M9", 28.500, 4.480],
+  ["M9", 28.500, 9.480],
+  ["M9", 28.500, 14.480],
+  ["M9", 28.500, 19.480],
+  ["M9", 28.500, 24.480],
+  ["M9", 33.500, 104.480],
+  ["M9", 33.500, 109.480],
+  ["M9", 33.500, 114.480],
+  ["M9", 33.500, 119.480],
+  ["M9", 33.500, 124.480],
+  ["M9", 23.500, 104.480],
+  ["M9", 23.500, 109.480],
+  ["M9", 23.500, 114.480],
+  ["M9", 23.500, 119.480],
+  ["M9", 23.500, 124.480],
+  ["M9", 18.500, 104.480],
+  ["M9", 18.500, 109.480],
+  ["M9", 18.500, 114.480],
+  ["M9", 18.500, 119.480],
+  ["M9", 18.500, 124.480],
+  ["M9", 28.500, 104.480],
+  ["M9", 28.500, 109.480],
+  ["M9", 28.500, 114.480],
+  ["M9", 28.500, 119.480],
+  ["M9", 28.500, 124.480],
+  ["M9", 33.500, 204.480],
+  ["M9", 33.500, 209.480],
+  ["M9", 33.500, 214.480],
+  ["M9", 33.500, 219.480],
+  ["M9", 33.500, 224.480],
+  ["M9", 23.500, 204.480],
+  ["M9", 23.500, 209.480],
+  ["M9", 23.500, 214.480],
+  ["M9", 23.500, 219.480],
+  ["M9", 23.500, 224.480],
+  ["M9", 18.500, 204.480],
+  ["M9", 18.500, 209.480],
+  ["M9", 18.500, 214.480],
+  ["M9", 18.500, 219.480],
+  ["M9", 18.500, 224.480],
+  ["M9", 28.500, 204.480],
+  ["M9", 28.500, 209.480],
+  ["M9", 28.500, 214.480],
+  ["M9", 28.500, 219.480],
+  ["M9", 28.500, 224.480],
+  ["M9", 83.500, 54.480],
+  ["M9", 83.500, 59.480],
+  ["M9", 83.500, 64.480],
+  ["M9", 83.500, 69.480],
+  ["M9", 83.500, 74.480],
+  ["M9", 73.500, 54.480],
+  ["M9", 73.500, 59.480],
+  ["M9", 73.500, 64.480],
+  ["M9", 73.500, 69.480],
+  ["M9", 73.500, 74.480],
+  ["M9", 68.500, 54.480],
+  ["M9", 68.500, 59.480],
+  ["M9", 68.500, 64.480],
+  ["M9", 68.500, 69.480],
+  ["M9", 68.500, 74.480],
+  ["M9", 83.500, 154.480],
+  ["M9", 83.500, 159.480],
+  ["M9", 83.500, 164.480],
+  ["M9", 83.500, 169.480],
+  ["M9", 83.500, 174.480],
+  ["M9", 73.500, 154.480],
+  ["M9", 73.500, 159.480],
+  ["M9", 73.500, 164.480],
+  ["M9", 73.500, 169.480],
+  ["M9", 73.500, 174.480],
+  ["M9", 68.500, 154.480],
+  ["M9", 68.500, 159.480],
+  ["M9", 68.500, 164.480],
+  ["M9", 68.500, 169.480],
+  ["M9", 68.500, 174.480],
+  ["M9", 133.500, 4.480],
+  ["M9", 133.500, 9.480],
+  ["M9", 133.500, 14.480],
+  ["M9", 133.500, 19.480],
+  ["M9", 133.500, 24.480],
+  ["M9", 123.500, 4.480],
+  ["M9", 123.500, 9.480],
+  ["M9", 123.500, 14.480],
+  ["M9", 123.500, 19.480],
+  ["M9", 123.500, 24.480],
+  ["M9", 133.500, 104.480],
+  ["M9", 133.500, 109.480],
+  ["M9", 133.500, 114.480],
+  ["M9", 133.500, 119.480],
+  ["M9", 133.500, 124.480],
+  ["M9", 123.500, 104.480],
+  ["M9", 123.500, 109.480],
+  ["M9", 123.500, 114.480],
+  ["M9", 123.500, 119.480],
+  ["M9", 123.500, 124.480],
+  ["M9", 133.500, 204.480],
+  ["M9", 133.500, 209.480],
+  ["M9", 133.500, 214.480],
+  ["M9", 133.500, 219.480],
+  ["M9", 133.500, 224.480],
+  ["M9", 123.500, 204.480],
+  ["M9", 123.500, 209.480],
+  ["M9", 123.500, 214.480],
+  ["M9", 123.500, 219.480],
+  ["M9", 123.500, 224.480],
 ]
