@@ -64,6 +64,8 @@ doc/images/placement.png: $(PLACE_DIR)/checks.txt flow/picture.tcl flow/png_pale
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 	python3 flow/png_palette.py $(PLACE_DIR)/placement_full.png $@
 
+ROUTE_DIR ?= build/route
+
 # the routed layout, drawn the same way
 picture-route: $(ROUTE_DIR)/novara_rpl.def flow/picture.tcl flow/png_palette.py
 	mkdir -p doc/images
