@@ -33,7 +33,26 @@ if { $setup >= $setup_margin && $hold >= $hold_margin } {
   remove_fillers
   global_route -start_incremental
 
+  # the first cells behind the input ports keep their masters and places, so that the repair never moves
+  # a port's load away from its pin
+  set port_cells {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] == "INPUT" && $net != "NULL" && ![$net isSpecial] } {
+      foreach iterm [$net getITerms] {
+        lappend port_cells [$iterm getInst]
+      }
+    }
+  }
+  foreach inst $port_cells {
+    $inst setDoNotTouch 1
+  }
+
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+  foreach inst $port_cells {
+    $inst setDoNotTouch 0
+  }
   detailed_placement
   check_placement -verbose
 

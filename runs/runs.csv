@@ -15,3 +15,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23-signoff,470f4cd,signoff,25.6,0,11.4,,0,18460
 2026-12-23-sram-feed,055501f,final,34.3,0,10.7,,0,18479
 2026-12-23-signoff-sram-feed,055501f,signoff,50.3,0,11.5,,0,18479
+2026-12-23-refusal-first,0f34e8a,final,10.3,0,10.9,288,0,
+2026-12-23-refusal-eco-margin,0f34e8a,eco,34.9,0,16.5,,0,
+2026-12-23-refusal-outline,0f34e8a,final,35.3,0,16.2,661,0,
+2026-12-23-refusal-frozen,0f34e8a,final,34.2,0,16.6,1600,0,
