@@ -32,9 +32,9 @@ CTS_RESULTS = $(CTS_DIR)/orfs/results/asap7/novara_rpl/base
 ROUTE_RESULTS = $(ROUTE_DIR)/orfs/results/asap7/novara_rpl/base
 ROUTE_LOGS = $(ROUTE_DIR)/orfs/logs/asap7/novara_rpl/base
 
-CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/route_report.tcl
+CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/route_report.tcl flow/port_buffers.tcl
 ROUTE_SCRIPTS := flow/route_global.tcl flow/route_detail.tcl flow/route_fill.tcl
-ECO_SCRIPTS := flow/eco_fix.tcl
+ECO_SCRIPTS := flow/eco_fix.tcl flow/port_buffers.tcl
 
 # sign-off reads the picker's paths up to 15 ps better than the flow, but the clock trees of the matrix groups
 # and of the picker differ by up to 70 ps between draws, so the last repair keeps setup and hold margins in hand

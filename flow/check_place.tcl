@@ -122,6 +122,17 @@ foreach net {VDD VSS} {
   }
 }
 
+# no input port meets logic before a buffer, an inverter or a register
+source [file dirname [info script]]/port_buffers.tcl
+set bare [bare_input_ports]
+if { [llength $bare] > 0 } {
+  foreach bterm [lrange $bare 0 9] {
+    puts "input port [$bterm getName] drives logic with no buffer between"
+  }
+  puts "FAIL [llength $bare] input ports without a port buffer"
+  incr failures
+}
+
 # legal rows and sites
 if { [catch { check_placement -verbose } message] } {
   puts "FAIL illegal placement: $message"

@@ -156,6 +156,8 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 repair_timing_helper
+source [file dirname [info script]]/port_buffers.tcl
+buffer_bare_input_ports BUFx3_ASAP7_75t_R
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

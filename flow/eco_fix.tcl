@@ -20,7 +20,10 @@ read_routed_parasitics
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco before: setup %.1f hold %.1f, margins %s and %s" $setup $hold $setup_margin $hold_margin]
-if { $setup >= $setup_margin && $hold >= $hold_margin } {
+source [file dirname [info script]]/port_buffers.tcl
+set bare [llength [bare_input_ports]]
+puts "eco before: $bare input ports without a port buffer"
+if { $setup >= $setup_margin && $hold >= $hold_margin && $bare == 0 } {
   puts "eco: nothing to mend, the routed database stays as it is"
 } else {
   # cells as they stand, to find the nets whose pins move
@@ -53,6 +56,7 @@ if { $setup >= $setup_margin && $hold >= $hold_margin } {
   foreach inst $port_cells {
     $inst setDoNotTouch 0
   }
+  buffer_bare_input_ports BUFx3_ASAP7_75t_R
   detailed_placement
   check_placement -verbose
 
@@ -89,5 +93,10 @@ if { $setup >= $setup_margin && $hold >= $hold_margin } {
   puts [format "eco after: setup %.1f hold %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
   write_db $::env(RESULTS_DIR)/5_route.odb
+}
+set bare [bare_input_ports]
+if { [llength $bare] > 0 } {
+  puts "FAIL eco: [llength $bare] input ports without a port buffer"
+  exit 1
 }
 save_stage $::env(BACKEND_DIR) eco

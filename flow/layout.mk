@@ -18,7 +18,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.py flow/outline.tcl flow/pins.tcl flow/grid.tcl \
   flow/macro_place.tcl flow/post_tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl flow/post_pdn.tcl \
   flow/pdn_band.tcl flow/save_stage.tcl flow/layer_rc.tcl
-PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_resize.tcl \
+PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_resize.tcl flow/port_buffers.tcl \
   flow/post_detail_place.tcl flow/check_place.tcl flow/report_placed.tcl
 
 # the flow's own stage targets redo each step; these rules decide what is stale
@@ -46,7 +46,7 @@ $(PLACE_DIR)/checks.txt: $(FLOORPLAN_DIR)/novara_rpl_pdn.odb $(PLACE_SCRIPTS)
 	  mode=$$(basename $$sdc .sdc); \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_$$mode \
 	    CHECK_SDC=$$(realpath $$sdc) > $(PLACE_DIR)/check_$$mode.log 2>&1 || failed=1; \
-	  grep "^FAIL\|^constraint\|^Warning\|^  \|^supply pin\|^placement check" $(PLACE_DIR)/check_$$mode.log >> $@.partial; \
+	  grep "^FAIL\|^constraint\|^Warning\|^  \|^supply pin\|^input port\|^placement check" $(PLACE_DIR)/check_$$mode.log >> $@.partial; \
 	done; cat $@.partial; [ $$failed -eq 0 ]
 	mv $@.partial $@
 
