@@ -168,15 +168,17 @@ pipeline_column      missed columns not cleared                   a slot is free
 Rules
 -----
 
-The models added the following rules to the specification. Each rule names
-its directed test in ``tests/cases/``.
+The models added the following rules to the specification. A rule that has
+a directed test names it in ``tests/cases/``.
 
 **M-1. A fill returns at least two cycles after every response that names its
 ID.** A response in cycle u marks its fill ID outstanding in W1 of cycle u+2.
 A fill returned in cycle u+1 is checked against the fill table in cycle u+2,
 before that W1 takes effect, and is dropped as a protocol error. The ID then
-stays outstanding, and every micro-op parked on it waits forever. Test:
-``model_fill_early.txt``.
+stays outstanding, and every micro-op parked on it waits forever. The RTL
+also checks such a fill against the misses of that W1 and accepts it, but
+the data cache must not rely on it, and neither model nor testbench drives
+it, so that acceptance is not verified. Test: ``model_fill_early.txt``.
 
 **M-2. The issue queue keeps its two reissue entries of a thread for
 micro-ops that can issue, and refuses an offer that cannot enter.** No order
@@ -237,15 +239,15 @@ while the row still holds the missed slot, and that alone blocks the pick.
 Both waits are kept as specified.
 
 **M-9. A producer counts for the reserve only once it has written its
-result or is itself in a reserved entry.** The interface specification
-(Obligations of the issue queue) also accepts a producer that is held in the
-issue queue, and the model fails with that rule (``reserve_held``). A
+result or is itself in a reserved entry.** A looser rule that also
+accepts a producer held in the issue queue fails in the model
+(``reserve_held``). A
 producer that the queue still holds can be cancelled after its consumers
 have entered the reserve, since its load has not yet answered. It is then
 parked, comes back to a full reserve and is refused on every offer. A micro-op in
 the reserve issues only on written operands, so it cannot be cancelled, and
-the stricter rule lets the reserve always drain. The specification needs
-this change before R2-2 of the design review can be closed.
+the stricter rule lets the reserve always drain. The interface
+specification (Obligations of the issue queue) has the stricter rule.
 
 Counterexamples
 ---------------
