@@ -75,6 +75,54 @@ proc mean_flop_arrival { clock } {
   return [expr { $total / $count }]
 }
 
+# The feed of a far SRAM loads a trunk net with its wire, which delays every register below that net.
+# Each tapped trunk buffer takes the size whose output arrival comes nearest its arrival before the feeds.
+proc tree_output_arrival { inst } {
+  return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+}
+
+proc restore_tapped_arrivals { feeds } {
+  set tapped [dict create]
+  dict for { name feed } $feeds {
+    set driver [net_driver [[input_pin [lindex $feed 0]] getNet]]
+    if { $driver != "NULL" && [dict exists $::tree_arrivals [$driver getName]] } {
+      dict set tapped [$driver getName] $driver
+    }
+  }
+  set db [ord::get_db]
+  set sizes {}
+  dict for { name driver } $tapped {
+    set original [$driver getMaster]
+    regsub {^BUFx[0-9]+f?_} [$original getName] {} flavor
+    set target [dict get $::tree_arrivals $name]
+    set best $original
+    set best_gap [expr { abs([tree_output_arrival $driver] - $target) }]
+    foreach size {2 3 4 5 6f 8 10 12 12f 16f 24} {
+      set master [$db findMaster BUFx${size}_$flavor]
+      if { $master == "NULL" } {
+        continue
+      }
+      $driver swapMaster $master
+      set gap [expr { abs([tree_output_arrival $driver] - $target) }]
+      if { $gap < $best_gap } {
+        set best $master
+        set best_gap $gap
+      }
+    }
+    $driver swapMaster $best
+    lappend sizes [list $driver $original]
+    puts "$name: [$original getName] to [$best getName], [format %.1f $best_gap] ps from its arrival before the feeds"
+  }
+  return $sizes
+}
+
+proc undo_sizes { sizes } {
+  foreach entry $sizes {
+    lassign $entry driver master
+    $driver swapMaster $master
+  }
+}
+
 # SRAM clock pins back on the register tree
 # Each SRAM gets a buffer of the leaf size beside its pin, fed from a net on the way to the nearest leaf
 # buffer, so that its 25 fF pin loads no leaf of the flops.
@@ -82,6 +130,14 @@ set leaves [register_tree_leaves $block clk]
 if { [llength $leaves] == 0 } {
   utl::error FLW 962 "no register tree below clk"
 }
+estimate_parasitics -placement
+set ::tree_arrivals [dict create]
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_* [$inst getName]] } {
+    dict set ::tree_arrivals [$inst getName] [tree_output_arrival $inst]
+  }
+}
+
 set dbu [$block getDefUnits]
 set feeds [dict create]
 set index 0
@@ -119,9 +175,31 @@ foreach name $::sram_clock_pins {
 }
 detailed_placement
 
-# The wire from the feed to a far SRAM makes it late. Each SRAM takes the level of its chain,
-# up to three above the leaf's own, whose arrival comes nearest the mean of the flops.
-set arrivals [dict create]
+# The wire from the feed to a far SRAM makes it late. Each SRAM takes the level of its chain, up to three
+# above the leaf's own, and the size of its feed buffer whose arrival comes nearest the mean of the flops.
+# Sizes that leave the SRAM pin a slew over 60 ps are not taken.
+proc feed_choices { name buffer mean } {
+  set db [ord::get_db]
+  set original [$buffer getMaster]
+  regsub {^BUFx[0-9]+f?_} [$original getName] {} flavor
+  set best [list 1e9 $original]
+  foreach size {4 5 6f 8 10 12 12f 16f 24} {
+    set master [$db findMaster BUFx${size}_$flavor]
+    if { $master == "NULL" } {
+      continue
+    }
+    $buffer swapMaster $master
+    set pin [get_pins $name/clk]
+    set gap [expr { abs([get_property $pin arrival_max_rise] - $mean) }]
+    if { [get_property $pin slew_max_rise] <= 60.0 && $gap < [lindex $best 0] } {
+      set best [list $gap $master]
+    }
+  }
+  $buffer swapMaster $original
+  return $best
+}
+
+set choices [dict create]
 for { set level 0 } { $level < 3 } { incr level } {
   dict for { name feed } $feeds {
     lassign $feed buffer chain
@@ -130,20 +208,32 @@ for { set level 0 } { $level < 3 } { incr level } {
     $input connect [lindex $chain [expr { min($level, [llength $chain] - 1) }]]
   }
   estimate_parasitics -placement
+  set sizes [restore_tapped_arrivals $feeds]
   set mean [mean_flop_arrival core_clk]
   dict for { name feed } $feeds {
-    dict lappend arrivals $name [expr { abs([get_property [get_pins $name/clk] arrival_max_rise] - $mean) }]
+    dict lappend choices $name [feed_choices $name [lindex $feed 0] $mean]
   }
+  undo_sizes $sizes
 }
 dict for { name feed } $feeds {
   lassign $feed buffer chain
-  set gaps [dict get $arrivals $name]
+  set gaps {}
+  foreach choice [dict get $choices $name] {
+    lappend gaps [lindex $choice 0]
+  }
   set level [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+  set master [lindex [dict get $choices $name] $level 1]
+  if { [lindex $gaps $level] >= 1e9 } {
+    utl::error FLW 963 "no feed of $name/clk keeps its slew within 60 ps"
+  }
+  $buffer swapMaster $master
   set input [input_pin $buffer]
   $input disconnect
   $input connect [lindex $chain [expr { min($level, [llength $chain] - 1) }]]
-  puts "$name/clk fed [expr { $level + 1 }] levels above the nearest leaf, [format %.1f [lindex $gaps $level]] ps from the flops' mean"
+  puts "$name/clk fed [expr { $level + 1 }] levels above the nearest leaf by [$master getName], [format %.1f [lindex $gaps $level]] ps from the flops' mean"
 }
+estimate_parasitics -placement
+restore_tapped_arrivals $feeds
 
 # timing with the tree: port budgets now follow the mean clock arrival
 set ::clock_tree_built 1
