@@ -225,12 +225,15 @@ pin-table: $(VIEWS_DIR)/pins.txt
 	cat $<
 
 # sign-off from a clean checkout: the layout through GDS, then the sign-off command and the project's own checks
-# check-ir reads the sign-off run's drop figures, so it follows the run; a failed run still gets it
-SIGNOFF_CHECKS := check-skew check-slvt check-util scan-sim bist-sim x-reset
+# The own checks follow the sign-off run, which then has the machine to itself, and a failed one still leaves
+# the others to run. check-ir reads the run's drop figures. SIGNOFF_FLAGS=--release gives the release run.
+SIGNOFF_CHECKS := check-ir check-skew check-slvt check-util scan-sim bist-sim x-reset
+SIGNOFF_FLAGS ?=
 
-signoff: $(ROUTE_DIR)/novara_rpl.gds $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib \
-  $(SIGNOFF_CHECKS)
-	status=0; signoff run signoff/novara_rpl.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	  $(MAKE) --no-print-directory check-ir SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; exit $$status
+signoff: $(ROUTE_DIR)/novara_rpl.gds $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
+	status=0; signoff run signoff/novara_rpl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { status=1; echo "FAIL $$check"; }; \
+	  done; exit $$status
 
 .PHONY: cts route gds views handoff release-hashes view-check sram-slack pin-table signoff
