@@ -461,3 +461,37 @@ all twelve bench runs. Mutant numbers are those of the default draw.
        decides it. Every wake restarts the age, an illegal one included, so
        this holds under any input.
      - assertion that ``group_busy`` equals its value without the term
+
+Known verification gaps
+-----------------------
+
+A reading of the directed cases against the specification, the message
+model and the testbench found three gaps. They are open, and no run covers
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - case
+     - gap
+     - status
+   * - A fill returned one cycle after a response that names its ID
+     - The specification lets the data cache rely only on two cycles, but
+       the RTL also checks a fill against the misses of the W1 in the same
+       cycle and accepts it. Both models drop such a fill (rule M-1), and
+       the testbench's data cache never drives it, so the acceptance is
+       not verified.
+     - open
+   * - Consumers offered after the cancel of a producer still held in the
+       issue queue (model run ``reserve_held``)
+     - The testbench's R2-2 cases offer the consumers only after the
+       producer's cancel, and no directed case follows the model's trace.
+       The random runs may reach it, but no check counts it.
+     - open
+   * - Consumer sent ahead of its producer across list pairs (model run
+       ``always_ready``)
+     - With the cycles of the bench case the unit sends the producer
+       first, so the case no longer shows the passing that it is named
+       for, and the bench does not check that order.
+     - open

@@ -19,3 +19,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23-refusal-eco-margin,0f34e8a,eco,34.9,0,16.5,,0,
 2026-12-23-refusal-outline,0f34e8a,final,35.3,0,16.2,661,0,
 2026-12-23-refusal-frozen,0f34e8a,final,34.2,0,16.6,1600,0,
+2026-12-23-port-buffers,04188ba,eco,38.8,0,16.5,,0,
+2026-12-23-signoff-port-buffers,04188ba,signoff,51.2,0,15.7,,,
+2026-12-23-tree-may-skew-0,04188ba-dirty,eco,38.8,0,16.5,,0,
+2026-12-23-tree-fixed-in-repair,04188ba-dirty,eco,38.1,0,16.4,,0,
+2026-12-23-trunk-sizing,04188ba-dirty,eco,38.6,0,16.2,,0,
+2026-12-23-feed-sizing,bd89029,eco,36.7,0,15.6,1363,0,18930
