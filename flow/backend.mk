@@ -224,13 +224,14 @@ $(VIEWS_DIR)/pins.txt: $(ROUTE_DIR)/novara_rpl.def scripts/pin_table.py
 pin-table: $(VIEWS_DIR)/pins.txt
 	cat $<
 
-# sign-off from a clean checkout: the layout through GDS, then the sign-off command and the project's own checks
+# sign-off from a clean checkout: the layout through GDS and the views, then the sign-off command and the
+# project's own checks
 # The own checks follow the sign-off run, which then has the machine to itself, and a failed one still leaves
 # the others to run. check-ir reads the run's drop figures. SIGNOFF_FLAGS=--release gives the release run.
 SIGNOFF_CHECKS := check-ir check-skew check-slvt check-util scan-sim bist-sim x-reset
 SIGNOFF_FLAGS ?=
 
-signoff: $(ROUTE_DIR)/novara_rpl.gds $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
+signoff: $(ROUTE_DIR)/novara_rpl.gds $(VIEW_FILES) $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
 	status=0; signoff run signoff/novara_rpl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { status=1; echo "FAIL $$check"; }; \
