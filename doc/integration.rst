@@ -12,9 +12,9 @@ Behaviour at the ports is defined by the Novara-RPL interface specification.
 These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
-Figures marked (dev) come from the development layout, which the flow of
-commit 055501f routed from the RTL without ``iq_reissue_retry``. They are
-renewed on the final layout by the make target or report named with each.
+Figures come from the final layout, which the flow of commit bd89029
+routes from the RTL of commit 0f34e8a (DEF sha256 3aa847ec), and are renewed
+by the make target or report named with each.
 
 Pins
 ----
@@ -24,7 +24,7 @@ rectangle at the die edge, on M4 or M6 at the west edge and on M5 or M7 at
 the north and south edges. ``make pin-table`` lists every port with its
 edge, layer, bit count and span along the edge from the routed DEF.
 
-.. list-table:: Pins (dev)
+.. list-table:: Pins
    :header-rows: 1
    :widths: 10 48 12 30
 
@@ -39,7 +39,7 @@ edge, layer, bit count and span along the edge from the routed DEF.
    * - west
      - ``iq_wake_vector``, ``iq_entry_thread``, ``iq_cancel_vector``,
        ``iq_payload_valid``, ``iq_payload_index``, ``iq_reissue_valid``,
-       ``iq_reissue_thread``, ``iq_reissue_ready``
+       ``iq_reissue_thread``, ``iq_reissue_ready``, ``iq_reissue_retry``
      - M4, M6
      - 39.8 to 189.3 um
    * - west
@@ -66,8 +66,7 @@ edge, layer, bit count and span along the edge from the routed DEF.
      - M5, M7
      - 1.6 to 48.4 um
 
-The final layout adds ``iq_reissue_retry[1:0]`` on the west edge beside
-``iq_reissue_ready``. The supply pins are ``VDD`` and ``VSS``, with their
+``iq_reissue_retry[1:0]`` sits on M6 beside ``iq_reissue_ready``. The supply pins are ``VDD`` and ``VSS``, with their
 straps on M9 (1.4 um wide, 10 um apart) as the contacts for the bumps
 (section Power and bumps).
 
@@ -164,8 +163,7 @@ In mode ``shift`` all ports get half the shift period, 5.0 ns. The budgets
 assume the clock uncertainty of the block's sign-off (35 ps for setup, 8 ps
 for hold), which the top must not exceed at the block's ports. The resets
 and the crossings are bounded to one core period (1.176 ns) without a hold
-check. ``iq_reissue_retry`` takes the budget of ``iq_reissue_ready`` once
-the final layout has it.
+check.
 
 Clocks
 ------
@@ -191,7 +189,7 @@ The two clocks are asynchronous to each other. Each has its own tree inside
 the block, rooted at its pin. The insertion delay is the arrival at the
 registers, from the clock pin, on the extracted layout without derates.
 
-.. list-table:: Insertion delay and skew (dev)
+.. list-table:: Insertion delay and skew
    :header-rows: 1
    :widths: 16 10 26 16 16 16
 
@@ -203,47 +201,52 @@ registers, from the clock pin, on the extracted layout without derates.
      - source
    * - ``core_clk``
      - SS
-     - 355.8 to 385.6 ps
-     - 358.9 ps
-     - 29.7 ps
+     - 318.9 to 370.3 ps
+     - 339.2 ps
+     - 51.3 ps
      - ``make check-skew``
    * - ``core_clk``
      - TT
      -
-     - 250.5 ps
+     - 238.0 ps
      -
      - sign-off
    * - ``core_clk``
      - FF
-     - 180.7 to 212.0 ps
-     - 189.4 ps
-     - 31.4 ps
+     - 173.9 to 203.0 ps
+     - 181.2 ps
+     - 29.1 ps
      - ``make check-skew``
    * - ``ring_clk``
      - SS
-     - 125.3 to 129.9 ps
-     - 122.9 ps
-     - 4.6 ps
+     - 126.7 to 131.4 ps
+     - 124.4 ps
+     - 4.7 ps
      - ``make check-skew``
    * - ``ring_clk``
      - TT
      -
-     - 84.0 ps
+     - 86.1 ps
      -
      - sign-off
    * - ``ring_clk``
      - FF
-     - 63.5 to 65.8 ps
-     - 62.7 ps
-     - 2.2 ps
+     - 65.9 to 68.2 ps
+     - 64.7 ps
+     - 2.3 ps
      - ``make check-skew``
+
+At SS the registers of ``core_clk`` spread over 35.5 ps (334.8 to 370.3 ps)
+and the SRAM clock pins widen the range to 51.3 ps, against an aim of about
+30 ps. The SRAM pins lie 15 to 30 ps from the registers' mean, which the
+paths into and out of the macros absorb (section SRAM timing and power).
 
 The mean is the figure ``clock_arrival_CLOCK_func_CORNER_ns`` of the
 sign-off report, taken over the flops alone with the derates of sign-off,
 so it need not fall inside the range of the skew check. The port budgets
 count from it, so the neighbour's registers must be clocked that much after
 the block's clock pin. Sign-off holds the registers on port paths close to the
-mean at every corner (port skew 18.5 ps, dev).
+mean at every corner (port skew 18.1 ps).
 
 Resets
 ------
@@ -315,8 +318,7 @@ micro-op at the tail of its bank's always-ready list, costing no free
 entry, and offers it again behind the entries already there. After a
 refusal in cycle *n* the lane offers nothing in *n* + 1, so each refusal
 costs the lane at least one cycle. Case R2-2 of the Novara-RPL design
-review is answered by this rule once the RTL with ``iq_reissue_retry`` is
-signed off.
+review is closed by this rule.
 
 Data cache
 ----------
@@ -375,10 +377,10 @@ and swaps the rails over it. An array that is merely offset also breaks the
 sign-off. At an offset of (25, 35) um only three bumps of one rail land on the
 block, and the drop above M7 rises from about 1.0% to 1.7% of the supply.
 
-The other phase, with a VSS bump at the centre, was solved on the routed
-layout of the revised SRAM clock feed with the same power and the same check
-(``make ir-phase``). It also meets 3% at 1.25 times virus power, because the
-drop mostly swaps rails with the phase.
+The other phase, with a VSS bump at the centre, was solved on the final
+layout with the same power and the same check (``make ir-phase``). It also
+meets 3% at 1.25 times virus power, because the drop mostly swaps rails
+with the phase.
 
 .. list-table:: Worst instance drop, percent of 0.63 V
    :header-rows: 1
@@ -390,34 +392,33 @@ drop mostly swaps rails with the phase.
      - 1.25 times
    * - VDD (signed off)
      - VDD
-     - 1.75
-     - 2.18
+     - 1.71
+     - 2.14
    * - VDD (signed off)
      - VSS
-     - 1.36
-     - 1.70
+     - 1.41
+     - 1.76
    * - VSS
      - VDD
-     - 1.40
-     - 1.75
+     - 1.45
+     - 1.81
    * - VSS
      - VSS
-     - 1.69
-     - 2.11
+     - 1.73
+     - 2.16
 
 A pitch that is an odd multiple of 50 um would therefore hold the IR limit.
 The rule of 100 um stands until the sign-off configuration covers both
-phases, because only the VDD phase is signed off and the result must be
-repeated on the final layout.
+phases, because only the VDD phase is signed off.
 
 Sign-off treats each bump as an ideal source. The drop in the bumps and the
 package adds to the block's drop and is not part of its budget.
 
 On the die of 152.658 by 228.960 um the array lands 7 VDD and 8 VSS bumps
 (``signoff/power_sources.toml``, written by the flow from the DEF). Power at
-the virus workload is 38.94 mW, of which 22.55 mW are the stated SRAM
-figures (sign-off report, dev), and the drop at that power is 1.75% of the
-supply.
+the virus workload is 40.08 mW at SS, of which 22.86 mW are the stated SRAM
+figures and 3.45 mW the clock trees (sign-off report), and the drop at that
+power is 1.71% of the supply on VDD and 1.41% on VSS.
 
 SRAM timing and power
 ---------------------
@@ -428,7 +429,7 @@ at every corner, with twice the on-chip derate of the logic (10% on their
 own delays). Power counts each ``fakeram7_128x64`` as 2.0 mW and each
 ``fakeram7_256x32`` as 1.6 mW, 22.4 mW for the twelve. Both are estimates.
 
-.. list-table:: Worst slack of the SRAM paths, ``func`` (dev, ``make sram-slack``)
+.. list-table:: Worst slack of the SRAM paths, ``func`` (``make sram-slack``)
    :header-rows: 1
    :widths: 40 20 20
 
@@ -436,17 +437,17 @@ own delays). Power counts each ``fakeram7_128x64`` as 2.0 mW and each
      - SS
      - FF
    * - macro read data to a register
-     - 68.6 ps
-     - 402.7 ps
+     - 83.1 ps
+     - 391.0 ps
    * - register to a macro input, setup
-     - 99.1 ps
-     - 409.8 ps
+     - 83.1 ps
+     - 427.8 ps
    * - register to a macro input, hold
-     - 96.4 ps
-     - 21.1 ps
+     - 116.2 ps
+     - 30.8 ps
 
-The read path is the margin that matters. Its 68.6 ps at SS cover a macro
-clock-to-output of up to about 308 ps, 41% over the typical 218 ps, since
+The read path is the margin that matters. Its 83.1 ps at SS cover a macro
+clock-to-output of up to about 323 ps, 48% over the typical 218 ps, since
 the derated figure of 240 ps already holds 22 ps of it. A slow macro moves
 only paths inside the block, so the ports and the Liberty views are not
 affected. If real SRAM views are slower than that, the block must be timed
@@ -500,7 +501,7 @@ It leaves out:
 - any derate on the clock-to-output arcs. The top must set its cell-delay
   derate of 5% early and late, which then applies to those arcs alone, since
   cell-delay derates do not touch check arcs. ``make view-check`` finds the
-  model within 1.0 ps of the flat block that way, and 5% optimistic on
+  model within 0.8 ps of the flat block that way, and 5% optimistic on
   every output without it (Novara-RPL run record, Liberty model against the
   routed block);
 - the drivers of the inputs and the loads of the outputs, which come from

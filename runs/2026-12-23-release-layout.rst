@@ -72,6 +72,13 @@ DEF ``801f050f...``). A clean clone of commit bd89029 gave the same DEF
 files differ in 1,248 bytes, all in the creation and modification dates of
 the library and its structures.
 
+One rebuild went wrong and was discarded. Three make targets that depend on
+the routed layout started together after a change to the backend makefile,
+each rebuilt the tree stage into the same folder, and the route that came
+out had a different DEF (in the flow, setup at SS +38.8 ps and hold at FF
++16.5 ps, against +36.7 and +15.6 ps). A
+single make from the tree stage then gave DEF ``3aa847ec`` again.
+
 Checks on the final layout
 --------------------------
 
