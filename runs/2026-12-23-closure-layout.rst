@@ -60,14 +60,14 @@ ECO                                     4,344 nets routed again
 Worst slack by stage, in ps, from one session for each mode and corner.
 TNS was 0 everywhere.
 
-=====  ============  ===========  ==============  ============
-stage  func SS setup  func FF hold  shift SS setup  shift FF hold
-=====  ============  ===========  ==============  ============
-cts    48.7          13.8         986.8           13.8
-grt    26.1          15.0         987.0           15.0
-route  13.0          11.7         984.2           11.7
-eco    34.2          16.6         984.3           16.6
-=====  ============  ===========  ==============  ============
+======  ==============  =============  ===============  ==============
+stage   func SS setup   func FF hold   shift SS setup   shift FF hold
+======  ==============  =============  ===============  ==============
+cts     48.7            13.8           986.8            13.8
+grt     26.1            15.0           987.0            15.0
+route   13.0            11.7           984.2            11.7
+eco     34.2            16.6           984.3            16.6
+======  ==============  =============  ===============  ==============
 
 The congestion is higher than on the layout of the first freeze (350 edges
 over the adjusted capacity), since the same outline now holds 1.8% more

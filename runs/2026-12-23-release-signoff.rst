@@ -17,31 +17,31 @@ on the load, and the release run below repeats them alone.
 Figures
 -------
 
-==============================  ==================================================
-figure                          record run
-==============================  ==================================================
-setup slack, func SS / TT / FF  +50.1 / +189.3 / +259.6 ps
-setup slack, shift SS / TT / FF +988.1 / +1053.5 / +1088.6 ps
-hold slack, SS / TT / FF        +36.2 / +24.4 / +15.5 ps (both modes)
-worst setup path at SS          ``u_matrix.g_group[7].age_q[47]`` to
-                                ``u_cancel_picker.pick_index[22]``
-worst hold path at FF           ``age_q[44]`` to ``age_q[45]`` of matrix group 0,
-                                a scan link
-clock arrival, core_clk         339.2 / 238.0 / 181.2 ps (SS / TT / FF), port
-                                skew 18.1 ps
-power at the virus workload     40.08 mW at SS, 22.86 mW of it the SRAMs, 3.45 mW
-                                the clock trees
-static drop at virus power      VDD 1.71% (10.8 mV), VSS 1.41% (8.9 mV)
-drop at 1.25 times (check-ir)   VDD 2.14% (13.5 mV), VSS 1.76% (11.1 mV)
-cells                           89,434 after synthesis, 111,815 standard cells in
-                                the final layout, 10,510 registers
-wire                            1.251 m, 1,563,595 vias, no router violation
-DRC                             0 violations (74 of 368 windows), 84,281 markers
-                                of rules that stock blocks break, not judged
-mutants                         29 of 30 (all), 19 of 20 (control); survivors 27
-                                and 107
-coverage                        100% of lines and branches
-==============================  ==================================================
+=================================  ==================================================
+figure                             record run
+=================================  ==================================================
+setup slack, func SS / TT / FF     +50.1 / +189.3 / +259.6 ps
+setup slack, shift SS / TT / FF    +988.1 / +1053.5 / +1088.6 ps
+hold slack, SS / TT / FF           +36.2 / +24.4 / +15.5 ps (both modes)
+worst setup path at SS             ``u_matrix.g_group[7].age_q[47]`` to
+                                   ``u_cancel_picker.pick_index[22]``
+worst hold path at FF              ``age_q[44]`` to ``age_q[45]`` of matrix group 0,
+                                   a scan link
+clock arrival, core_clk            339.2 / 238.0 / 181.2 ps (SS / TT / FF), port
+                                   skew 18.1 ps
+power at the virus workload        40.08 mW at SS, 22.86 mW of it the SRAMs, 3.45 mW
+                                   the clock trees
+static drop at virus power         VDD 1.71% (10.8 mV), VSS 1.41% (8.9 mV)
+drop at 1.25 times (check-ir)      VDD 2.14% (13.5 mV), VSS 1.76% (11.1 mV)
+cells                              89,434 after synthesis, 111,815 standard cells in
+                                   the final layout, 10,510 registers
+wire                               1.251 m, 1,563,595 vias, no router violation
+DRC                                0 violations (74 of 368 windows), 84,281 markers
+                                   of rules that stock blocks break, not judged
+mutants                            29 of 30 (all), 19 of 20 (control); survivors 27
+                                   and 107
+coverage                           100% of lines and branches
+=================================  ==================================================
 
 Compared with the record of the layout before it (commit cf56e0b), setup at
 SS moved from +47.8 to +50.1 ps, hold at FF from +16.5 to +15.5 ps, power
@@ -52,13 +52,14 @@ RTL.
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
-checkout of commit 09cef2a, was not completed. The checkout rebuilt
-synthesis, layout and views with the same DEF (sha256 3aa847ec), netlist,
-SPEF and hand-off views as the working build, and the run was started but
-stopped after its first checks, because it takes about 95 minutes and could
-not end within the working time that was left. There is therefore no
-``--release`` verdict, no release record and no release 1.0.
+A first release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit 09cef2a, rebuilt synthesis, layout and views with the
+same DEF (sha256 3aa847ec), netlist, SPEF and hand-off views as the working
+build, and was stopped after its first checks, since its 95 minutes no
+longer fit that day's working time. The release run was then made in a
+clean checkout of commit f2ad02e, which changes only documents and
+pictures: it ended in SIGNOFF PASS with the same figures, and its record is
+``runs/2026-12-24-release.rst``.
 
 Own checks on the same layout, run separately: ``make ir-phase`` (VSS bump
 at the centre) passed with VDD 1.81% and VSS 2.16% at 1.25 times virus
