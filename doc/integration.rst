@@ -325,11 +325,14 @@ Data cache
 ----------
 
 The data cache must report a hit or miss for each granted load exactly four
-cycles after its issue and return a fill at least two cycles after every
-response that named it (one cycle is accepted, but must not be relied on). Up to two fills return a cycle, with different IDs,
-and a fill ID may be used for a new miss from the cycle in which its fill
-returns. A missing or extra response, and a fill of an ID that is not
-outstanding, are recorded in the ERROR register (bits 0 and 2).
+cycles after its issue. It may return a fill from the cycle after the last
+response that named its ID, so a miss that merges into a fill already on its
+way needs no extra cycle of delay. Up to two fills return a cycle, with
+different IDs, and a fill ID may be used for a new miss from the cycle in
+which its fill returns. A fill in the same cycle as the first response that
+names its ID is too early and is ignored. A missing or extra response, and a
+fill of an ID that is not outstanding, are recorded in the ERROR register
+(bits 0 and 2).
 
 Register ring and BIST
 ----------------------

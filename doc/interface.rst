@@ -182,16 +182,24 @@ a granted load in cycle *t*. A response without such a load, or a load
 without a response, is a protocol error. It is recorded, and the load's slot
 is then released as on a hit. ``dc_resp_fill_id`` is read only on a miss.
 
-A miss on fill ID *f* marks *f* outstanding when it is applied in W1. Fill
-*f* is returned by ``dc_fill_valid[j]`` with ``dc_fill_id[j]`` = *f*, at
-least two cycles after every response that named it, because the miss marks
-the ID outstanding only in W1 two cycles after its response. A fill one cycle
-after such a response is still accepted, since the fill is checked against
-the misses of that W1 as well, but the data cache must not rely on it. Several misses may name
-one outstanding fill. The data cache may reuse ID *f* for a new miss from
-the cycle in which fill *f* returns. Up to two fills return a cycle, with
-different IDs. A fill of an ID that is not outstanding, and a second fill
-of one ID in one cycle, are protocol errors and are ignored.
+A miss on fill ID *f* marks *f* outstanding when it is applied in W1, two
+cycles after its response. Fill *f* is returned by ``dc_fill_valid[j]`` with
+``dc_fill_id[j]`` = *f*, in the cycle after the last response that named it
+or later. The unit registers a fill and checks it in the next cycle against
+the fill table and against the misses applied in W1 of that cycle, so a fill
+one cycle after its response finds the miss and is accepted. Several misses
+may name one outstanding fill, and a fill in cycle *v* returns every miss
+named by a response before *v*. The data cache may reuse ID *f* for a new
+miss from the cycle in which fill *f* returns. A response in that cycle
+starts a new generation of *f*, which waits for the next fill of *f*. Up to
+two fills return a cycle, with different IDs.
+
+A fill of an ID that is not outstanding, and a second fill of one ID in one
+cycle, are protocol errors. They are recorded in the error register and
+ignored. A fill in the same cycle as the first response that names its ID is
+such an error, since that miss is not yet known to the unit. The ID then
+becomes outstanding by the miss as usual, and its micro-ops wait for the
+next fill of the ID.
 
 Pick
 ----
@@ -381,6 +389,10 @@ bank               relink and reissue read or write-back      relink first, the 
 list               park and detach of its fill                fills of cycle v detach before parks of v + 1
 fill ID            its fill returns and a new miss names it   new outstanding generation
 fill ID            two fills of one ID                        the second is ignored and recorded
+fill ID            a miss and the fill of its ID one cycle    the fill returns that miss
+                   later
+fill ID            a first miss and the fill of its ID in     the fill is ignored and recorded, the miss waits
+                   one cycle                                  for the next fill
 reissue lanes      both threads have a walk in progress       one micro-op a thread, lane 0 taken in turn
 reissue lanes      both lanes refuse micro-ops of one bank    lane 0's is relinked first, lane 1's a cycle later,
                                                               by cycle n + 6
