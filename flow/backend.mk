@@ -118,9 +118,13 @@ $(ROUTE_DIR)/novara_rpl.def: $(ROUTE_DIR)/novara_rpl_eco.odb
 route: $(ROUTE_DIR)/novara_rpl.def
 
 # the flow's KLayout merge
-$(ROUTE_DIR)/novara_rpl.gds: $(ROUTE_DIR)/novara_rpl.def
+# The library and structure dates are set to one fixed value because the merge writes the time it ran there,
+# and a rebuild of the same DEF must give the same bytes.
+$(ROUTE_DIR)/novara_rpl.gds: $(ROUTE_DIR)/novara_rpl.def flow/gds_dates.py
 	$(ROUTE_ORFS) do-gds > $(ROUTE_DIR)/gds.log 2>&1 || { tail -40 $(ROUTE_DIR)/gds.log; exit 1; }
-	cp $(ROUTE_RESULTS)/6_final.gds $@
+	cp $(ROUTE_RESULTS)/6_final.gds $@.partial
+	python3 flow/gds_dates.py $@.partial
+	mv $@.partial $@
 
 gds: $(ROUTE_DIR)/novara_rpl.gds
 
