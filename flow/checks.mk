@@ -47,6 +47,21 @@ check-slvt-bad:
 	cat $(CHECKS_DIR)/slvt_bad.txt
 	grep -q "^FAIL SLVT" $(CHECKS_DIR)/slvt_bad.txt
 
+# GDS dates
+CHECK_GDS ?= $(ROUTE_DIR)/novara_rpl.gds
+
+check-gds:
+	$(call check_inputs,$(CHECK_GDS))
+	python3 flow/gds_dates.py --check $(CHECK_GDS)
+
+# the flow's own merge, which keeps the time it ran
+check-gds-bad:
+	$(call check_inputs,$(ROUTE_RESULTS)/6_1_merged.gds)
+	mkdir -p $(CHECKS_DIR)
+	! python3 flow/gds_dates.py --check $(ROUTE_RESULTS)/6_1_merged.gds > $(CHECKS_DIR)/gds_bad.txt
+	cat $(CHECKS_DIR)/gds_bad.txt
+	grep -q "^FAIL .* dated other than" $(CHECKS_DIR)/gds_bad.txt
+
 # clock tree at the slow and fast corners, one session each
 skew_run = SKEW_CORNER=$(1) SKEW_DEF=$(abspath $(2)) SKEW_SDC=$(abspath $(3)) \
   SKEW_REPORT=$(abspath $(CHECKS_DIR))/skew/$(4)$(1).txt PLATFORM_DIR=$(CHECK_PLATFORM) \
@@ -183,5 +198,5 @@ checks: check-util check-slvt check-skew check-ir scan-sim bist-sim x-reset
 
 checks-bad: check-util-bad check-slvt-bad check-skew-bad check-ir-bad scan-sim-bad bist-sim-bad x-reset-bad
 
-.PHONY: check-util check-util-bad check-slvt check-slvt-bad check-skew check-skew-bad check-ir check-ir-bad ir-maps ir-phase \
-  scan-sim scan-sim-bad bist-sim bist-sim-bad x-reset x-reset-bad checks checks-bad
+.PHONY: check-util check-util-bad check-slvt check-slvt-bad check-gds check-gds-bad check-skew check-skew-bad \
+  check-ir check-ir-bad ir-maps ir-phase scan-sim scan-sim-bad bist-sim bist-sim-bad x-reset x-reset-bad checks checks-bad
