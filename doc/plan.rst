@@ -527,25 +527,40 @@ name, and the unnamed logic takes the unit that most of its neighbours on
 shared nets belong to, so unit boundaries are approximate. Pins are drawn
 outside the edge, one lane per interface.
 
-The wake and cancel pins fill the west edge from about 45 to 185 um, and the
-matrix lies straight east of them across the middle of the die. The cancel
-picker sits at its north-west corner, between the matrix and thread 0's
-SRAM row, and its picks reach that row directly and thread 1's row across
-the matrix. The four list banks and the list control stand in a column
-along the east edge between the two rows of link macros, next to the
-payload and link macros they address. Reissue data leave the macros
-westward, and the reissue path sits in the south-west corner beside the
-reissue pins of lane 1, so the outputs of lane 0 cross the die to the north
-end of the west edge. The slot tracker lies south of the matrix near the
-``dc_`` pins.
+The wake and cancel pins fill the west edge from about 43 to 186 um, and the
+matrix lies straight east of them, from the west edge to about 125 um and
+from about 45 to 205 um up. The cancel picker sits north-west of the
+matrix, about 15 to 50 um from the west edge and 185 to 218 um up, below
+the ring node and west of thread 0's payload macros, which begin at 50 um.
+The rest of its cells are spread through the north part of the matrix. Its
+picks reach thread 0's SRAM row directly and thread 1's row across the
+matrix. The list control and most of the four list banks stand in a column
+along the east edge, from about 120 um to the edge and from 25 to 170 um
+up, between the two rows of link macros. Banks 0 and 1 of thread 0 take the
+north half of the column next to their link macros, and banks 2 and 3 of
+thread 1 the south half. About a fifth of banks 2 and 3 sit apart in the
+south-west corner, within 50 um of the west edge and 35 um of the south
+edge, and about a quarter of bank 1 sits beside the slot tracker, 100 to
+125 um from the west edge and 45 to 65 um up.
+
+Reissue data leave the macros westward. The reissue path sits in the south,
+40 to 90 um from the west edge and 15 to 50 um up, over thread 1's even
+payload macros. The reissue pins of lane 1 (1 to 40 um up the west edge) lie
+40 um west of it, with banks 2 and 3 between them, and the outputs of lane
+0 cross the die to the north end of the west edge (190 to 228 um). The slot
+tracker lies at the south-east of the matrix, 80 to 110 um from the west
+edge and 35 to 65 um up, east of the reissue path. The ``dc_`` pins take the
+south edge from 2 to 48 um, about 30 um west of it.
 
 The next floorplan change is a region for the cancel picker north of the
 matrix and a band for the list banks between the matrix and the east
 column, so that the picks to thread 1's banks no longer cross the matrix.
-The crowded gcells of the last global route lie at the north-west, where
-picker, matrix and the reissue pins of lane 0 meet. The reissue path should
-also be split by lane so that lane 0 sits under its own pins at the north
-end.
+In the last global route, nearly half of the crowded gcells lie in the
+middle of the matrix, 40 to 80 um from the west edge and 80 to 120 um up,
+and a quarter lie at the same distance 160 to 200 um up, where the picker's
+cells reach into the matrix. The tightest, at 113%, is at (77, 180) um. The
+reissue path should also be split by lane so that lane 0 sits under its own
+pins at the north end.
 
 Pins
 ~~~~
