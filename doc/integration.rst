@@ -463,7 +463,8 @@ Hand-off views
 into ``views/``, where they are committed, and sign-off compares the
 committed copies with a fresh build (check ``rebuilt``). The GDS, netlist
 and SPEF are not committed, and ``make release-hashes`` prints their SHA-256
-for the release record.
+for the release record. Every library and structure date in the GDS is
+1970-01-01 00:00:00, so the same DEF always gives the same GDS.
 
 .. list-table::
    :header-rows: 1
