@@ -511,8 +511,9 @@ Logic
 
 The matrix and the cancel picker fill the middle band against the west edge,
 where the wake and cancel pins are. The list manager and reissue logic sit
-east of the matrix between the two macro rows. The slot tracker sits against
-the south edge beside the ``dc_`` pins. The ring node, BIST control and scan
+east of the matrix between the two macro rows. The slot tracker sits south
+of the matrix, near the ``dc_`` pins at the west end of the south edge. The
+ring node, BIST control and scan
 logic sit at the west end of the north edge.
 
 Placed units
@@ -583,7 +584,7 @@ Pins
    * - south
      - ``dc_*``
      - 34
-     - beside the slot tracker
+     - at the west end, 2 to 48 um
    * - north
      - ``ring_*``, ``scan_*``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
      - 134
