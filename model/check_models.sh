@@ -114,9 +114,12 @@ run reserve_two_fills rpl_messages.m 'invariant "producer parked behind its cons
 rumur_flags=
 run offer_order       rpl_messages.m "sent ahead of an older micro-op of its list pair" \
   's/       | !older_elsewhere(head_op(b, s)) \& free_lane())/       | free_lane())/' "$(one_graph 0 1 1 1)"
+# the fill checked against the fill table alone, before the misses of its W1
 run pipeline_fill_gap rpl_pipeline.m "a fill finds its ID not outstanding" \
-  's/  FILL_GAP: 2;/  FILL_GAP: 1;/'
-
+  's/    if fill_in\[f\] & !(outstanding\[f\] | marked\[f\]) then/    if fill_in[f] \& !outstanding[f] then/'
+# a fill in the cycle of the response that first names its ID
+run pipeline_fill_same_cycle rpl_pipeline.m "a fill finds its ID not outstanding" \
+  's/      if !cache\[f\].busy | cache\[f\].quiet < FILL_GAP then return false; endif;/      if !cache[f].busy \& !exists s: slot_t do answer_of(a, s) = f + 1 end then return false; endif;/'
 # orders that the specification does not promise
 run always_ready      rpl_messages.m "consumer sent ahead of its producer" \
   's/  CHECK_THREAD_ORDER: false;/  CHECK_THREAD_ORDER: true;/' "$(one_graph 1 1 0 0)"

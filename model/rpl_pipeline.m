@@ -14,7 +14,7 @@ const
   -- cycles a newly cancelled row waits before the picker may take it
   SETTLE: 2;
   -- cycles from the last response that names a fill ID to its fill
-  FILL_GAP: 2;
+  FILL_GAP: 1;
   -- cycles from a pick to its payload, after which the queue reuses the entry
   PAYLOAD_AGE: 2;
 
@@ -519,17 +519,14 @@ begin
     endif;
   end;
 
-  -- fill table: last cycle's fill is checked before this W1 marks new misses
+  -- last cycle's fill counts the misses of this W1 too, and clears its ID
+  -- even when one of them names it, since they belong to the generation that
+  -- the fill returns
   for f: fill_t do
-    if fill_in[f] then
-      if !outstanding[f] then
-        error "a fill finds its ID not outstanding";
-      endif;
-      outstanding[f] := false;
+    if fill_in[f] & !(outstanding[f] | marked[f]) then
+      error "a fill finds its ID not outstanding";
     endif;
-    if marked[f] then
-      outstanding[f] := true;
-    endif;
+    outstanding[f] := (outstanding[f] | marked[f]) & !fill_in[f];
   end;
 
   -- data cache: fills of this cycle, then responses, which may reuse an ID
