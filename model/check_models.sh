@@ -120,6 +120,7 @@ run pipeline_fill_gap rpl_pipeline.m "a fill finds its ID not outstanding" \
 # a fill in the cycle of the response that first names its ID
 run pipeline_fill_same_cycle rpl_pipeline.m "a fill finds its ID not outstanding" \
   's/      if !cache\[f\].busy | cache\[f\].quiet < FILL_GAP then return false; endif;/      if !cache[f].busy \& !exists s: slot_t do answer_of(a, s) = f + 1 end then return false; endif;/'
+
 # orders that the specification does not promise
 run always_ready      rpl_messages.m "consumer sent ahead of its producer" \
   's/  CHECK_THREAD_ORDER: false;/  CHECK_THREAD_ORDER: true;/' "$(one_graph 1 1 0 0)"
@@ -151,6 +152,8 @@ run pipeline_twice    rpl_pipeline.m "a cancellation is reported twice" \
   's/              if !next\[r\].cancelled then/              if true then/'
 run pipeline_column   rpl_pipeline.m "a slot is freed while a row still holds its column" \
   '/-- hit clear, miss select, miss clear/,/-- wake age and settle count/ s/          next\[r\].slot\[s\] := false;/          next[r].slot[s] := next[r].slot[s] \& !slot[s].hit;/'
+run pipeline_fill_keeps_id rpl_pipeline.m 'invariant "the fill table holds an ID that has returned" failed' \
+  's/    outstanding\[f\] := (outstanding\[f\] | marked\[f\]) & !fill_in\[f\];/    outstanding[f] := outstanding[f] \& !fill_in[f] | marked[f];/'
 
 echo "model runs took $(( $(date +%s) - start )) s"
 echo "$passed passed, $failed failed"

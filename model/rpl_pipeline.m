@@ -604,3 +604,6 @@ invariant "a free or reserved slot's column is clear in every row"
 
 invariant "each port holds at most its reserve"
   forall k: port_t do reserved(k) <= RESERVE end;
+
+invariant "the fill table holds an ID that has returned"
+  forall f: fill_t do !outstanding[f] | cache[f].busy | fill_in[f] end;
