@@ -44,7 +44,8 @@ entry per bank, so that a full bank stops picks.
 
 The model keeps no cycles. A wake is applied before its consumer can issue,
 parks are written in the order of their picks, and a response that names a
-reused fill ID is applied after that ID's previous fill. The wake age is
+reused fill ID is applied after that ID's previous fill. A fill is applied
+after every response that named its generation (rule M-1). The wake age is
 replaced by the order it gives. A producer that woke a consumer is picked
 first unless their ages tie, and ties are allowed. Entry numbers carry no
 meaning, so each bank is renumbered in list order after every change, which
@@ -55,17 +56,19 @@ Pipeline model
 
 The pipeline model has three rows, two slots, two issue ports, two fill IDs
 and one thread, with the full four-bit wake age. A cycle takes three rule
-firings. The first two choose the inputs of the two issue ports, and the
-third is the clock edge, with the inputs of the data cache. The edge performs W1 with the row update steps of the
-specification in order, loads the cancel register from it and clears the row
-of the pick shown in that cycle after W1. It also decides the next pick from
-the registered rows and settle counts, moves each load through its shadow
-from issue to W1 of cycle t+6, checks the fill of the previous cycle against
-the fill table, and refills the per-port slot reserves and grants. The issue
-queue registers the grant and issues, wakes and stops entries as its
-obligations allow. The data cache answers each load four cycles after its
-issue. A ghost record of the load values each entry consumed, taken when its
-producer issued, shows which entries must be cancelled.
+firings. The first two choose the inputs of the two issue ports, and the third
+is the clock edge, with the inputs of the data cache. The edge performs W1
+with the row update steps of the specification in order, loads the cancel
+register from it and clears the row of the pick shown in that cycle after W1.
+It also decides the next pick from the registered rows and settle counts,
+moves each load through its shadow from issue to W1 of cycle t+6, checks the
+fill registered from the previous cycle against the fill table and the misses
+of this W1, clears the fill's ID, and refills the per-port slot reserves and
+grants. The issue queue registers the grant and issues, wakes and stops
+entries as its obligations allow. The data cache answers each load four cycles
+after its issue and returns a fill from the cycle after the last response that
+names its ID. A ghost record of the load values each entry consumed, taken
+when its producer issued, shows which entries must be cancelled.
 
 Three rows are the smallest set that holds a load, a producer and a
 consumer. Two ports with a reserve of up to two slots each contend for two
@@ -103,7 +106,11 @@ each cancellation is reported once                        pipeline   a report of
 a pick never clears a row that a legal wake can reach     pipeline   a wake that reaches a picked row, and a
                                                                      row that is not clean when the entry
                                                                      leaves the queue
-a legal fill finds its ID outstanding                     both       fill against the fill table
+a legal fill finds its ID outstanding                     both       fill against the fill table, and in
+                                                                     the pipeline model against the misses
+                                                                     of its W1 as well
+a fill clears the generation it returns                   pipeline   an outstanding ID is busy in the data
+                                                                     cache or has its fill registered
 ========================================================  =========  =======================================
 
 The pipeline model also checks the timing of final issue. An entry issued in
@@ -119,11 +126,18 @@ for each run.
 ==============================  ==========  ===========  ======  =========
 run                             states      rules fired  time    result
 ==============================  ==========  ===========  ======  =========
-message, two spare entries      15,754,805  41,971,584   272 s   no error
-message, one spare entry        9,004,475   24,399,687   123 s   no error
-message, progress graphs        357,186     964,049      27 s    no error
-pipeline                        4,333,728   7,600,447    35 s    no error
+message, two spare entries      15,754,805  41,971,584   334 s   no error
+message, one spare entry        9,004,475   24,399,687   149 s   no error
+message, progress graphs        357,186     964,049      33 s    no error
+pipeline                        5,078,628   9,219,751    55 s    no error
 ==============================  ==========  ===========  ======  =========
+
+The times were taken on a host shared with other builds. The message runs,
+which are unchanged, took about a fifth longer there than in the earlier
+record of the same runs (272 s, 123 s and 27 s). In ``make model`` the first
+of them had explored 14.5 million of its 15.8 million states when the
+five-minute limit stopped it. Its figures are from the same run made on its
+own with the limit raised to 900 s (``MODEL_LIMIT=900``).
 
 The liveness property is checked in the progress run only, on the four
 graphs in which P reads load A and C1 and C2 read P and one load each. Its
@@ -133,37 +147,39 @@ check deadlock alone. A run by hand over every graph in which C1 and C2 read
 P (48 start states, 2,978,178 states) passed the liveness check in 226 s.
 
 The whole target, with translation, compilation and the runs below, takes
-about ten minutes. Each of the following runs must stop with the given
-error. The first seven take a rule of the next section back out of the model
-or leave out the refusal. The next three check an order that the
-specification does not promise. The rest put a fault into the design, so
-that every check is seen to fail.
+about twelve minutes. Each of the following runs must stop with the given
+error. The first eight take a rule of the next section back out of the
+model, let the data cache break it, or leave out the refusal. The next three
+check an order that the specification does not promise. The rest put a fault
+into the design, so that every check is seen to fail.
 
-===================  ===========================================  =====================================================
-run                  change                                       error
-===================  ===========================================  =====================================================
-fill_early           M-1 taken out                                fill of an ID that is not outstanding
-pipeline_fill_gap    M-1 taken out                                a fill finds its ID not outstanding
-reserve_deadlock     M-2 taken out                                deadlock
-no_retry             no refusal, the queue waits on its offers    deadlock
-reserve_held         M-9 taken out, no deadlock detection         liveness property "every micro-op issues and the
-                                                                  queue drains" violated
-reserve_two_fills    M-2 taken out, fill 0 outstanding            producer parked behind its consumers
-offer_order          send ignores the other bank's older entry    sent ahead of an older micro-op of its list pair
-always_ready         order checked across list pairs              consumer sent ahead of its producer
-age_tie              order checked after an age tie               consumer sent ahead of its producer
-relink_stamp         order checked after a write-back             consumer sent ahead of its producer
-data_early           read ignores the stored mask                 reissued before a fill in its mask returned
-detach_keeps_list    detach does not restart the list             a list is broken or out of stamp order
-write_back_stamp     every park takes the oldest stamp            a list is broken or out of stamp order
-take_keeps_entry     transfer does not free the entry             a parked micro-op is not held by exactly one entry
-pick_unseen          pick before the queue saw the cancel         pick of an entry that the queue has not stopped
-pipeline_settle      no settle wait                               wake reaches a picked row
-pipeline_grant       grant with one reserved slot                 a granted load finds no reserved slot
-pipeline_order       miss select before inheritance               an entry that consumed a missed load is not cancelled
-pipeline_twice       miss reports cancelled rows again            a cancellation is reported twice
-pipeline_column      missed columns not cleared                   a slot is freed while a row still holds its column
-===================  ===========================================  =====================================================
+========================  ===========================================  =====================================================
+run                       change                                       error
+========================  ===========================================  =====================================================
+fill_early                fill overtakes the response that names it    fill of an ID that is not outstanding
+pipeline_fill_gap         fill checked without the misses of its W1    a fill finds its ID not outstanding
+pipeline_fill_same_cycle  fill with the response that first names it   a fill finds its ID not outstanding
+reserve_deadlock          M-2 taken out                                deadlock
+no_retry                  no refusal, the queue waits on its offers    deadlock
+reserve_held              M-9 taken out, no deadlock detection         liveness property "every micro-op issues and the
+                                                                       queue drains" violated
+reserve_two_fills         M-2 taken out, fill 0 outstanding            producer parked behind its consumers
+offer_order               send ignores the other bank's older entry    sent ahead of an older micro-op of its list pair
+always_ready              order checked across list pairs              consumer sent ahead of its producer
+age_tie                   order checked after an age tie               consumer sent ahead of its producer
+relink_stamp              order checked after a write-back             consumer sent ahead of its producer
+data_early                read ignores the stored mask                 reissued before a fill in its mask returned
+detach_keeps_list         detach does not restart the list             a list is broken or out of stamp order
+write_back_stamp          every park takes the oldest stamp            a list is broken or out of stamp order
+take_keeps_entry          transfer does not free the entry             a parked micro-op is not held by exactly one entry
+pick_unseen               pick before the queue saw the cancel         pick of an entry that the queue has not stopped
+pipeline_settle           no settle wait                               wake reaches a picked row
+pipeline_grant            grant with one reserved slot                 a granted load finds no reserved slot
+pipeline_order            miss select before inheritance               an entry that consumed a missed load is not cancelled
+pipeline_twice            miss reports cancelled rows again            a cancellation is reported twice
+pipeline_column           missed columns not cleared                   a slot is freed while a row still holds its column
+pipeline_fill_keeps_id    a miss of the fill's W1 marks its ID again   the fill table holds an ID that has returned
+========================  ===========================================  =====================================================
 
 Rules
 -----
@@ -171,14 +187,32 @@ Rules
 The models added the following rules to the specification. A rule that has
 a directed test names it in ``tests/cases/``.
 
-**M-1. A fill returns at least two cycles after every response that names its
-ID.** A response in cycle u marks its fill ID outstanding in W1 of cycle u+2.
-A fill returned in cycle u+1 is checked against the fill table in cycle u+2,
-before that W1 takes effect, and is dropped as a protocol error. The ID then
-stays outstanding, and every micro-op parked on it waits forever. The RTL
-also checks such a fill against the misses of that W1 and accepts it, but
-the data cache must not rely on it, and neither model nor testbench drives
-it, so that acceptance is not verified. Test: ``model_fill_early.txt``.
+**M-1. A fill is accepted from the cycle after the last response that names
+its ID.** A response in cycle u marks its fill ID outstanding only in W1 of
+cycle u+2. A fill returned in cycle u+1 is registered and checked in cycle u+2
+against the fill table and the misses of that W1, so the miss is counted first
+and the fill is accepted. The fill then clears the ID although that W1 marks
+it. A fill in cycle v returns the generation named by the responses before v,
+and a response in cycle v that names the ID starts its next generation, since
+an ID may be reused from the cycle of its fill. A fill in the cycle of the
+response that first names an ID that is not outstanding is checked before any
+W1 has applied that miss. It is a protocol error and is dropped and recorded,
+and the ID stays outstanding by the miss, so a micro-op parked on it waits for
+a fill that the data cache has already sent.
+
+The pipeline model lets the data cache return a fill from the cycle after the
+last response that names its ID and checks it as the list manager does.
+Checked against the fill table alone, a fill one cycle after its response is
+dropped (``pipeline_fill_gap``), and a fill in the cycle of the response is
+dropped by either check (``pipeline_fill_same_cycle``). The message model has
+no cycles. It applies a fill only after every response that named its
+generation (``FILL_AFTER_APPLY``). The unit counts the misses of a W1 before
+the fill checked in it, so a fill returned in any cycle after a response
+reaches the unit after that miss, and only a fill in the cycle of the response
+overtakes it (``fill_early``). Neither model verifies that the RTL accepts
+such a fill. The testbench drives fills one cycle after their last response in
+``+test=random``, ``+test=fill_reuse`` and the directed cases of
+``+test=hazards``. Test: ``model_fill_early.txt``.
 
 **M-2. The issue queue keeps its two reissue entries of a thread for
 micro-ops that can issue, and refuses an offer that cannot enter.** No order
@@ -347,11 +381,20 @@ Write-back stamp (``relink_stamp``). P reads A and B, and C reads P.
    list with a stamp newer than C's.
 #. Fill 1 returns, and C, the older of the pair, is reissued first.
 
-Early fill (``pipeline_fill_gap``). A load issues on port 0 in cycle t, and
-its response in cycle t+4 is a miss with fill 0. Fill 0 returns in cycle t+5,
-which the specification allowed. In cycle t+6 the fill is checked against the
-fill table, and W1 of the same cycle applies the miss. The fill finds the ID
-not outstanding. The message model finds the same case (``fill_early``).
+Early fill (``pipeline_fill_gap``, ``pipeline_fill_same_cycle``,
+``pipeline_fill_keeps_id``). A load issues on port 0 in cycle t, and its
+response in cycle t+4 is a miss with fill 0.
+
+- Fill 0 returns in cycle t+5, as M-1 allows. In cycle t+6 W1 applies the
+  miss and the fill is checked. Checked against the fill table alone, the
+  fill finds the ID not outstanding (``pipeline_fill_gap``). Counted with the
+  misses of that W1 it is accepted.
+- If that miss marks fill 0 again after the fill has cleared it, the ID stays
+  outstanding with no fill to come (``pipeline_fill_keeps_id``).
+- Fill 0 returns in cycle t+4 with the response. It is checked in cycle t+5,
+  before any W1 has applied the miss, and finds the ID not outstanding
+  (``pipeline_fill_same_cycle``). The message model finds this case as a fill
+  applied ahead of its response (``fill_early``).
 
 Offer order (``offer_order``). Two independent micro-ops read A, which misses
 with fill 0, and fill 0 returns. Both are parked on the always-ready lists of
