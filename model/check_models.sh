@@ -114,8 +114,12 @@ run reserve_two_fills rpl_messages.m 'invariant "producer parked behind its cons
 rumur_flags=
 run offer_order       rpl_messages.m "sent ahead of an older micro-op of its list pair" \
   's/       | !older_elsewhere(head_op(b, s)) \& free_lane())/       | free_lane())/' "$(one_graph 0 1 1 1)"
+# the fill checked against the fill table alone, before the misses of its W1
 run pipeline_fill_gap rpl_pipeline.m "a fill finds its ID not outstanding" \
-  's/  FILL_GAP: 2;/  FILL_GAP: 1;/'
+  's/    if fill_in\[f\] & !(outstanding\[f\] | marked\[f\]) then/    if fill_in[f] \& !outstanding[f] then/'
+# a fill in the cycle of the response that first names its ID
+run pipeline_fill_same_cycle rpl_pipeline.m "a fill finds its ID not outstanding" \
+  's/      if !cache\[f\].busy | cache\[f\].quiet < FILL_GAP then return false; endif;/      if !cache[f].busy \& !exists s: slot_t do answer_of(a, s) = f + 1 end then return false; endif;/'
 
 # orders that the specification does not promise
 run always_ready      rpl_messages.m "consumer sent ahead of its producer" \
@@ -148,6 +152,8 @@ run pipeline_twice    rpl_pipeline.m "a cancellation is reported twice" \
   's/              if !next\[r\].cancelled then/              if true then/'
 run pipeline_column   rpl_pipeline.m "a slot is freed while a row still holds its column" \
   '/-- hit clear, miss select, miss clear/,/-- wake age and settle count/ s/          next\[r\].slot\[s\] := false;/          next[r].slot[s] := next[r].slot[s] \& !slot[s].hit;/'
+run pipeline_fill_keeps_id rpl_pipeline.m 'invariant "the fill table holds an ID that has returned" failed' \
+  's/    outstanding\[f\] := (outstanding\[f\] | marked\[f\]) & !fill_in\[f\];/    outstanding[f] := outstanding[f] \& !fill_in[f] | marked[f];/'
 
 echo "model runs took $(( $(date +%s) - start )) s"
 echo "$passed passed, $failed failed"
