@@ -212,7 +212,9 @@ reaches the unit after that miss, and only a fill in the cycle of the response
 overtakes it (``fill_early``). Neither model verifies that the RTL accepts
 such a fill. The testbench drives fills one cycle after their last response in
 ``+test=random``, ``+test=fill_reuse`` and the directed cases of
-``+test=hazards``. Test: ``model_fill_early.txt``.
+``+test=hazards``, which check that such a fill is accepted and that a fill in
+the cycle of the first response is recorded and ignored. Test:
+``model_fill_early.txt``.
 
 **M-2. The issue queue keeps its two reissue entries of a thread for
 micro-ops that can issue, and refuses an offer that cannot enter.** No order
@@ -281,7 +283,9 @@ have entered the reserve, since its load has not yet answered. It is then
 parked, comes back to a full reserve and is refused on every offer. A micro-op in
 the reserve issues only on written operands, so it cannot be cancelled, and
 the stricter rule lets the reserve always drain. The interface
-specification (Obligations of the issue queue) has the stricter rule.
+specification (Obligations of the issue queue) has the stricter rule. Test:
+``model_reserve_held.txt``, in which the bench's queue applies the stricter
+rule and refuses the consumers while P is held.
 
 Counterexamples
 ---------------
