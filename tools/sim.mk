@@ -3,3 +3,6 @@ SIM_GATE = poppy sim --timescale 1ns/1ps -nospecify --threads 4
 
 # four-state reset run of the RTL
 SIM_X_RESET = poppy sim --timescale 1ns/1ps --no-assert --top tb_x_reset --seed 1
+
+# testbench runs of the RTL with a failing variant, four-state
+SIM_BENCH = poppy sim --timescale 1ns/1ps --threads 4 --top tb_novara_rpl --seed 1
