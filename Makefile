@@ -15,12 +15,16 @@ BENCH_DIR = build/bench
 
 help:
 	@echo "stages: synth floorplan place cts route gds views handoff"
-	@echo "checks: bench ci signoff-function signoff-early equivalence-placed check-layout model view-check"
+	@echo "checks: bench bench-bad ci signoff-function signoff-early equivalence-placed check-layout model view-check"
 	@echo "sign-off: signoff (rebuilds to GDS, runs the sign-off command and the own scripts)"
 
 # testbench runs of the RTL in the simulator that sign-off uses
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BENCH_DIR) -j $(SIGNOFF_JOBS)
+
+# each failing variant of the testbench cases must end in BENCH FAIL with its own message
+bench-bad:
+	SIM_BENCH="$(SIM_BENCH)" bash scripts/bench_bad.sh tests/cases/bench_bad.txt build/bench_bad
 
 # function group as CI runs it: bench, mutants and, from the RTL freeze on, coverage
 signoff-function:
@@ -33,7 +37,7 @@ signoff-early: $(PLACE_DIR)/checks.txt
 equivalence-placed: $(PLACE_DIR)/checks.txt
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACE_DIR)/novara_rpl_placed.v
 
-CI_STAGES = signoff-function synth place check-layout check-layout-bad equivalence-placed signoff-early
+CI_STAGES = signoff-function bench-bad synth place check-layout check-layout-bad equivalence-placed signoff-early
 
 ci:
 	@pass=0; fail=0; failed=""; \
@@ -47,4 +51,4 @@ ci:
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
-.PHONY: help bench signoff-function signoff-early equivalence-placed ci
+.PHONY: help bench bench-bad signoff-function signoff-early equivalence-placed ci
