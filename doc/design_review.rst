@@ -462,36 +462,59 @@ all twelve bench runs. Mutant numbers are those of the default draw.
        this holds under any input.
      - assertion that ``group_busy`` equals its value without the term
 
-Known verification gaps
------------------------
+Verification gaps of release 1.0
+--------------------------------
 
-A reading of the directed cases against the specification, the message
-model and the testbench found three gaps. They are open, and no run covers
-them.
+A reading of the directed cases of release 1.0 against the specification,
+the message model and the testbench found three behaviours that no run
+covered. Each became a finding, fixed by a contract or a test, and is closed
+when its covering run passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 6 30 8 28 18 10
 
-   * - case
-     - gap
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
      - status
-   * - A fill returned one cycle after a response that names its ID
-     - The specification lets the data cache rely only on two cycles, but
-       the RTL also checks a fill against the misses of the W1 in the same
-       cycle and accepts it. Both models drop such a fill (rule M-1), and
-       the testbench's data cache never drives it, so the acceptance is
-       not verified.
-     - open
-   * - Consumers offered after the cancel of a producer still held in the
-       issue queue (model run ``reserve_held``)
-     - The testbench's R2-2 cases offer the consumers only after the
-       producer's cancel, and no directed case follows the model's trace.
-       The random runs may reach it, but no check counts it.
-     - open
-   * - Consumer sent ahead of its producer across list pairs (model run
-       ``always_ready``)
-     - With the cycles of the bench case the unit sends the producer
-       first, so the case no longer shows the passing that it is named
-       for, and the bench does not check that order.
-     - open
+   * - V-1
+     - A fill returned one cycle after the response that names its ID. The
+       RTL checks a fill against the misses of the same W1 and accepts it,
+       but the specification let the data cache rely on two cycles only,
+       both models dropped such a fill (rule M-1), and the testbench's data
+       cache never drove it.
+     - moderate
+     - Contract: the unit accepts a fill from the cycle after the last
+       response that names its ID, and a fill in the cycle of the first
+       response that names an ID is a recorded protocol error (interface
+       specification, Data cache). The RTL already does this, so it is
+       unchanged. Rule M-1 and the pipeline model follow the contract, and
+       the bench's data cache checks it on the ports.
+     - ``random`` (both seeds) and ``fill_reuse`` with fills at one cycle,
+       ``hazards`` (cases ``fill_next``, ``reuse_next``,
+       ``two_fills_next``, ``reuse_limit``, ``error_limit``), ``make model``
+     - covered by a run
+   * - V-2
+     - Consumers offered while their producer is still held in the issue
+       queue, before its cancel (model run ``reserve_held``). The R2-2
+       cases offered the consumers only after the producer's cancel.
+     - moderate
+     - Test. The case counts the offers of C1 and C2 while P is issued
+       and not yet cancelled, then P's cancel, and checks that neither
+       consumer entered the reserve meanwhile.
+     - ``long_chain`` (case ``reserve_held``)
+     - covered by a run
+   * - V-3
+     - A consumer on the always-ready list sent ahead of its producer in
+       another list pair (model run ``always_ready``). With the case's
+       cycles the unit sent the producer first, and the bench did not
+       check the order.
+     - moderate
+     - Test with new cycles. An earlier walk of fill 5's pair leaves the
+       round robin past fill 0, so the always-ready pair is walked before
+       P's detached pair, and the case checks that C is offered before P.
+     - ``long_chain`` (case ``always_ready``)
+     - covered by a run
