@@ -120,24 +120,22 @@ treats the issue as final and reuses the entry.
 Results
 -------
 
-``make model`` runs the models with three threads and a five-minute limit
+``make model`` runs the models with four threads and a five-minute limit
 for each run.
 
 ==============================  ==========  ===========  ======  =========
 run                             states      rules fired  time    result
 ==============================  ==========  ===========  ======  =========
-message, two spare entries      15,754,805  41,971,584   334 s   no error
-message, one spare entry        9,004,475   24,399,687   149 s   no error
-message, progress graphs        357,186     964,049      33 s    no error
-pipeline                        5,078,628   9,219,751    55 s    no error
+message, two spare entries      15,754,805  41,971,584   261 s   no error
+message, one spare entry        9,004,475   24,399,687   121 s   no error
+message, progress graphs        357,186     964,049      31 s    no error
+pipeline                        5,078,628   9,219,751    41 s    no error
 ==============================  ==========  ===========  ======  =========
 
-The times were taken on a host shared with other builds. The message runs,
-which are unchanged, took about a fifth longer there than in the earlier
-record of the same runs (272 s, 123 s and 27 s). In ``make model`` the first
-of them had explored 14.5 million of its 15.8 million states when the
-five-minute limit stopped it. Its figures are from the same run made on its
-own with the limit raised to 900 s (``MODEL_LIMIT=900``).
+The message runs are unchanged from release 1.0. With three threads the
+first of them took 300 s or more on this host, also on a quiet machine, and
+was stopped by the limit, so ``make model`` now uses four threads. The whole
+target, with 26 runs, took 698 s of runs.
 
 The liveness property is checked in the progress run only, on the four
 graphs in which P reads load A and C1 and C2 read P and one load each. Its

@@ -2,7 +2,7 @@
 set -u
 
 build=${1:-build/model}
-threads=${MODEL_THREADS:-3}
+threads=${MODEL_THREADS:-4}
 limit=${MODEL_LIMIT:-300}
 here=$(cd "$(dirname "$0")" && pwd)
 
