@@ -467,8 +467,10 @@ Verification gaps of release 1.0
 
 A reading of the directed cases of release 1.0 against the specification,
 the message model and the testbench found three behaviours that no run
-covered. Each became a finding, fixed by a contract or a test, and is closed
-when its covering run passes.
+covered (V-1 to V-3). An independent reading of the new cases against the
+specification and the models then found V-4 to V-8, cases that the traces
+allow and the bench still missed. Each finding was fixed by a contract or a
+test, and is closed when its covering run passes.
 
 .. list-table::
    :header-rows: 1
@@ -518,3 +520,62 @@ when its covering run passes.
        P's detached pair, and the case checks that C is offered before P.
      - ``long_chain`` (case ``always_ready``)
      - covered by a run
+   * - V-4
+     - The walk order between list pairs was checked nowhere. A unit whose
+       always-ready pair wins whenever it is ready passed all twelve runs,
+       ``always_ready`` included, since there the round robin had been left
+       past fill 0.
+     - serious
+     - Test. Case ``walk_order`` is the mirror of ``always_ready``, with
+       the round robin left after the always-ready pair, so P must be
+       offered first. With that fault in a copy of the RTL, ``long_chain``
+       fails in this case. The reference model does not check the walk
+       order in random traffic, because it cannot see when a walk starts.
+     - ``long_chain`` (case ``walk_order``)
+     - covered by a run
+   * - V-5
+     - A fill one cycle after its response onto an ID that holds entries
+       written back from another fill's list was reached only by chance in
+       the random runs, and nothing required it.
+     - moderate
+     - Test. Case ``write_back_next`` writes an entry back onto fill 1's
+       list, merges a response into fill 1 and returns fill 1 one cycle
+       later, at seven offsets, among them the write-back in the cycle
+       before the detach. The random runs count such fills (an estimate
+       from the port traffic) and fail on none.
+     - ``hazards``, ``random`` (both seeds)
+     - covered by a run
+   * - V-6
+     - The regression held one limit-case protocol error, with no later
+       response naming the ID and no refusal in the same cycles.
+     - moderate
+     - Test. Case ``error_limit`` adds a response merging into the ID one
+       cycle after the error fill, a legal fill one cycle later and a
+       refusal in the cycle of the error.
+     - ``hazards`` (case ``error_limit``)
+     - covered by a run
+   * - V-7
+     - Two bounds of the one-cycle fill cases always held, since the
+       consumers are cancelled only after them.
+     - minor
+     - The bounds were removed. The park order, the offer within four
+       cycles of the park, ERROR bit 2 and the fill checks stay.
+     - ``hazards``
+     - closed by design
+   * - V-8
+     - Case ``reserve_held`` departs from the model's trace (B misses
+       first, and P is parked on fill 0's list, not on the always-ready
+       list), since at the unit's timing a producer that issues after its
+       own cancel is held one cycle at most.
+     - minor
+     - The case description states the differences. Case
+       ``reserve_held_fill`` returns fill 0 before P's pick, so P joins
+       the always-ready list behind the refused consumers, as in the
+       trace.
+     - ``long_chain`` (case ``reserve_held_fill``)
+     - covered by a run
+
+Every case of V-1 to V-8 has a failing variant that ends in its own
+failure message (``make bench-bad``, ``tests/cases/bench_bad.txt``), apart
+from two guards: that H0 was refused in the cycle of the error fill, and
+that X was parked after fill 5.
