@@ -14,8 +14,8 @@ that behaviour and for the block's sign-off to hold.
 
 Figures come from the final layout, which the flow of commit bd89029
 routes from the RTL of commit 0f34e8a (DEF sha256 3aa847ec), released as
-release 1.0 at commit f2ad02e, and are renewed by the make target or report
-named with each.
+release 1.0 at commit f2ad02e and unchanged in release 1.0.1 at commit
+1dcea7f, and are renewed by the make target or report named with each.
 
 Pins
 ----

@@ -27,3 +27,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23-feed-sizing,bd89029,eco,36.7,0,15.6,1363,0,18930
 2026-12-23-release-signoff,09cef2a,signoff,50.1,0,15.5,,0,14489
 2026-12-24-release,f2ad02e,signoff,50.1,0,15.5,,0,14489
+2026-12-24-release-1.0.1,1dcea7f,signoff,50.1,0,15.5,,0,14489
