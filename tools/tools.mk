@@ -2,6 +2,7 @@
 SYNTH_THREADS ?= 4
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_SUMMARY = grep -h "FLOW-040\|PROOF-001"
+SYNTH_UNITS = gatesyn tools/synth_units.tcl
 
 # equivalence
 EQUIV_THREADS ?= 4
