@@ -37,6 +37,12 @@ check-util-bad:
 	cat $(CHECKS_DIR)/util_bad.txt
 	grep -q "^FAIL utilization" $(CHECKS_DIR)/util_bad.txt
 
+# standard-cell area by class, at the floorplan with scan and on the final layout
+area:
+	$(call check_inputs,$(UTIL_DEF) $(CHECK_DEF))
+	python3 scripts/area_classes.py --def $(UTIL_DEF) --lef $(CHECK_LEFS)
+	python3 scripts/area_classes.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
+
 check-slvt:
 	$(call check_inputs,$(CHECK_DEF))
 	python3 scripts/check_slvt.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
@@ -198,5 +204,5 @@ checks: check-util check-slvt check-skew check-ir scan-sim bist-sim x-reset
 
 checks-bad: check-util-bad check-slvt-bad check-skew-bad check-ir-bad scan-sim-bad bist-sim-bad x-reset-bad
 
-.PHONY: check-util check-util-bad check-slvt check-slvt-bad check-gds check-gds-bad check-skew check-skew-bad \
+.PHONY: area check-util check-util-bad check-slvt check-slvt-bad check-gds check-gds-bad check-skew check-skew-bad \
   check-ir check-ir-bad ir-maps ir-phase scan-sim scan-sim-bad bist-sim bist-sim-bad x-reset x-reset-bad checks checks-bad

@@ -17,6 +17,16 @@ $(SYNTH_DIR)/novara_rpl.sdc: constraints/func.sdc
 	mkdir -p $(SYNTH_DIR)
 	cp $< $@
 
+# cells and area per unit, with every module kept
+UNITS_DIR := build/synth_units
+
+synth-units: $(UNITS_DIR)/units.txt
+
+$(UNITS_DIR)/units.txt: $(RTL_FILES) design.json constraints/func.sdc tools/synth_units.tcl
+	mkdir -p $(UNITS_DIR)
+	$(SYNTH_UNITS) $(UNITS_DIR) $(SYNTH_THREADS) $(RTL_FILES) > $(UNITS_DIR)/synth.log 2>&1 || { tail -30 $(UNITS_DIR)/synth.log; exit 1; }
+	cat $@
+
 # SRAM views without power groups, for sign-off
 sram-views: $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
 
@@ -35,4 +45,4 @@ BUMP_DEF ?= build/route/novara_rpl.def
 bumps: $(BUMP_DEF) flow/bumps.py
 	python3 flow/bumps.py --def $(BUMP_DEF) --out signoff/power_sources.toml
 
-.PHONY: synth sram-views equivalence bumps
+.PHONY: synth synth-units sram-views equivalence bumps
