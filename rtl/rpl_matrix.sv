@@ -253,34 +253,36 @@ module rpl_matrix #(
       .gated_clk(group_clk)
     );
 
-    row_t [GROUP-1:0]      row_q;
-    logic [GROUP-1:0][3:0] age_q;
-    logic [GROUP-1:0]      event_q;
-    logic [GROUP-1:0]      pickable_q;
-    logic [GROUP-1:0]      cancel_q;
+    row_t [GROUP-1:0]      row_n;
+    logic [GROUP-1:0][3:0] age_n;
+    logic [GROUP-1:0]      event_n;
+    logic [GROUP-1:0]      pickable_n;
+    logic [GROUP-1:0]      cancel_n;
 
-    // a row that was never woken reads as saturated, so its group clock can stop after reset
+    // Every register of the group holds its value inverted, because the flops have only a QN output and
+    // the rows then reach the gather, the picker and the cancel port without inverters. A row that was never
+    // woken reads as saturated, so its group clock can stop after reset.
     always_ff @(posedge group_clk) begin
       if (rst) begin
-        row_q <= '0;
-        age_q <= {GROUP{4'd15}};
-        event_q <= '0;
-        pickable_q <= '0;
-        cancel_q <= '0;
+        row_n <= '1;
+        age_n <= '0;
+        event_n <= '1;
+        pickable_n <= '1;
+        cancel_n <= '1;
       end else begin
-        row_q <= row_next[FIRST +: GROUP];
-        age_q <= age_next[FIRST +: GROUP];
-        event_q <= event_next[FIRST +: GROUP];
-        pickable_q <= pickable_next[FIRST +: GROUP];
-        cancel_q <= cancel_next[FIRST +: GROUP];
+        row_n <= ~row_next[FIRST +: GROUP];
+        age_n <= ~age_next[FIRST +: GROUP];
+        event_n <= ~event_next[FIRST +: GROUP];
+        pickable_n <= ~pickable_next[FIRST +: GROUP];
+        cancel_n <= ~cancel_next[FIRST +: GROUP];
       end
     end
 
-    assign row[FIRST +: GROUP] = row_q;
-    assign age[FIRST +: GROUP] = age_q;
-    assign event_last[FIRST +: GROUP] = event_q;
-    assign pickable[FIRST +: GROUP] = pickable_q;
-    assign cancel_vector[FIRST +: GROUP] = cancel_q;
+    assign row[FIRST +: GROUP] = ~row_n;
+    assign age[FIRST +: GROUP] = ~age_n;
+    assign event_last[FIRST +: GROUP] = ~event_n;
+    assign pickable[FIRST +: GROUP] = ~pickable_n;
+    assign cancel_vector[FIRST +: GROUP] = ~cancel_n;
   end
 
   // outputs
