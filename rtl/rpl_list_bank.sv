@@ -1,7 +1,6 @@
 module rpl_list_bank (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
   input  logic         init,
   input  logic         list_block,
 
@@ -14,7 +13,7 @@ module rpl_list_bank (
   input  logic         load,
   input  logic         load_upper,
   input  logic [15:0]  load_mask,
-  input  logic [127:0] load_payload,
+  input  logic [255:0] park_payload,
 
   input  logic [15:0]  outstanding,
   input  logic [15:0]  detach,
@@ -41,8 +40,9 @@ module rpl_list_bank (
   input  logic [1:0]   take,
   input  logic [13:0]  take_entry,
   input  logic         relink_valid,
+  input  logic         relink_lane,
   input  logic [6:0]   relink_entry,
-  input  logic [127:0] relink_payload,
+  input  logic [255:0] lane_payload,
   output logic         relink,
 
   output logic         mem_ce,
@@ -104,25 +104,14 @@ module rpl_list_bank (
   endfunction
 
   // park stage
-  logic         park_valid;
-  logic         park_enable;
-  logic         park_clk;
-  logic [15:0]  park_pending;
-  logic [127:0] park_payload;
+  // the payload waits in the lane registers of the list manager. the mask and lane are taken every cycle and
+  // read only with park_valid.
+  logic        park_valid;
+  logic [15:0] park_pending;
 
-  assign park_enable = load | rst;
-
-  rpl_clock_gate u_park_gate (
-    .clk         (clk),
-    .enable      (park_enable),
-    .test_enable (scan_en),
-    .gated_clk   (park_clk)
-  );
-
-  always_ff @(posedge park_clk) begin
+  always_ff @(posedge clk) begin
     park_upper <= load_upper;
     park_pending <= load_mask;
-    park_payload <= load_payload;
   end
 
   always_ff @(posedge clk) begin
@@ -263,10 +252,22 @@ module rpl_list_bank (
   assign mem_ce = park | relink | write_back | read;
   assign mem_we = park | relink | write_back;
   assign mem_addr = park ? park_tail : (relink ? tail[READY_LIST] : (write_back ? back_tail : read_addr));
+  logic [4:0]   source;
+  logic [127:0] write_payload;
+
+  assign source[0] = park & ~park_upper;
+  assign source[1] = park & park_upper;
+  assign source[2] = relink & ~relink_lane;
+  assign source[3] = relink & relink_lane;
+  assign source[4] = ~park & ~relink;
+  assign write_payload = ({128{source[0]}} & park_payload[127:0]) | ({128{source[1]}} & park_payload[255:128])
+                       | ({128{source[2]}} & lane_payload[127:0]) | ({128{source[3]}} & lane_payload[255:128])
+                       | ({128{source[4]}} & read_payload);
+
   assign mem_wdata[159:151] = write_stamp;
-  assign mem_wdata[150:0] = park ? {park_pending & ~park_fill, next_free, park_payload}
-                                 : (relink ? {16'd0, relink_entry, relink_payload}
-                                           : {read_mask & ~back_fill, current, read_payload});
+  assign mem_wdata[150:128] = park ? {park_pending & ~park_fill, next_free}
+                                   : (relink ? {16'd0, relink_entry} : {read_mask & ~back_fill, current});
+  assign mem_wdata[127:0] = write_payload;
 
   // list update
   logic [6:0]  write_entry;

@@ -121,6 +121,24 @@ module rpl_list_manager (
     end
   end
 
+  // payloads by lane, written in the next cycle by the bank that the lane's pick chose
+  logic [127:0] park_payload [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    logic lane_clk;
+
+    rpl_clock_gate u_park_gate (
+      .clk         (clk),
+      .enable      (payload_valid[k] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      park_payload[k] <= payload_data[128*k +: 128];
+    end
+  end
+
   // fills, decoded as they arrive
   logic [15:0] fill_arriving;
   logic [15:0] fill_hot;
@@ -192,7 +210,6 @@ module rpl_list_manager (
     rpl_list_bank u_bank (
       .clk              (clk),
       .rst              (rst),
-      .scan_en          (scan_en),
       .init             (init),
       .list_block       (list_block),
       .pick_now         (pick_now[b]),
@@ -203,7 +220,7 @@ module rpl_list_manager (
       .load             (load[b]),
       .load_upper       (load_upper[b]),
       .load_mask        (d2_mask[b] & park_outstanding),
-      .load_payload     (payload_data[128*load_lane[b] +: 128]),
+      .park_payload     ({park_payload[(b & 2) + 1], park_payload[b & 2]}),
       .outstanding      (settled),
       .detach           (fill_hot),
       .start            (start[b]),
@@ -226,8 +243,9 @@ module rpl_list_manager (
       .take             (bank_take),
       .take_entry       (take_entry),
       .relink_valid     (relink_valid[b]),
+      .relink_lane      (relink_lane[b]),
       .relink_entry     (relink_entry[7*b +: 7]),
-      .relink_payload   (relink_lane[b] ? lane_payload[255:128] : lane_payload[127:0]),
+      .lane_payload     (lane_payload),
       .relink           (relink[b]),
       .mem_ce           (mem_ce[b]),
       .mem_we           (mem_we[b]),
@@ -269,10 +287,9 @@ module rpl_list_manager (
       .held             (held[2*t +: 2]),
       .current          (thread_current),
       .write_stamp      (thread_write_stamp),
-      .mem_rdata        (mem_rdata[320*t +: 320]),
+      .link_rdata       ({mem_rdata[320*t+288 +: 32], mem_rdata[320*t+128 +: 32]}),
       .busy             (walk_busy[t]),
       .offer_valid      (offer_valid[2*t +: 2]),
-      .offer_payload    (offer_payload[256*t +: 256]),
       .offer_side       (offer_side[2*t +: 2]),
       .offer_entry      (offer_entry[14*t +: 14]),
       .accept_first     (accept_first[t]),
@@ -285,6 +302,13 @@ module rpl_list_manager (
       assign read_addr[2*t+s] = thread_read_addr[7*s +: 7];
       assign current[2*t+s] = thread_current[7*s +: 7];
       assign write_stamp[2*t+s] = thread_write_stamp[9*s +: 9];
+    end
+  end
+
+  // each bank's entry on offer, in the order of the banks
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      offer_payload[128*b +: 128] = mem_rdata[160*b +: 128];
     end
   end
 

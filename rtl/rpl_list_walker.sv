@@ -22,11 +22,10 @@ module rpl_list_walker (
   output logic [1:0]   held,
   output logic [13:0]  current,
   output logic [17:0]  write_stamp,
-  input  logic [319:0] mem_rdata,
+  input  logic [63:0]  link_rdata,
 
   output logic         busy,
   output logic [1:0]   offer_valid,
-  output logic [255:0] offer_payload,
   output logic [1:0]   offer_side,
   output logic [13:0]  offer_entry,
   input  logic         accept_first,
@@ -74,16 +73,14 @@ module rpl_list_walker (
   assign request_taken = ((lists_ready[16:0] | lists_ready[33:17]) & ~pair) | ready_set;
   assign above_taken = above_lowest(pair);
 
-  // read data
-  logic [6:0]   read_next [2];
-  logic [8:0]   read_stamp [2];
-  logic [127:0] read_payload [2];
+  // link records read
+  logic [6:0] read_next [2];
+  logic [8:0] read_stamp [2];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      read_next[s] = mem_rdata[160*s+128 +: 7];
-      read_stamp[s] = mem_rdata[160*s+151 +: 9];
-      read_payload[s] = mem_rdata[160*s +: 128];
+      read_next[s] = link_rdata[32*s +: 7];
+      read_stamp[s] = link_rdata[32*s+23 +: 9];
     end
   end
 
@@ -107,8 +104,8 @@ module rpl_list_walker (
   end
 
   // merge the two banks, older stamp first
-  // an entry goes only when the other bank holds no older one still to send or write back. the offers take their
-  // payloads straight from rd_out, which holds until the next read of that bank.
+  // an entry goes only when the other bank holds no older one still to send or write back. the reissue lanes take
+  // the payloads straight from rd_out, which holds until the next read of that bank.
   logic       first_older;
   logic       consecutive;
   logic [1:0] candidate;
@@ -129,8 +126,6 @@ module rpl_list_walker (
   assign busy = ~&exhausted;
   assign offer_valid[0] = |candidate & ~list_block;
   assign offer_valid[1] = &candidate & consecutive & ~list_block;
-  assign offer_payload[127:0] = first_side ? read_payload[1] : read_payload[0];
-  assign offer_payload[255:128] = first_side ? read_payload[0] : read_payload[1];
   assign offer_side = {~first_side, first_side};
   assign offer_entry = first_side ? {entry[0], entry[1]} : {entry[1], entry[0]};
 

@@ -126,7 +126,14 @@ module rpl_reissue (
     assign thread = source_thread[l];
     assign second = source_second[l];
     assign push = offer_valid[2*thread+second] & room[l] & ~reissue_block;
-    assign incoming = offer_payload[256*thread+128*second +: 128];
+    always_comb begin
+      incoming = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (thread == b[1] && offer_side[2*thread+second] == b[0]) begin
+          incoming = incoming | offer_payload[128*b +: 128];
+        end
+      end
+    end
     assign incoming_tag = {thread, offer_side[2*thread+second], offer_entry[14*thread+7*second +: 7]};
 
     assign enable[0] = (pop[l] & (skid_valid[l][0] | push)) | (~occupied[l] & push) | rst;
