@@ -38,7 +38,7 @@ module rpl_list_bank (
   output logic         hold_back,
 
   input  logic [1:0]   take,
-  input  logic [13:0]  take_entry,
+  input  logic [13:0]  release_entry,
   input  logic         relink_valid,
   input  logic         relink_lane,
   input  logic [6:0]   relink_entry,
@@ -134,6 +134,9 @@ module rpl_list_bank (
   logic [1:0]   release_valid;
   logic [6:0]   release_addr [2];
 
+  assign release_addr[0] = release_entry[6:0];
+  assign release_addr[1] = release_entry[13:7];
+
   assign park = park_valid & |free_count & ~list_block;
   assign take_bit = park ? 127'd1 << next_free : '0;
   assign release_bit = (release_valid[0] ? 127'd1 << release_addr[0] : '0) | (release_valid[1] ? 127'd1 << release_addr[1] : '0);
@@ -161,12 +164,6 @@ module rpl_list_bank (
       free_count <= free_count_next;
       release_valid <= take;
     end
-  end
-
-  // an entry is freed when its micro-op is transferred, so a refused one still owns it
-  always_ff @(posedge clk) begin
-    release_addr[0] <= take_entry[6:0];
-    release_addr[1] <= take_entry[13:7];
   end
 
   // credits against picks not yet written

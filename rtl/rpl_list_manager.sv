@@ -180,6 +180,13 @@ module rpl_list_manager (
   assign settled = outstanding & ~fill_hot;
   assign park_outstanding = outstanding_now & ~fill_arriving;
 
+  // an entry is freed when its micro-op is transferred, so a refused one still owns it
+  logic [13:0] release_entry;
+
+  always_ff @(posedge clk) begin
+    release_entry <= take_entry;
+  end
+
   // banks and read engines
   logic [3:0]   start;
   logic [16:0]  pair [4];
@@ -241,7 +248,7 @@ module rpl_list_manager (
       .write_back       (write_back[b]),
       .hold_back        (hold_back[b]),
       .take             (bank_take),
-      .take_entry       (take_entry),
+      .release_entry    (release_entry),
       .relink_valid     (relink_valid[b]),
       .relink_lane      (relink_lane[b]),
       .relink_entry     (relink_entry[7*b +: 7]),
