@@ -86,21 +86,29 @@ module rpl_list_bank (
     return value[0];
   endfunction
 
-  // index of the lowest set bit
+  // index of the lowest set bit, by groups of eight
   function automatic logic [6:0] first_index(input logic [127:0] bits);
-    logic [127:0] found;
-    logic [6:0] index [128];
-    found = bits;
-    for (int i = 0; i < 128; i++) begin
-      index[i] = '0;
+    logic [15:0] group_any;
+    logic [3:0]  group;
+    logic [7:0]  members;
+    logic [2:0]  member;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |bits[8*g +: 8];
     end
-    for (int level = 0; level < 7; level++) begin
-      for (int i = 0; i < (64 >> level); i++) begin
-        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 7'(1 << level));
-        found[i] = found[2*i] | found[2*i+1];
+    group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 4'(g);
       end
     end
-    return index[0];
+    members = bits[8*group +: 8];
+    member = '0;
+    for (int m = 7; m >= 0; m--) begin
+      if (members[m]) begin
+        member = 3'(m);
+      end
+    end
+    return {group, member};
   endfunction
 
   // park stage
@@ -123,10 +131,11 @@ module rpl_list_bank (
   end
 
   // free entries
-  // entry 127 has no map bit. the search falls to it when no lower entry is free, and the count says whether it is.
+  // the map holds the free entries other than the one on offer. entry 127 has no map bit. the search falls to it
+  // when the map is empty, and the count says whether it is free.
   logic [126:0] free_map;
   logic [126:0] free_map_next;
-  logic [126:0] take_bit;
+  logic [126:0] search_bit;
   logic [126:0] release_bit;
   logic [6:0]   next_free;
   logic [6:0]   free_count;
@@ -138,27 +147,36 @@ module rpl_list_bank (
   assign release_addr[1] = release_entry[13:7];
 
   assign park = park_valid & |free_count & ~list_block;
-  assign take_bit = park ? 127'd1 << next_free : '0;
-  assign release_bit = (release_valid[0] ? 127'd1 << release_addr[0] : '0) | (release_valid[1] ? 127'd1 << release_addr[1] : '0);
-  assign free_map_next = (free_map & ~take_bit) | release_bit;
   assign free_count_next = free_count - 7'(park) + 7'(release_valid[0]) + 7'(release_valid[1]);
 
-  // any free entry will do, so the search always skips the entry on offer and a take only picks up its result.
-  logic [6:0] free_after;
+  // a new offer is due after a take or while nothing is free. a released entry is offered at once and so
+  // stays out of the map, and otherwise the search result leaves the map.
+  logic       refill;
+  logic [1:0] release_kept;
+  logic       from_search;
+  logic [6:0] free_first;
   logic [6:0] next_free_next;
 
-  assign free_after = first_index({1'b1, free_map & ~(127'd1 << next_free)});
-  assign next_free_next = release_valid[0] ? release_addr[0] : (release_valid[1] ? release_addr[1] : free_after);
+  assign refill = park | ~|free_count;
+  assign release_kept[0] = release_valid[0] & ~refill;
+  assign release_kept[1] = release_valid[1] & ~(refill & ~release_valid[0]);
+  assign from_search = refill & ~|release_valid;
+  assign free_first = first_index({1'b1, free_map});
+  assign next_free_next = release_valid[0] ? release_addr[0] : (release_valid[1] ? release_addr[1] : free_first);
+
+  assign search_bit = from_search ? 127'd1 << free_first : '0;
+  assign release_bit = (release_kept[0] ? 127'd1 << release_addr[0] : '0) | (release_kept[1] ? 127'd1 << release_addr[1] : '0);
+  assign free_map_next = (free_map & ~search_bit) | release_bit;
 
   always_ff @(posedge clk) begin
     if (init) begin
-      free_map <= {{USABLE-1{1'b1}}, {LISTS{1'b0}}};
+      free_map <= {{USABLE-2{1'b1}}, {LISTS+1{1'b0}}};
       next_free <= 7'(LISTS);
       free_count <= 7'(USABLE);
       release_valid <= '0;
     end else begin
       free_map <= free_map_next;
-      if (park | ~|free_count) begin
+      if (refill) begin
         next_free <= next_free_next;
       end
       free_count <= free_count_next;
