@@ -114,10 +114,11 @@ module rpl_reissue (
     logic [8:0]   incoming_tag;
     logic [127:0] output_payload;
     logic [8:0]   output_tag;
-    logic [127:0] skid_first;
-    logic [8:0]   skid_first_tag;
-    logic [127:0] skid_second;
-    logic [8:0]   skid_second_tag;
+    logic [127:0] skid_payload [2];
+    logic [8:0]   skid_tag [2];
+    logic         oldest;
+    logic         to_skid;
+    logic         slot;
     logic         occupied_next;
     logic         refused_next;
     logic [2:0]   enable;
@@ -136,9 +137,14 @@ module rpl_reissue (
     end
     assign incoming_tag = {thread, offer_side[2*thread+second], offer_entry[14*thread+7*second +: 7]};
 
+    // the two micro-ops behind the offer sit in either slot, the older one named by oldest, so each slot loads
+    // only from the walker and the output register takes the older slot or the walker's entry
+    assign to_skid = push & occupied[l] & (~pop[l] | skid_valid[l][0]);
+    assign slot = skid_valid[l][0] ? ~oldest : oldest;
+
     assign enable[0] = (pop[l] & (skid_valid[l][0] | push)) | (~occupied[l] & push) | rst;
-    assign enable[1] = (pop[l] & (skid_valid[l][1] | (skid_valid[l][0] & push))) | (~pop[l] & occupied[l] & ~skid_valid[l][0] & push) | rst;
-    assign enable[2] = (~pop[l] & skid_valid[l][0] & ~skid_valid[l][1] & push) | rst;
+    assign enable[1] = (to_skid & ~slot) | rst;
+    assign enable[2] = (to_skid & slot) | rst;
 
     for (genvar r = 0; r < 3; r++) begin : g_gate
       rpl_clock_gate u_gate (
@@ -150,18 +156,15 @@ module rpl_reissue (
     end
 
     always_ff @(posedge gated_clk[0]) begin
-      output_payload <= skid_valid[l][0] ? skid_first : incoming;
-      output_tag <= skid_valid[l][0] ? skid_first_tag : incoming_tag;
+      output_payload <= skid_valid[l][0] ? skid_payload[oldest] : incoming;
+      output_tag <= skid_valid[l][0] ? skid_tag[oldest] : incoming_tag;
     end
 
-    always_ff @(posedge gated_clk[1]) begin
-      skid_first <= skid_valid[l][1] ? skid_second : incoming;
-      skid_first_tag <= skid_valid[l][1] ? skid_second_tag : incoming_tag;
-    end
-
-    always_ff @(posedge gated_clk[2]) begin
-      skid_second <= incoming;
-      skid_second_tag <= incoming_tag;
+    for (genvar r = 0; r < 2; r++) begin : g_slot
+      always_ff @(posedge gated_clk[r+1]) begin
+        skid_payload[r] <= incoming;
+        skid_tag[r] <= incoming_tag;
+      end
     end
 
     assign reissue_payload[128*l +: 128] = output_payload;
@@ -187,7 +190,11 @@ module rpl_reissue (
         refused[l] <= 1'b0;
         reissue_valid[l] <= 1'b0;
         skid_valid[l] <= '0;
+        oldest <= 1'b0;
       end else begin
+        if (pop[l] & skid_valid[l][0]) begin
+          oldest <= ~oldest;
+        end
         occupied[l] <= occupied_next;
         refused[l] <= refused_next;
         reissue_valid[l] <= occupied_next & ~refused_next;
