@@ -122,10 +122,11 @@ module rpl_list_manager (
   end
 
   // payloads by lane, written in the next cycle by the bank that the lane's pick chose
-  logic [127:0] park_payload [4];
+  logic [3:0][127:0] park_payload;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    logic lane_clk;
+    logic         lane_clk;
+    logic [127:0] payload_q;
 
     rpl_clock_gate u_park_gate (
       .clk         (clk),
@@ -135,8 +136,10 @@ module rpl_list_manager (
     );
 
     always_ff @(posedge lane_clk) begin
-      park_payload[k] <= payload_data[128*k +: 128];
+      payload_q <= payload_data[128*k +: 128];
     end
+
+    assign park_payload[k] = payload_q;
   end
 
   // fills, decoded as they arrive

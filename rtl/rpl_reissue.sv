@@ -114,8 +114,8 @@ module rpl_reissue (
     logic [8:0]   incoming_tag;
     logic [127:0] output_payload;
     logic [8:0]   output_tag;
-    logic [127:0] skid_payload [2];
-    logic [8:0]   skid_tag [2];
+    logic [1:0][127:0] skid_payload;
+    logic [1:0][8:0]   skid_tag;
     logic         oldest;
     logic         to_skid;
     logic         slot;
@@ -156,15 +156,21 @@ module rpl_reissue (
     end
 
     always_ff @(posedge gated_clk[0]) begin
-      output_payload <= skid_valid[l][0] ? skid_payload[oldest] : incoming;
-      output_tag <= skid_valid[l][0] ? skid_tag[oldest] : incoming_tag;
+      output_payload <= skid_valid[l][0] ? (oldest ? skid_payload[1] : skid_payload[0]) : incoming;
+      output_tag <= skid_valid[l][0] ? (oldest ? skid_tag[1] : skid_tag[0]) : incoming_tag;
     end
 
     for (genvar r = 0; r < 2; r++) begin : g_slot
+      logic [127:0] payload_q;
+      logic [8:0]   tag_q;
+
       always_ff @(posedge gated_clk[r+1]) begin
-        skid_payload[r] <= incoming;
-        skid_tag[r] <= incoming_tag;
+        payload_q <= incoming;
+        tag_q <= incoming_tag;
       end
+
+      assign skid_payload[r] = payload_q;
+      assign skid_tag[r] = tag_q;
     end
 
     assign reissue_payload[128*l +: 128] = output_payload;
