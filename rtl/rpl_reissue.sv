@@ -114,10 +114,11 @@ module rpl_reissue (
     logic [8:0]   incoming_tag;
     logic [127:0] output_payload;
     logic [8:0]   output_tag;
-    logic [127:0] skid_first;
-    logic [8:0]   skid_first_tag;
-    logic [127:0] skid_second;
-    logic [8:0]   skid_second_tag;
+    logic [1:0][127:0] skid_payload;
+    logic [1:0][8:0]   skid_tag;
+    logic         oldest;
+    logic         to_skid;
+    logic         slot;
     logic         occupied_next;
     logic         refused_next;
     logic [2:0]   enable;
@@ -126,12 +127,24 @@ module rpl_reissue (
     assign thread = source_thread[l];
     assign second = source_second[l];
     assign push = offer_valid[2*thread+second] & room[l] & ~reissue_block;
-    assign incoming = offer_payload[256*thread+128*second +: 128];
+    always_comb begin
+      incoming = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (thread == b[1] && offer_side[2*thread+second] == b[0]) begin
+          incoming = incoming | offer_payload[128*b +: 128];
+        end
+      end
+    end
     assign incoming_tag = {thread, offer_side[2*thread+second], offer_entry[14*thread+7*second +: 7]};
 
+    // the two micro-ops behind the offer sit in either slot, the older one named by oldest, so each slot loads
+    // only from the walker and the output register takes the older slot or the walker's entry
+    assign to_skid = push & occupied[l] & (~pop[l] | skid_valid[l][0]);
+    assign slot = skid_valid[l][0] ? ~oldest : oldest;
+
     assign enable[0] = (pop[l] & (skid_valid[l][0] | push)) | (~occupied[l] & push) | rst;
-    assign enable[1] = (pop[l] & (skid_valid[l][1] | (skid_valid[l][0] & push))) | (~pop[l] & occupied[l] & ~skid_valid[l][0] & push) | rst;
-    assign enable[2] = (~pop[l] & skid_valid[l][0] & ~skid_valid[l][1] & push) | rst;
+    assign enable[1] = (to_skid & ~slot) | rst;
+    assign enable[2] = (to_skid & slot) | rst;
 
     for (genvar r = 0; r < 3; r++) begin : g_gate
       rpl_clock_gate u_gate (
@@ -143,18 +156,21 @@ module rpl_reissue (
     end
 
     always_ff @(posedge gated_clk[0]) begin
-      output_payload <= skid_valid[l][0] ? skid_first : incoming;
-      output_tag <= skid_valid[l][0] ? skid_first_tag : incoming_tag;
+      output_payload <= skid_valid[l][0] ? (oldest ? skid_payload[1] : skid_payload[0]) : incoming;
+      output_tag <= skid_valid[l][0] ? (oldest ? skid_tag[1] : skid_tag[0]) : incoming_tag;
     end
 
-    always_ff @(posedge gated_clk[1]) begin
-      skid_first <= skid_valid[l][1] ? skid_second : incoming;
-      skid_first_tag <= skid_valid[l][1] ? skid_second_tag : incoming_tag;
-    end
+    for (genvar r = 0; r < 2; r++) begin : g_slot
+      logic [127:0] payload_q;
+      logic [8:0]   tag_q;
 
-    always_ff @(posedge gated_clk[2]) begin
-      skid_second <= incoming;
-      skid_second_tag <= incoming_tag;
+      always_ff @(posedge gated_clk[r+1]) begin
+        payload_q <= incoming;
+        tag_q <= incoming_tag;
+      end
+
+      assign skid_payload[r] = payload_q;
+      assign skid_tag[r] = tag_q;
     end
 
     assign reissue_payload[128*l +: 128] = output_payload;
@@ -180,7 +196,11 @@ module rpl_reissue (
         refused[l] <= 1'b0;
         reissue_valid[l] <= 1'b0;
         skid_valid[l] <= '0;
+        oldest <= 1'b0;
       end else begin
+        if (pop[l] & skid_valid[l][0]) begin
+          oldest <= ~oldest;
+        end
         occupied[l] <= occupied_next;
         refused[l] <= refused_next;
         reissue_valid[l] <= occupied_next & ~refused_next;
