@@ -36,6 +36,22 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $rep
 set handle [open $report]
 set text [string trim [read $handle]]
 close $handle
+
+# The spare flops have their clock tied off until a change uses them, so their clock pins are
+# taken out of the list. A warning stays if it names any other pin.
+set sections {Warning:[^\n]*(?:\n[ \t]+[^\n]*)*}
+set kept [string trim [regsub -all $sections $text {}]]
+set spare_pins 0
+foreach section [regexp -all -inline $sections $text] {
+  set lines [split $section "\n"]
+  set others [lsearch -all -inline -not -regexp [lrange $lines 1 end] {^\s+spare_\d+_\w+/}]
+  incr spare_pins [expr { [llength $lines] - 1 - [llength $others] }]
+  if { [llength $lines] == 1 || [llength $others] > 0 } {
+    lappend kept [join [concat [lindex $lines 0] $others] "\n"]
+  }
+}
+puts "spare cell pins left out of the constraint check: $spare_pins"
+set text [string trim [join $kept "\n"]]
 if { $text != "" } {
   puts $text
   puts "FAIL constraints leave gaps, see $report"

@@ -43,6 +43,11 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export POST_TAPCELL_TCL = $(FLOW_DIR)/post_tapcell.tcl
 
+# spare groups for metal-only changes, about 1% of the cell area, tied off and fixed before placement
+export SPARE_CELLS = TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_SHARE = 1.0
+
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of novara_rpl from the synthesized netlist: outline, macro rows, pin bands and grid bands."""
+"""Floorplan of novara_rpl from the synthesized netlist: outline, macro rows, pin bands, grid bands and spare cells."""
 
 import argparse
 import json
@@ -110,6 +110,33 @@ def lcm(*values):
     return math.lcm(*[int(round(v * 1000)) for v in values]) / 1000
 
 
+def overlaps(a, b):
+    return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+
+
+def spare_sites(width, height, blocked, group, count, margin, row_height, site_width):
+    """Regular grid of spare groups clear of the blocked boxes, with the pitch that comes nearest the count."""
+    best = None
+    pitch = 2 * group[0]
+    while pitch < min(width, height) / 2:
+        columns = int((width - 2 * margin - group[0]) / pitch) + 1
+        rows = int((height - 2 * margin - group[1]) / pitch) + 1
+        sites = []
+        for row in range(rows):
+            y = height / 2 + (row - (rows - 1) / 2) * pitch
+            y = round(round(y / row_height) * row_height, 3)
+            for column in range(columns):
+                x = width / 2 + (column - (columns - 1) / 2) * pitch - group[0] / 2
+                x = round(round(x / site_width) * site_width, 3)
+                box = (x, y, x + group[0], y + group[1])
+                if not any(overlaps(box, keepout) for keepout in blocked):
+                    sites.append((x, y))
+        if best is None or abs(len(sites) - count) < abs(len(best) - count):
+            best = sites
+        pitch += row_height
+    return best
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -124,6 +151,10 @@ def main():
     parser.add_argument("--hold-buffers", type=int, default=5, help="hold buffers per macro input")
     parser.add_argument("--hold-buffer", default="BUFx2_ASAP7_75t_R")
     parser.add_argument("--channel-fill", type=float, default=0.6)
+    parser.add_argument("--spare-cells", nargs="+", default=[], help="cells of one spare group")
+    parser.add_argument("--spare-share", type=float, default=1.0, help="spare groups, percent of the cell area")
+    parser.add_argument("--spare-margin", type=float, default=5.0,
+                        help="spare groups keep this far from the die edges and beyond the macro halos, um")
     parser.add_argument("--matrix-share", type=float, default=0.5, help="west share of the width under the matrix")
     parser.add_argument("--out", required=True, help="folder for plan.tcl and plan.json")
     args = parser.parse_args()
@@ -158,12 +189,20 @@ def main():
     if block_instances != 12:
         fail(f"expected 12 macros, found {block_instances}")
 
+    # spare groups count as cells from the start
+    for master in args.spare_cells:
+        if master not in macros:
+            fail(f"no LEF view for spare cell {master}")
+    spare_width = round(sum(macros[m]["width"] for m in args.spare_cells), 3)
+    spare_group_area = spare_width * row_height
+    spare_count = round(args.spare_share / 100.0 * std_area / spare_group_area) if args.spare_cells else 0
+
     # outline
     # the north and south macro rows sit flush with the edge, so the height keeps their
     # pins on the M4 tracks as well as whole row pairs
     m4_pitch = layers["M4"]["pitch"]
     height_grid = lcm(2 * row_height, m4_pitch)
-    core_area = (std_area + macro_area) / (args.utilization / 100.0)
+    core_area = (std_area + spare_count * spare_group_area + macro_area) / (args.utilization / 100.0)
     height = round(math.sqrt(core_area * args.aspect) / height_grid) * height_grid
     width = round(height / args.aspect / site_width) * site_width
     if args.outline:
@@ -176,7 +215,6 @@ def main():
     aspect = height / width
     if not 1.49 <= aspect <= 1.51:
         fail(f"aspect {aspect:.4f} outside 1.49 to 1.51")
-    utilization = 100.0 * (std_area + macro_area) / (width * height)
 
     # macro rows
     hold_view = macros.get(args.hold_buffer)
@@ -228,6 +266,21 @@ def main():
     north_span = [0.0, row_start]
     south_span = [0.0, row_start]
 
+    # spare groups on a regular grid, clear of the pin edges, the macro pairs with their channels, and the halos
+    blocked = [(0.0, 0.0, args.spare_margin, height), (0.0, 0.0, width, args.spare_margin),
+               (0.0, height - args.spare_margin, width, height), (width - args.spare_margin, 0.0, width, height)]
+    keepout = args.halo + args.spare_margin
+    for west, east in zip(slots[0::2], slots[1::2]):
+        top = max(west["y"] + west["height"], east["y"] + east["height"])
+        bottom = min(west["y"], east["y"])
+        blocked.append((west["x"] - keepout, bottom - keepout, east["x"] + east["width"] + keepout, top + keepout))
+    spares = []
+    if spare_count:
+        spares = spare_sites(width, height, blocked, (spare_width, row_height), spare_count,
+                             args.spare_margin, row_height, site_width)
+    spare_area = len(spares) * spare_group_area
+    utilization = 100.0 * (std_area + spare_area + macro_area) / (width * height)
+
     # grid bands: M8 pitch halved over the middle band, M9 over the west share that holds the matrix
     grid = {
         "band_m8": west_middle,
@@ -244,6 +297,9 @@ def main():
         "std_area": round(std_area, 2),
         "macro_area": round(macro_area, 2),
         "flops": flops,
+        "spare_area": round(spare_area, 2),
+        "spare_cells": args.spare_cells,
+        "spare_groups": [list(site) for site in spares],
         "halo": args.halo,
         "channel": channel,
         "macros": slots,
@@ -274,12 +330,18 @@ def main():
             handle.write(f"set ::plan_pins_{band} {{{span[0]} {span[1]}}}\n")
         handle.write(f"set ::plan_band_m8 {{{grid['band_m8'][0]} {grid['band_m8'][1]}}}\n")
         handle.write(f"set ::plan_band_m9 {{{grid['band_m9'][0]} {grid['band_m9'][1]}}}\n")
+        handle.write(f"set ::plan_spare_cells {{{' '.join(args.spare_cells)}}}\n")
+        handle.write("set ::plan_spare_groups {\n")
+        for x, y in spares:
+            handle.write(f"  {{{x} {y}}}\n")
+        handle.write("}\n")
 
     print(f"cells {sum(c for m, c in cells.items() if not macros[m]['class'].startswith('BLOCK'))}, "
           f"flops {flops}, std area {std_area:.1f} um2 (scan flops), macro area {macro_area:.1f} um2")
     print(f"die {width} x {height} um, area {width * height:.1f} um2, aspect {aspect:.4f}, "
           f"utilization {utilization:.2f}%")
     print(f"macro rows start at x {row_start} um, channel {channel} um")
+    print(f"{len(spares)} spare groups of {spare_width} um, {spare_area:.1f} um2 for {spare_count} asked")
 
 
 if __name__ == "__main__":

@@ -16,7 +16,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.py flow/outline.tcl flow/pins.tcl flow/grid.tcl \
-  flow/macro_place.tcl flow/post_tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl flow/post_pdn.tcl \
+  flow/macro_place.tcl flow/post_tapcell.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/pdn.tcl flow/post_pdn.tcl \
   flow/pdn_band.tcl flow/save_stage.tcl flow/layer_rc.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_resize.tcl flow/port_buffers.tcl \
   flow/post_detail_place.tcl flow/check_place.tcl flow/report_placed.tcl

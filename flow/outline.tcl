@@ -14,6 +14,8 @@ exec $::env(PYTHON_EXE) [file dirname [info script]]/floorplan.py \
   --halo $::env(MACRO_ROWS_HALO_X) \
   --hold-buffers $::env(HOLD_BUFFERS_PER_INPUT) \
   --hold-buffer $::env(HOLD_BUF_CELL) \
+  --spare-cells {*}$::env(SPARE_CELLS) \
+  --spare-share $::env(SPARE_SHARE) \
   --out $plan_dir >@ stdout 2>@ stderr
 
 source $plan_dir/plan.tcl

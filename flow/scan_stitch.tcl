@@ -16,7 +16,7 @@ foreach clock [all_clocks] {
 set core_flops {}
 set ring_chain {}
 foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
     continue
   }
   lassign [$inst getLocation] x y

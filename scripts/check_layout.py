@@ -24,6 +24,7 @@ VERTICAL = ("M1", "M3", "M5", "M7", "M9")
 FOLLOW_THROUGH = re.compile(r"^(BUF|INV)")
 CLOCK_THROUGH = re.compile(r"^(BUF|INV|ICG)")
 OUTPUT_PINS = {"Y", "GCLK"}
+SPARE_PREFIX = "spare_"
 
 failures = []
 
@@ -401,7 +402,9 @@ def check_scan(design, settings):
         for inst, pin in entry["connections"]:
             net_of[(inst, pin)] = net
     pin_net = {pin: net for (inst, pin), net in net_of.items() if inst == "PIN"}
-    flops = {n for n, c in design["components"].items() if c["master"].startswith("SDFH")}
+    # spare flops are tied off and stay off the chains until a change uses them
+    flops = {n for n, c in design["components"].items()
+             if c["master"].startswith("SDFH") and not n.startswith(SPARE_PREFIX)}
     sync_pattern = settings.get("SCAN_SYNC_PATTERN", "")
 
     # flops clocked from ring_clk

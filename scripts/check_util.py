@@ -11,6 +11,7 @@ TARGET_PCT = 48.0
 # of the die to the row and track grids. buffers that placement, the tree and repair add come later
 # and are reported by sign-off's placement figures, not held to this rule
 ALLOWED_PCT = (TARGET_PCT - 1.0, TARGET_PCT + 1.0)
+SPARE_PREFIX = "spare_"
 COUNTED = ("CORE", "CORE WELLTAP", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL", "BLOCK")
 
 
@@ -28,6 +29,8 @@ def main():
     core_um2 = (x1 - x0) * (y1 - y0) / dbu / dbu
 
     area = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    spare_area = 0.0
+    spares = 0
     left_out = 0
     unplaced = 0
     for name, master_name, placed in design["components"]:
@@ -47,6 +50,9 @@ def main():
             area["taps"] += size
         else:
             area["cells"] += size
+        if name.startswith(SPARE_PREFIX):
+            spare_area += size
+            spares += 1
     if unplaced and not args.floorplan:
         fail(f"{unplaced} components are not placed")
     if area["cells"] == 0.0 or area["macros"] == 0.0:
@@ -57,6 +63,7 @@ def main():
     print(f"core {(x1 - x0) / dbu:.3f} x {(y1 - y0) / dbu:.3f} um, {core_um2:.1f} um2")
     print(f"cells {area['cells']:.1f} um2, taps {area['taps']:.1f} um2, macros {area['macros']:.1f} um2, "
           f"{left_out} fill and decap cells left out")
+    print(f"spare cells {spare_area:.1f} um2 in {spares} cells, counted with the cells")
     low, high = ALLOWED_PCT
     if low <= utilization <= high:
         print(f"PASS utilization {utilization:.2f}%, {low:g} to {high:g}% allowed")
