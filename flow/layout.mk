@@ -16,7 +16,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.py flow/outline.tcl flow/pins.tcl flow/grid.tcl \
-  flow/macro_place.tcl flow/post_tapcell.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/pdn.tcl flow/post_pdn.tcl \
+  flow/macro_place.tcl flow/post_tapcell.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/lane_regions.tcl flow/pdn.tcl flow/post_pdn.tcl \
   flow/pdn_band.tcl flow/save_stage.tcl flow/layer_rc.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_resize.tcl flow/port_buffers.tcl \
   flow/post_detail_place.tcl flow/check_place.tcl flow/report_placed.tcl
@@ -86,6 +86,14 @@ picture-units:
 	  --png build/floorplan_units_full.png --title "$(UNITS_TITLE)"
 	python3 flow/png_palette.py build/floorplan_units_full.png doc/images/floorplan_units.png
 
+# reissue lanes at global and detailed placement: wire from each register to its port, and setup slack
+report-reissue: $(PLACE_DIR)/checks.txt
+	for stage in global_place detail_place; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_reissue.tcl RUN_LOG_NAME_STEM=report_reissue_$$stage \
+	    REPORT_ODB=$(abspath $(PLACE_DIR))/novara_rpl_$$stage.odb > $(PLACE_DIR)/report_reissue_$$stage.log 2>&1 || exit 1; \
+	  grep "^lane\|worst setup" $(PLACE_DIR)/report_reissue_$$stage.log; \
+	done
+
 check-layout: $(PLACE_DIR)/checks.txt
 	python3 scripts/check_layout.py --def $(PLACE_DIR)/novara_rpl_detail_place.def \
 	  --config flow/config.mk --lef $(LAYOUT_LEFS)
@@ -101,4 +109,4 @@ check-layout-bad:
 
 FORCE:
 
-.PHONY: floorplan place picture picture-route picture-units check-layout check-layout-bad FORCE
+.PHONY: floorplan place picture picture-route picture-units report-reissue check-layout check-layout-bad FORCE
