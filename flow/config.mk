@@ -30,6 +30,7 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export FLOORPLAN_UTILIZATION = 48
 export FLOORPLAN_ASPECT = 1.5
 # the outline was frozen with the RTL at 48% utilization; later netlists keep it and report their utilization
+# an empty FLOORPLAN_OUTLINE sizes the die from the netlist at FLOORPLAN_UTILIZATION and FLOORPLAN_ASPECT
 export FLOORPLAN_OUTLINE = 152.658 228.960
 export HOLD_BUFFERS_PER_INPUT = 5
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl

@@ -21,11 +21,11 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.py flow/outline.tcl flow/pins
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_resize.tcl flow/port_buffers.tcl \
   flow/post_detail_place.tcl flow/check_place.tcl flow/report_placed.tcl
 
-# the flow's own stage targets redo each step; these rules decide what is stale
+# the flow's own stage targets redo each step; these rules decide what is stale, an outline given on the command line too
 $(PLACE_DIR)/layout_inputs.txt: FORCE
 	@mkdir -p $(PLACE_DIR)
-	@echo "$(abspath $(LAYOUT_NETLIST)) $(abspath $(LAYOUT_SDC))" | cmp -s - $@ || \
-	  echo "$(abspath $(LAYOUT_NETLIST)) $(abspath $(LAYOUT_SDC))" > $@
+	@echo "$(strip $(abspath $(LAYOUT_NETLIST)) $(abspath $(LAYOUT_SDC)) $(FLOORPLAN_OUTLINE))" | cmp -s - $@ || \
+	  echo "$(strip $(abspath $(LAYOUT_NETLIST)) $(abspath $(LAYOUT_SDC)) $(FLOORPLAN_OUTLINE))" > $@
 
 $(FLOORPLAN_DIR)/novara_rpl_pdn.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS) $(PLACE_DIR)/layout_inputs.txt
 	rm -rf $(FLOORPLAN_DIR) $(ORFS_RESULTS) $(ORFS_LOGS)
