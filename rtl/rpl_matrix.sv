@@ -253,24 +253,31 @@ module rpl_matrix #(
       .gated_clk(group_clk)
     );
 
-    row_t [GROUP-1:0]      row_n;
-    logic [GROUP-1:0][3:0] age_n;
-    logic [GROUP-1:0]      event_n;
-    logic [GROUP-1:0]      pickable_n;
-    logic [GROUP-1:0]      cancel_n;
+    logic [GROUP-1:0][SLOTS-1:0] slot_n;
+    logic [GROUP-1:0][FILLS-1:0] mask_n;
+    logic [GROUP-1:0][3:0]       age_n;
+    logic [GROUP-1:0]            event_n;
+    logic [GROUP-1:0]            pickable_n;
+    logic [GROUP-1:0]            cancel_n;
 
     // Every register of the group holds its value inverted, because the flops have only a QN output and
     // the rows then reach the gather, the picker and the cancel port without inverters. A row that was never
-    // woken reads as saturated, so its group clock can stop after reset.
+    // woken reads as saturated, so its group clock can stop after reset. The cancelled bit is not stored. A
+    // row becomes cancelled only together with a fill ID, and both leave only at the pick clear, so a row is
+    // cancelled exactly while its fill mask is not empty.
     always_ff @(posedge group_clk) begin
       if (rst) begin
-        row_n <= '1;
+        slot_n <= '1;
+        mask_n <= '1;
         age_n <= '0;
         event_n <= '1;
         pickable_n <= '1;
         cancel_n <= '1;
       end else begin
-        row_n <= ~row_next[FIRST +: GROUP];
+        for (int i = 0; i < GROUP; i++) begin
+          slot_n[i] <= ~row_next[FIRST + i].slot;
+          mask_n[i] <= ~row_next[FIRST + i].mask;
+        end
         age_n <= ~age_next[FIRST +: GROUP];
         event_n <= ~event_next[FIRST +: GROUP];
         pickable_n <= ~pickable_next[FIRST +: GROUP];
@@ -278,7 +285,11 @@ module rpl_matrix #(
       end
     end
 
-    assign row[FIRST +: GROUP] = ~row_n;
+    for (genvar i = 0; i < GROUP; i++) begin : g_row
+      assign row[FIRST + i].slot = ~slot_n[i];
+      assign row[FIRST + i].cancelled = ~&mask_n[i];
+      assign row[FIRST + i].mask = ~mask_n[i];
+    end
     assign age[FIRST +: GROUP] = ~age_n;
     assign event_last[FIRST +: GROUP] = ~event_n;
     assign pickable[FIRST +: GROUP] = ~pickable_n;
