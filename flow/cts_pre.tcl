@@ -1,10 +1,9 @@
 # clock wires are estimated on M5, where the tree's trunks run
 set_wire_rc -clock -layer M5
 
-# The SRAM clock pins leave the clock net before the tree is built and are hung on the register tree after it.
-# Left on, they get a macro tree of their own that is clocked well ahead of the flops, and hold repair pays for it.
+# The SRAM clock pins stay on the clock net, so the tree builder balances them with the registers. Taps
+# added after the tree sat up to 30 ps from the registers' mean, because the tree's levels lie about 40 ps apart.
 set block [ord::get_db_block]
-set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -13,7 +12,4 @@ foreach inst [$block getInsts] {
   if { $pin == "NULL" || [$pin getNet] == "NULL" } {
     utl::error FLW 961 "SRAM [$inst getName] has no clock net"
   }
-  lappend ::sram_clock_pins [$inst getName]
-  $pin disconnect
 }
-puts "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
