@@ -90,16 +90,18 @@ module rpl_cancel_picker (
     thread <= entry_thread;
   end
 
-  // candidates, without the rows whose pick is visible now
+  // candidates, without the rows whose pick is visible now, and the two halves of each age decoded
   logic [THREADS-1:0][ROWS-1:0] candidate;
-  logic [ROWS-1:0][AGES-1:0]    age_is;
+  logic [ROWS-1:0][3:0]         age_high;
+  logic [ROWS-1:0][3:0]         age_low;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       candidate[0][r] = row_pickable[r] & ~pick_clear[r] & ~thread[r];
       candidate[1][r] = row_pickable[r] & ~pick_clear[r] & thread[r];
-      for (int a = 0; a < AGES; a++) begin
-        age_is[r][a] = row_age[r*4 +: 4] == 4'(a);
+      for (int v = 0; v < 4; v++) begin
+        age_high[r][v] = row_age[r*4+2 +: 2] == 2'(v);
+        age_low[r][v] = row_age[r*4 +: 2] == 2'(v);
       end
     end
   end
@@ -111,17 +113,18 @@ module rpl_cancel_picker (
   logic [THREADS-1:0]           has_second;
 
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
-    logic [AGES-1:0]      present;
-    logic [AGES-1:0]      above_one;
-    logic [AGES-1:0]      above_only_one;
-    logic [ROWS-1:0]      oldest;
-    logic [ROWS-1:0]      next_oldest;
+    logic [AGES-1:0] present;
+    logic [3:0]      oldest_age;
+    logic [3:0]      next_age;
+    logic            two_ages;
+    logic [ROWS-1:0] oldest;
+    logic [ROWS-1:0] next_oldest;
 
     always_comb begin
       for (int a = 0; a < AGES; a++) begin
         present[a] = 1'b0;
         for (int r = 0; r < ROWS; r++) begin
-          present[a] = present[a] | (candidate[t][r] & age_is[r][a]);
+          present[a] = present[a] | (candidate[t][r] & age_high[r][a/4] & age_low[r][a%4]);
         end
       end
     end
@@ -140,16 +143,25 @@ module rpl_cancel_picker (
         end
         above = wider;
       end
+      oldest_age = '0;
+      next_age = '0;
+      two_ages = 1'b0;
       for (int a = 0; a < AGES; a++) begin
-        above_one[a] = above[a][0];
-        above_only_one[a] = above[a][0] & ~above[a][1];
+        if (present[a] && !above[a][0]) begin
+          oldest_age = oldest_age | 4'(a);
+        end
+        if (present[a] && above[a][0] && !above[a][1]) begin
+          next_age = next_age | 4'(a);
+          two_ages = 1'b1;
+        end
       end
     end
 
+    // each row's age is compared with the two ages, which is cheaper than a decoder per row
     always_comb begin
       for (int r = 0; r < ROWS; r++) begin
-        oldest[r] = candidate[t][r] & ~(|(age_is[r] & above_one));
-        next_oldest[r] = candidate[t][r] & (|(age_is[r] & above_only_one));
+        oldest[r] = candidate[t][r] & (row_age[r*4 +: 4] == oldest_age);
+        next_oldest[r] = candidate[t][r] & (row_age[r*4 +: 4] == next_age);
       end
     end
 
@@ -159,8 +171,10 @@ module rpl_cancel_picker (
     assign in_oldest = first_two(oldest);
     assign first[t] = in_oldest.first;
     assign second[t] = in_oldest.two ? in_oldest.second : first_one(next_oldest);
-    assign has_first[t] = |oldest;
-    assign has_second[t] = in_oldest.two | (|next_oldest);
+
+    // the valids come from the ages present, which settle well before the rows are filtered
+    assign has_first[t] = |present;
+    assign has_second[t] = in_oldest.two | two_ages;
   end
 
   // banks, alternating per thread, each pick against the bank's credit
@@ -222,7 +236,7 @@ module rpl_cancel_picker (
       pick_bank <= bank_next;
       for (int t = 0; t < THREADS; t++) begin
         pick_index[2*t*7 +: 7] <= index_of(first[t]);
-        pick_index[(2*t+1)*7 +: 7] <= index_of(second[t]);
+        pick_index[(2*t+1)*7 +: 7] <= has_second[t] ? index_of(second[t]) : 7'd0;
       end
       pick_clear <= (valid_next[0] ? first[0] : '0) | (valid_next[1] ? second[0] : '0)
                   | (valid_next[2] ? first[1] : '0) | (valid_next[3] ? second[1] : '0);
