@@ -24,52 +24,48 @@ module rpl_cancel_picker (
   localparam int THREADS = 2;
   localparam int AGES = 16;
   localparam int FILLS = 16;
+  localparam int GROUP = 4;
+  localparam int GROUPS = ROWS / GROUP;
 
   // counts that stop at two, as {two or more, one or more}
   function automatic logic [1:0] count_two(input logic [1:0] a, input logic [1:0] b);
     return {a[1] | b[1] | (a[0] & b[0]), a[0] | b[0]};
   endfunction
 
-  // first and second set bit by index, from a count of the set bits below each bit
-  typedef struct packed {
-    logic            two;
-    logic [ROWS-1:0] first;
-    logic [ROWS-1:0] second;
-  } found_t;
-
-  function automatic found_t first_two(input logic [ROWS-1:0] bits);
-    logic [ROWS-1:0][1:0] below;
-    logic [ROWS-1:0][1:0] wider;
-    below[0] = '0;
-    for (int r = 1; r < ROWS; r++) begin
-      below[r] = {1'b0, bits[r-1]};
+  // count of the set bits below each bit, stopping at two
+  // The count is formed within groups of four rows and then across the groups. One prefix over all 128 rows
+  // takes about twice the cells at much the same depth.
+  function automatic logic [ROWS-1:0][1:0] count_below(input logic [ROWS-1:0] bits);
+    logic [ROWS-1:0][1:0]   in_group;
+    logic [ROWS-1:0][1:0]   in_group_wider;
+    logic [GROUPS-1:0][1:0] group_below;
+    logic [GROUPS-1:0][1:0] group_wider;
+    for (int r = 0; r < ROWS; r++) begin
+      in_group[r] = r % GROUP == 0 ? 2'b00 : {1'b0, bits[r-1]};
     end
-    for (int span = 1; span < ROWS; span = span * 2) begin
-      wider = below;
-      for (int r = span; r < ROWS; r++) begin
-        wider[r] = count_two(below[r], below[r-span]);
+    for (int span = 1; span < GROUP; span = span * 2) begin
+      in_group_wider = in_group;
+      for (int r = 0; r < ROWS; r++) begin
+        if (r % GROUP >= span) begin
+          in_group_wider[r] = count_two(in_group[r], in_group[r-span]);
+        end
       end
-      below = wider;
+      in_group = in_group_wider;
+    end
+    group_below[0] = '0;
+    for (int g = 1; g < GROUPS; g++) begin
+      group_below[g] = count_two(in_group[g*GROUP-1], {1'b0, bits[g*GROUP-1]});
+    end
+    for (int span = 1; span < GROUPS; span = span * 2) begin
+      group_wider = group_below;
+      for (int g = span; g < GROUPS; g++) begin
+        group_wider[g] = count_two(group_below[g], group_below[g-span]);
+      end
+      group_below = group_wider;
     end
     for (int r = 0; r < ROWS; r++) begin
-      first_two.first[r] = bits[r] & ~below[r][0];
-      first_two.second[r] = bits[r] & below[r][0] & ~below[r][1];
+      count_below[r] = count_two(group_below[r / GROUP], in_group[r]);
     end
-    first_two.two = count_two(below[ROWS-1], {1'b0, bits[ROWS-1]}) == 2'b11;
-  endfunction
-
-  function automatic logic [ROWS-1:0] first_one(input logic [ROWS-1:0] bits);
-    logic [ROWS-1:0] below;
-    logic [ROWS-1:0] wider;
-    below = {bits[ROWS-2:0], 1'b0};
-    for (int span = 1; span < ROWS; span = span * 2) begin
-      wider = below;
-      for (int r = span; r < ROWS; r++) begin
-        wider[r] = below[r] | below[r-span];
-      end
-      below = wider;
-    end
-    return bits & ~below;
   endfunction
 
   function automatic logic [6:0] index_of(input logic [ROWS-1:0] one_hot);
@@ -166,15 +162,24 @@ module rpl_cancel_picker (
     end
 
     // first pick, and the second from the same age or else the next
-    found_t in_oldest;
+    logic [ROWS-1:0][1:0] oldest_below;
+    logic [ROWS-1:0][1:0] next_below;
+    logic                 oldest_two;
 
-    assign in_oldest = first_two(oldest);
-    assign first[t] = in_oldest.first;
-    assign second[t] = in_oldest.two ? in_oldest.second : first_one(next_oldest);
+    always_comb begin
+      oldest_below = count_below(oldest);
+      next_below = count_below(next_oldest);
+      oldest_two = count_two(oldest_below[ROWS-1], {1'b0, oldest[ROWS-1]}) == 2'b11;
+      for (int r = 0; r < ROWS; r++) begin
+        first[t][r] = oldest[r] & ~oldest_below[r][0];
+        second[t][r] = oldest_two ? oldest[r] & oldest_below[r][0] & ~oldest_below[r][1]
+                                  : next_oldest[r] & ~next_below[r][0];
+      end
+    end
 
     // the valids come from the ages present, which settle well before the rows are filtered
     assign has_first[t] = |present;
-    assign has_second[t] = in_oldest.two | two_ages;
+    assign has_second[t] = oldest_two | two_ages;
   end
 
   // banks, alternating per thread, each pick against the bank's credit
@@ -236,6 +241,7 @@ module rpl_cancel_picker (
       pick_bank <= bank_next;
       for (int t = 0; t < THREADS; t++) begin
         pick_index[2*t*7 +: 7] <= index_of(first[t]);
+        // with one age present the next age reads as zero and can match rows, so the index needs has_second
         pick_index[(2*t+1)*7 +: 7] <= has_second[t] ? index_of(second[t]) : 7'd0;
       end
       pick_clear <= (valid_next[0] ? first[0] : '0) | (valid_next[1] ? second[0] : '0)
