@@ -7,6 +7,7 @@ SYNTH_UNITS = gatesyn tools/synth_units.tcl
 # equivalence
 EQUIV_THREADS ?= 4
 EQUIV = python3 tools/eqcheck.py --threads $(EQUIV_THREADS)
+EQUIV_RELEASE = python3 tools/eqcheck_release.py --threads $(EQUIV_THREADS)
 
 # place and route, as OPENROAD_EXE of the flow
 PNR_EXE = /usr/local/bin/laypnr
