@@ -57,7 +57,7 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk"])
     parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE of each reset, for a comparison from reset")
     parser.add_argument("--reset-cycles", type=int, default=4)
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--design", default="design.json", help="sources of the current RTL")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800)
@@ -71,9 +71,9 @@ def main():
     earlier.mkdir()
 
     # the earlier sources, as that commit lists them
-    listed = subprocess.run(["git", "show", f"{args.commit}:{args.design}"], capture_output=True, text=True)
+    listed = subprocess.run(["git", "show", f"{args.commit}:design.json"], capture_output=True, text=True)
     if listed.returncode:
-        sys.exit(f"cannot read {args.design} at {args.commit}: {listed.stderr.strip()}")
+        sys.exit(f"cannot read design.json at {args.commit}: {listed.stderr.strip()}")
     old_sources = []
     for name in json.loads(listed.stdout)["files"]:
         text = subprocess.run(["git", "show", f"{args.commit}:{name}"], capture_output=True, text=True)
