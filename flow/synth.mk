@@ -39,10 +39,34 @@ NETLIST ?= $(SYNTH_DIR)/novara_rpl.v
 equivalence: $(NETLIST) $(SYNTH_DIR)/novara_rpl.v
 	$(EQUIV) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages --work $(SYNTH_DIR)/eqcheck/$(basename $(notdir $(NETLIST)))
 
+# one module of the RTL against the same module of an earlier release, by default the picker against 1.0.1
+RELEASE_TOP ?= rpl_cancel_picker
+RELEASE_COMMIT ?= 1dcea7f
+RELEASE_RESET ?=
+
+equivalence-release:
+	$(EQUIV_RELEASE) --top $(RELEASE_TOP) --commit $(RELEASE_COMMIT) $(if $(RELEASE_RESET),--reset $(RELEASE_RESET)) \
+	  --work build/equivalence_release/$(RELEASE_TOP)
+
+# the same proof must fail on a picker whose idle output is broken
+RELEASE_BAD = build/equivalence_release/bad
+
+equivalence-release-bad:
+	mkdir -p $(RELEASE_BAD)
+	sed 's/assign picks_idle = ~|pick_valid;/assign picks_idle = ~\&pick_valid;/' rtl/rpl_cancel_picker.sv > $(RELEASE_BAD)/rpl_cancel_picker.sv
+	grep -q "picks_idle = ~&pick_valid" $(RELEASE_BAD)/rpl_cancel_picker.sv
+	python3 -c "import json; d = json.load(open('design.json')); \
+	  d['files'] = ['$(RELEASE_BAD)/rpl_cancel_picker.sv' if f == 'rtl/rpl_cancel_picker.sv' else f for f in d['files']]; \
+	  json.dump(d, open('$(RELEASE_BAD)/design.json', 'w'))"
+	! $(EQUIV_RELEASE) --top rpl_cancel_picker --commit $(RELEASE_COMMIT) --design $(RELEASE_BAD)/design.json \
+	  --work $(RELEASE_BAD)/work > $(RELEASE_BAD)/result.txt 2>&1
+	tail -1 $(RELEASE_BAD)/result.txt
+	grep -q "NOT equivalent (exit 1)" $(RELEASE_BAD)/result.txt
+
 # bump feed points of the IR drop check, from the routed layout
 BUMP_DEF ?= build/route/novara_rpl.def
 
 bumps: $(BUMP_DEF) flow/bumps.py
 	python3 flow/bumps.py --def $(BUMP_DEF) --out signoff/power_sources.toml
 
-.PHONY: synth synth-units sram-views equivalence bumps
+.PHONY: synth synth-units sram-views equivalence equivalence-release equivalence-release-bad bumps
