@@ -12,6 +12,8 @@ EQUIV_RELEASE = python3 tools/eqcheck_release.py --threads $(EQUIV_THREADS)
 # place and route, as OPENROAD_EXE of the flow
 PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -exit -no_init
+# after detailed routing, the clock tree is evened out by the router's own repair
+export ROUTE_CLOCK_HOOK = $(CURDIR)/tools/route_clock_tree.tcl
 
 # simulation
 SIM = poppy sim
