@@ -25,12 +25,12 @@ UNITS = (
 def cell_class(instance, master, kind):
     if kind == "BLOCK" or kind.startswith("CORE SPACER") or master.startswith(("FILLER", "DECAP")):
         return None
+    if instance.startswith("spare"):
+        return "spare cells"
     if master.startswith("TAPCELL") or kind == "CORE WELLTAP":
         return "taps"
     if master.startswith("TIE"):
         return "ties"
-    if instance.startswith("spare"):
-        return "spare cells"
     if master.startswith("SDF"):
         return "scan flops"
     if master.startswith(("DFF", "DHL", "DLL")):
