@@ -83,3 +83,8 @@ committed = "views/novara_rpl_func.sdc"
 [[rebuilt]]
 built = "build/views/novara_rpl_shift.sdc"
 committed = "views/novara_rpl_shift.sdc"
+
+# the release's own bar on the outline, below the specification's 34,953 um2
+[[goal]]
+figure = "die_area_um2"
+max = 30000.0
