@@ -462,6 +462,43 @@ all twelve bench runs. Mutant numbers are those of the default draw.
        this holds under any input.
      - assertion that ``group_busy`` equals its value without the term
 
+Mutants of release 1.1
+----------------------
+
+The sign-off mutant check draws its mutants from the RTL, so the RTL of
+release 1.1 gets a new draw. On it the locked bench caught 28 of 30 mutants
+with one more proved equivalent, and 19 of 20 control mutants with one more
+proved equivalent (``make signoff-function``, 93.3% and 95% against 85% and
+70%). Three survive. The bench is locked for release 1.1, so a test for each
+waits for a release in which the bench may change. The RTL is not shaped to
+remove them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - mutant
+     - reason
+     - port effect
+   * - 24: ``room_next[8]`` stuck at 0 in ``room_positive`` of
+       ``rpl_list_bank`` (bank 3)
+     - the survivor 27 of release 1.0.1 (see above)
+     - none
+   * - 30: bit 2 of ``age[62]`` stuck at 1 in ``age[r] != 4'd15`` of
+       ``group_busy`` in ``rpl_matrix``
+     - A pickable row of age 11 in an otherwise idle group reads as
+       saturated, so the group clock stops and the row's age stays at 11
+       while rows of other groups reach 15. If that row waits behind more
+       than two pickable rows of its thread, it is picked later than the
+       specification's oldest-first order puts it.
+     - pick order, in a case the bench does not make
+   * - 107: one term of thread 1's ages present stuck at 0 in
+       ``rpl_cancel_picker``
+     - If that row is thread 1's only candidate at the oldest age, the age
+       reads as absent and the thread's first pick comes from the next
+       age.
+     - pick order, in a case the bench does not make
+
 Verification gaps of release 1.0
 --------------------------------
 
@@ -579,3 +616,114 @@ Every case of V-1 to V-8 has a failing variant that ends in its own
 failure message (``make bench-bad``, ``tests/cases/bench_bad.txt``), apart
 from two guards: that H0 was refused in the cycle of the error fill, and
 that X was parked after fill 5.
+
+
+Review of release 1.1
+---------------------
+
+The plan of release 1.1 (area analysis and derivations, units as changed,
+outline, spare cells, reissue lanes, clock and power plans) was reviewed
+against the requirements alone before its RTL was landed. No case broke the
+function of a recovery. The faults are in the floorplan and clock reasoning
+and in figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A-1
+     - A reissue lane fenced at the north end reads thread 1's payloads from
+       the south macro row, about 215 um away, while the SRAM read path was
+       sized for at most 100 um of wire.
+     - moderate
+     - The read path is derived again for about 250 um of wire, and the
+       slack into the lane registers is reported at placement and on the
+       final layout.
+     - ``make report-reissue``, sign-off slack
+     - covered by a run
+   * - A-2
+     - The plan still named a picker region north of the matrix as the next
+       floorplan change. On the 1.1 outline that corner holds about 980
+       um2 west of the macros against about 4,000 um2 that the picker needs
+       at 48%.
+     - moderate
+     - The paragraph is removed. Release 1.1 places the picker without a
+       region, and the placement description is marked as that of 1.0.1
+       until the final layout of 1.1 is drawn.
+     - plan text
+     - closed by design
+   * - A-3
+     - The frozen outline fills the floorplan to 48.89%, against the
+       specification's 48%. The outline one step larger gives 48.00%.
+     - moderate
+     - Kept. The release's target allows 47 to 49% by ``check-util``, and
+       the smaller outline is 1.9% smaller. Its routing is judged by the
+       layout runs: global routing without overflow, no violations after
+       detailed routing and timing met at SS and FF.
+     - ``check-util``, sign-off routing and slack
+     - covered by a run
+   * - A-4
+     - The common path credited in the 234.2 ps figure (5.1 ps) is far less
+       than the 10% derate of the 123 ps path to the clock gate.
+     - minor
+     - ``make check-skew`` times the tree without derates, so the common
+       path is credited only with the spread of its own early and late
+       arrivals. The plan says so and gives the enable's budget (907 ps).
+     - ``check-skew``
+     - closed by design
+   * - A-5
+     - The 30 ps skew aim rested on the skew after the tree (16.0 ps)
+       without what routing adds. Adding the growth of release 1.0.1 gives
+       about 35 ps.
+     - minor
+     - The routed tree is evened out by the router's tree repair after
+       detailed routing. The skew of the final layout is measured.
+     - ``check-skew`` on the final layout
+     - covered by a run
+   * - A-6
+     - The inverted row-group registers save nothing in the flat synthesis
+       and cost 11 to 62 ps on W1 paths into the row registers.
+     - minor
+     - Kept and listed with no area saving. The worst path of the design
+       is 27 ps earlier with them, and the W1 paths keep at least 68 ps by
+       the estimate.
+     - sign-off slack
+     - covered by a run
+   * - A-7
+     - The west-edge pin figures were those of the first estimated outline.
+     - minor
+     - Restated for 224.64 um: 7.3 pins a micron, room for about 4,090 on
+       every second track of M4 and M6, 10.2 a micron in the north band.
+     - plan text
+     - closed by design
+   * - A-8
+     - The matrix's least area from its own terms is 4,660 to 5,480 um2,
+       so the bound over all units is a range whose low end fills a die of
+       30,190 um2.
+     - minor
+     - The bound is given as the range 9,240 to 10,180 um2 and the die as
+       30,190 to 32,180 um2.
+     - plan text
+     - closed by design
+   * - A-9
+     - The SRAM area was taken as 4,128 um2 in one place and 4,294 um2 in
+       another.
+     - minor
+     - Each figure names its source (Liberty area in synthesis, LEF
+       outline in utilization).
+     - plan text
+     - closed by design
+   * - A-10
+     - A free map of 127 bits cannot hold all 128 entries.
+     - minor
+     - Entry 127 has no map bit. It is free exactly when the free count
+       exceeds the entries in the map and the entry on offer, and the search
+       falls to it when the map is empty, as in release 1.0.1.
+     - ``storage_full``
+     - covered by a run

@@ -33,8 +33,8 @@ Units
      - function
    * - matrix
      - ``rpl_matrix``
-     - per row: ``SLOTS`` slot bits, a cancelled bit, a 16-bit fill mask and
-       a 4-bit wake age. Inheritance, hit and miss column clears, cancel
+     - per row: ``SLOTS`` slot bits, a 16-bit fill mask (the row is
+       cancelled while it is not empty) and a 4-bit wake age. Inheritance, hit and miss column clears, cancel
        register, settle rule, row clear at pick.
    * - slot tracker
      - ``rpl_slot_tracker``
@@ -82,7 +82,7 @@ in the first stage of its path, and each output leaves from a register.
      - content
    * - W0
      - ``iq_wake_*`` arrive and are registered. Each producer index is
-       decoded and its row (slot bits, cancelled bit, fill mask) is gathered
+       decoded and its row (slot bits, cancelled state, fill mask) is gathered
        128 to 1 and registered, together with the slot of each granted load.
        W0 also records which of this cycle's wakes reach each producer, so
        that W1 adds what those wakes pass on (back-to-back issue).
@@ -397,8 +397,13 @@ SRAM read path
 
 In F3 the macro's clock-to-output delay is 218 ps in its typical-only view,
 240 ps with the 10% derate. The same 1,111 ps as above leave about 870 ps for
-the wire from the macro pins to the output registers at the west edge (at
-most about 100 um on the planned outline), the output multiplexer and setup.
+the wire from the macro pins to the reissue lane registers at the west edge,
+the lane's four-way selection and setup. Each lane is fenced beside its own
+pins (see `Reissue lanes`_), so a lane reads the far macro row across the
+die: lane 0 at the north end takes thread 1's payloads from pins about 22 um
+up and 60 um from the west edge, which is about 250 um of wire. At about
+1.2 ps per micron of buffered M5 to M7 wire at SS (estimate) that takes
+about 300 ps, and leaves about 500 ps for the selection and setup.
 The walk also feeds the link record back through the next-address
 multiplexer to the address pins of the same bank, whose setup is 50 ps
 (55 ps derated). These figures are estimates and are measured at placement.
@@ -446,6 +451,371 @@ March C- takes ten operations per address. On the 256-row link macros that
 is 10 x 256 = 2,560 cycles, and all twelve macros run at once. With the start
 and end handshakes a run takes about 2,600 core cycles, or about 3.1 us.
 
+Area
+----
+
+The unit stands beside the issue queue of each of the 96 cores, so its area
+is paid 96 times. Release 1.0.1 fills a die of 34,952.6 um2, of which the
+twelve SRAMs take 4,294 um2 and the standard cells 12,814 um2 at the
+floorplan with scan. Release 1.1 keeps the function of 1.0.1 at every port
+and in every cycle and aims at a die of at most 30,000 um2 at the same 48%.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make area`` on the layout of release 1.0.1
+(DEF sha256 3aa847ec) and from ``make synth-units`` on its RTL (commit
+0f34e8a), which synthesizes every module on its own at medium effort.
+
+.. list-table:: Standard cells of release 1.0.1 by class
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - class
+     - floorplan (um2)
+     - share
+     - routed (um2)
+     - routed cells
+   * - scan flops
+     - 3,831
+     - 29.9%
+     - 3,831
+     - 10,510
+   * - clock gates
+     - 8
+     - 0.1%
+     - 8
+     - 32
+   * - logic
+     - 8,171
+     - 63.8%
+     - 8,383
+     - 66,404
+   * - buffers and inverters
+     - 656
+     - 5.1%
+     - 1,503
+     - 24,269
+   * - hold cells
+     - 0
+     -
+     - 603
+     - 9,727
+   * - clock tree
+     - 0
+     -
+     - 160
+     - 873
+   * - taps
+     - 148
+     - 1.2%
+     - 148
+     - 5,068
+   * - total
+     - 12,814
+     -
+     - 14,636
+     - 116,883
+
+.. list-table:: Units of release 1.0.1
+   :header-rows: 1
+   :widths: 30 14 16 20 20
+
+   * - unit
+     - cells
+     - area (um2)
+     - of it registers (um2)
+     - flops
+   * - matrix
+     - 46,859
+     - 6,305
+     - 1,567
+     - 5,372
+   * - cancel picker
+     - 23,309
+     - 2,538
+     - 86
+     - 294
+   * - list banks (four)
+     - 12,550
+     - 1,752
+     - 804
+     - 2,752
+   * - list walkers (two)
+     - 3,319
+     - 439
+     - 136
+     - 466
+   * - list manager
+     - 1,918
+     - 244
+     - 69
+     - 236
+   * - reissue path
+     - 2,771
+     - 411
+     - 243
+     - 833
+   * - slot tracker
+     - 1,655
+     - 216
+     - 111
+     - 380
+   * - BIST, ring node, synchronizers, top level
+     - 1,253
+     - 156
+     - 50
+     - 177
+   * - SRAM wrappers (BIST multiplexers)
+     - 784
+     - 71
+     - 0
+     - 0
+
+Registers are counted as plain flops (0.29 um2) in the synthesized units and
+become scan flops (0.36 um2) at the floorplan. The matrix and the cancel
+picker take 79% of the logic. The list manager holds a third of the flops.
+
+Between the floorplan and the final layout the cells grow by 1,822 um2
+(14%). Hold cells make a third of that. Of the 9,727 hold cells, 4,043 sit on
+scan paths into the SI pins of the chains, 2,599 on paths from input ports,
+and 3,085 on paths between registers through logic (netlist of the final
+layout, traced from each hold cell to its first other load and back to its
+source).
+
+Least area of each function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The least area that a unit's function needs is counted from the state
+bits that the specification requires and the selections that it makes each
+cycle, each selection counted in AND terms and mapped at 0.058 to 0.073 um2 a
+term (the kit's AO222 and chained AO221 cells). Flops are counted at 0.29
+um2 as in the unit synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 12 14 14
+
+   * - unit
+     - state and selections the function needs
+     - flops
+     - least area (um2)
+     - 1.0.1 (um2)
+   * - matrix
+     - 128 rows of 12 slot bits and a 16-bit fill mask (the cancelled bit
+       follows from the mask), 4-bit wake age, event, pickable and cancel
+       bits, 516 bits of registered wakes and 112 of producer rows. About
+       55,000 AND terms a cycle: the W0 gather (4 x 28 x 128), the W1
+       inheritance (128 x 4 x 29), the responses of each row (128 x 124) and
+       the next state of each row (about 128 x 76)
+     - 5,110
+     - 4,660 to 5,480
+     - 6,305
+   * - cancel picker
+     - 294 bits of pick state and the registered thread of each entry.
+       Per thread the ages present (16 x 128 terms), the rows of the
+       oldest and next age (512 four-bit compares), the counts below each
+       row for two picks, the index encoders and four 128 to 1 selections
+       of the 16-bit fill mask (8,192 terms)
+     - 294
+     - 1,550
+     - 2,538
+   * - list banks (four)
+     - each bank 350 bits of list pointers (16 fill lists with three
+       pointers, the always-ready list with two, 7 bits each), 33 ready
+       flags, a free map of entries 0 to 126 (entry 127 is free exactly
+       when the free count exceeds the map and the entry on offer), the
+       entry on offer and the free count,
+       23 bits of park, release and credit state. A five-way write
+       selection, four 17-way selections and the free search
+     - 2,188
+     - 1,540 to 1,580
+     - 1,752
+   * - list walkers (two)
+     - 17 list pairs of 9-bit stamps (exact modulo-512 order over 222
+       entries) and the walk state
+     - 420
+     - 350
+     - 439
+   * - list manager
+     - 512 bits of park payload, 200 bits of pick pipeline, fill, release
+       and error state
+     - 756
+     - 290
+     - 244
+   * - reissue path
+     - per lane an offer and the two micro-ops behind it, 137 bits each
+     - 835
+     - 405
+     - 411
+   * - slot tracker
+     - free slots, reserves, grants and the four-cycle shadow, stored
+       encoded
+     - 276
+     - 180
+     - 216
+
+The list manager's least area lies above its 1.0.1 figure because release
+1.1 moves the park payload registers into it from the banks. Over all units
+the function needs 9,240 to 10,180 um2 at medium effort against 12,132 um2
+in release 1.0.1. With scan flops, spare cells, taps and the SRAMs a netlist
+at that bound would fill a die of 30,190 to 32,180 um2 at 48%, and its low
+end needs every AND term mapped to the kit's cheapest cell.
+
+Recoveries of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each recovery keeps every port's behaviour in every cycle. Its saving is
+from the unit synthesis at medium effort, and the last row from the flat
+synthesis of ``make synth`` that the layout starts from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 12 26
+
+   * - unit
+     - change
+     - saving (um2)
+     - risk
+   * - cancel picker
+     - The oldest and next age of each thread are found as 4-bit values
+       from the ages present, and each row compares its own age with them,
+       in place of a 16-way age decoder and 16-term filters per row and
+       thread. The second index register loads only when a second pick
+       exists, so it keeps its old value exactly.
+     - 388
+     - the picker stays the latest path, 4-bit ages and their complements
+       reach all 128 rows
+   * - cancel picker
+     - The counts of set bits below each row are formed in groups of four
+       rows and then across the 32 groups, in place of one prefix over
+       128 rows.
+     - 214
+     - none seen, worst picker path 69 ps earlier by synthesis's estimate
+   * - matrix
+     - The row-group registers hold their values inverted, so the QN-only
+       flops drive the gather, the picker and the cancel port without
+       inverters.
+     - 118, none in the flat synthesis
+     - W1 paths into the row registers lose 11 to 62 ps of slack by the
+       estimate, the cancel path keeps +205 ps
+   * - matrix
+     - The cancelled bit is not stored. A row becomes cancelled only with a
+       fill ID (every miss response carries one) and loses both only at the
+       pick clear, which clears the whole row, and fills never change a row,
+       so it is cancelled exactly while its fill mask is not empty.
+     - 47 (flat)
+     - a 16-input OR before every use of the bit
+   * - list manager and banks
+     - Park payloads are registered once per lane in the list manager and
+       selected by source at each bank's write port, and each reissue lane
+       takes the banks' read data directly, in place of a payload register
+       per bank and the walkers' offer multiplexer.
+     - 85
+     - each bank now receives 512 payload bits, more wiring in the list
+       column
+   * - list manager and banks
+     - The transferred entries are registered once for all four banks.
+     - 9
+     - none
+   * - list banks
+     - The free map leaves out the entry on offer, so the free search
+       needs no mask, and the search finds a group of eight entries first.
+     - 53
+     - a new path from the search to the map's decode (about -42 ps by
+       the estimate, within the design's worst)
+   * - reissue path
+     - The two micro-ops behind each offer sit in two slots named by the
+       older one's index, so the slots load only from the banks.
+     - 20
+     - one more reset flop per lane
+   * - all
+     - flat synthesis, high effort: 16,028 to 15,275 um2 with the SRAMs'
+       4,128 um2 of Liberty area (their LEF outlines, which utilization
+       counts, take 4,294 um2), 10,510 to 10,342 flops, worst estimated slack -276.5 to
+       -241.2 ps
+     - 753 (flat)
+     -
+
+The picker's function after both changes was proved equal to that of
+release 1.0.1 by equivalence of the new RTL against a synthesis of the old
+one, with the registers free (``make equivalence-release``).
+
+Attempts at the 30,000 um2 outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - attempt
+     - content
+     - result
+   * - logic of the units
+     - the recoveries above, the same state and architecture
+     - cells 11,900 to 11,147 um2 (6.3%), die about 34,000 um2
+   * - synthesis settings, on the RTL of release 1.0.1
+     - area goal, no timing bound at all, registers free to merge, inferred
+       clock gates (212 gates over 1,318 bits)
+     - at most 145 um2 (1.2%), the area floor of this RTL
+   * - state and encoding
+     - state that follows from other state or from the pipeline: the
+       back-to-back registers of the matrix folded into W0 (132 flops),
+       the cancelled bit, one-hot pick registers in place of the index
+       decoders, encoded slot pipelines, list pointers behind clock gates
+     - the cancelled bit kept (47 um2). The W0 fold cost 61 um2 and 29 ps
+       of worst slack, the one-hot registers 161 um2. The rest is
+       estimated at under 120 um2 together and puts W1 or the list column
+       at risk.
+
+The 30,000 um2 outline is missed. What limits it is the function itself.
+At the least areas above the units need 9,240 to 10,180 um2 at medium
+effort, and with scan flops, spare cells, taps and the SRAMs that fills a die
+of 30,190 to 32,180 um2 at 48%. Release 1.1 goes on from the best netlist, and the
+die area goal of 30,000 um2 stays open with its figure.
+
+Outline of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core fills the die, so at 48% the standard cells, taps, spare cells and
+SRAMs may take 0.48 times the die. At 30,000 um2 that is 14,400 um2, and
+without the SRAMs 10,106 um2. Taps scale with the rows (about 127 um2 on
+that die) and the spare cells take about 1% of the standard cells (about
+100 um2), which leaves about 9,880 um2 for the scan netlist against 12,666
+um2 in release 1.0.1, a cut of 2,790 um2 or 22%. With a north edge *w* the
+die is 1.5 *w*\ :sup:`2`, so 30,000 um2 gives about 141.4 by 212.1 um before
+rounding to the grids.
+
+The netlist of release 1.1 holds 11,901 um2 of standard cells with the scan
+flops in, and 118 spare groups add 117 um2. The height steps by 2.16 um, the
+least common multiple of a row pair and the M4 pitch that keeps the macro
+rows' pins on tracks, and the width by the 0.054 um site, so the die area
+moves in steps of about 1.9%. Of the two outlines next to 48%, 151.2 by
+226.8 um (34,292 um2) gives 48.00% and 149.796 by 224.64 um (33,650.2 um2)
+gives 48.89%, both within the outline rule of 47 to 49%. The outline is
+frozen at the smaller one, west edge 1.4996 times the north edge, 3.7%
+below release 1.0.1.
+
+Input hold budgets
+~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. Every input
+has a minimum budget of 0, so new data may appear at the moment the unit's
+own registers are clocked, and each input path needs the hold time, the
+register skew, the OCV of its clock branch and the 8 ps of uncertainty as
+delay. In release 1.0.1 that took 2,599 hold cells (about 160 um2), about two
+per input, and none of it counts at the floorplan.
+
+A larger minimum could rest on a requirement on the neighbours. If the issue
+queue's and the data cache's launching registers hang on the core's clock
+tree no earlier than 15 ps before the unit's mean register arrival, and have
+at least 25 ps of clock-to-output delay at FF (the kit's ``DFFHQNx1`` in RVT
+gives 33.8 ps at the smallest load), the data cannot change before 10 ps
+after that arrival. The specification's port budgets, however, set the
+minimum input delay of every edge at 0, and sign-off holds the constraints
+to it, so release 1.1 keeps 0. The integration notes give the 10 ps as
+margin that the neighbours keep, not as a budget that the unit uses.
+
 Floorplan
 ---------
 
@@ -480,11 +850,13 @@ With a north edge of width *w*, the area is 1.5 *w*\ :sup:`2`. This gives
 *w* of about 117 um and a west edge of about 176 um after rounding to the
 placement grid.
 
-At RTL freeze (commit 470f4cd, ``SLOTS`` = 12) synthesis gave 12,437 um2 of
-standard cells with the scan flops in, more than twice the estimate, so the
-outline is frozen at 152.658 by 228.960 um (34,952.6 um2, west edge 1.4998
-times the north edge), which the floorplan fills to 48.3%. The placement
-record (Novara-RPL run records) names the units behind the difference.
+At the RTL freeze of release 1.0 (commit 470f4cd, ``SLOTS`` = 12) synthesis
+gave 12,437 um2 of standard cells with the scan flops in, more than twice the
+estimate, and the outline was frozen at 152.658 by 228.960 um (34,952.6
+um2). Release 1.1 recovers 6.0% of the standard cells and freezes the outline
+at 149.796 by 224.64 um (33,650.2 um2, west edge 1.4996 times the north
+edge), which the floorplan fills to 48.89% with the spare cells (see
+`Outline of release 1.1`_).
 
 Macros
 ~~~~~~
@@ -516,6 +888,34 @@ of the matrix, near the ``dc_`` pins at the west end of the south edge. The
 ring node, BIST control and scan
 logic sit at the west end of the north edge.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gate groups for metal-only changes stand on a regular grid over the
+core, clear of the die edges, the macro pairs with their channels and halos,
+and the M5 straps. Each group holds a ``NAND2x1``, ``NOR2x1``, ``INVx2``,
+``BUFx2``, ``AOI21x1``, ``OAI21x1`` and ``SDFHx1`` with its own ``TIEHIx1``
+and ``TIELOx1``. The NAND and AOI inputs are tied high and every other input
+low, the flop's clock included, so no spare switches and none is clocked.
+The number of groups is 1% of the standard-cell area at the floorplan with
+scan, and the grid takes the pitch that comes nearest that number. The
+groups are placed and fixed after the taps and before placement, are named
+``spare_<n>_<cell>``, stay off the scan chains and count as cells in the
+utilization. Their positions are written to the floorplan folder and listed
+in the Novara-RPL integration notes.
+
+Reissue lanes
+~~~~~~~~~~~~~
+
+Each reissue lane carries payloads from either thread, so at either end of
+the west edge one of its two sources is the far macro row, a die height
+away. Its outputs have the tighter budget (590 ps), so each lane's
+registers, with the gates that feed only them, are fenced in a strip at the
+west edge beside the lane's own pins: lane 0 at the north end and lane 1 at
+the south end. In release 1.0.1 the reissue path sat in the south and lane
+0's outputs crossed the die (mean wire 258 um at placement, 80 um with the
+fence).
+
 Placed units
 ~~~~~~~~~~~~
 
@@ -528,8 +928,9 @@ name, and the unnamed logic takes the unit that most of its neighbours on
 shared nets belong to, so unit boundaries are approximate. Pins are drawn
 outside the edge, one lane per interface.
 
-The wake and cancel pins fill the west edge from about 43 to 186 um, and the
-matrix lies straight east of them, from the west edge to about 125 um and
+The description below is of the final layout of release 1.0.1. The wake and
+cancel pins fill the west edge from about 43 to 186 um, and the matrix lies
+straight east of them, from the west edge to about 125 um and
 from about 45 to 205 um up. The cancel picker sits north-west of the
 matrix, about 15 to 50 um from the west edge and 185 to 218 um up, below
 the ring node and west of thread 0's payload macros, which begin at 50 um.
@@ -552,16 +953,6 @@ payload macros. The reissue pins of lane 1 (1 to 40 um up the west edge) lie
 tracker lies at the south-east of the matrix, 80 to 110 um from the west
 edge and 35 to 65 um up, east of the reissue path. The ``dc_`` pins take the
 south edge from 2 to 48 um, about 30 um west of it.
-
-The next floorplan change is a region for the cancel picker north of the
-matrix and a band for the list banks between the matrix and the east
-column, so that the picks to thread 1's banks no longer cross the matrix.
-In the last global route, nearly half of the crowded gcells lie in the
-middle of the matrix, 40 to 80 um from the west edge and 80 to 120 um up,
-and a quarter lie at the same distance 160 to 200 um up, where the picker's
-cells reach into the matrix. The tightest, at 113%, is at (77, 180) um. The
-reissue path should also be split by lane so that lane 0 sits under its own
-pins at the north end.
 
 Pins
 ~~~~
@@ -590,10 +981,11 @@ Pins
      - 134
      - at the west end
 
-The west edge carries about 9.4 pins per micron. On the estimated outline M4
-offers about 3,700 tracks along the full edge at its 48 nm pitch and M6 about
-2,750 at 64 nm. The pins fit on these two horizontal layers using every
-second track. The port budgets are given in the Novara-RPL integration
+On the outline of release 1.1 the west edge (224.64 um) carries 1,647 pins,
+7.3 per micron. M4 offers about 4,680 tracks along it at its 48 nm pitch and
+M6 about 3,510 at 64 nm, so every second track of the two layers gives room
+for about 4,090 pins. The densest band is the north part, about 395 pins in
+38.6 um (10.2 per micron against 18.2 of room). The port budgets are given in the Novara-RPL integration
 notes, section Port budgets.
 
 Routing layers
@@ -636,10 +1028,20 @@ most and tracks are scarcest at 48% utilization.
 Supply enters from bumps on a 50 um array centred on the die, alternating VDD
 and VSS in a checkerboard with VDD at the centre. Each bump is a 20 um square
 pad, modelled as the points where the M9 straps of its rail pass under the
-pad. On the estimated outline a 3 by 3 array lands on the die, five VDD bumps
-(centre and corners) and four VSS (edge middles). The rule that keeps this
-phase in all copies of the core is given in the Novara-RPL integration notes,
-section Bumps.
+pad. On the outline of release 1.1 (149.796 by 224.64 um) a 3 by 5 array
+lands on the die, seven VDD bumps and eight VSS, as on the outline of release
+1.0.1. The rule that keeps this phase in all copies of the core is given in
+the Novara-RPL integration notes, section Bumps. A core may also land on the
+other phase, with VSS at the centre and eight VDD bumps to seven VSS, so the
+drop is checked in both phases.
+
+The grid is drawn from the outline by the floorplan script, with the same
+layers, widths and pitches as in release 1.0.1: M5 and M6 straps at 5.4 um,
+M7 at 10.8 um, M8 and M9 at 10 um, halved to 5 um over the matrix band (M8)
+and over the west part of the die that holds the matrix (M9). The smaller
+die keeps about the same cells per square micron, so the current density
+under the straps and the drop are expected to stay near those of release
+1.0.1, and sign-off measures both phases on the final layout.
 
 The limit is a static drop of 3% on VDD and on VSS, each counted alone, at
 1.25 times virus power at SS (0.63 V). Static drop is linear in current, so
@@ -696,19 +1098,37 @@ measured at sign-off.
 Clock tree and scan
 -------------------
 
-The core tree is built from ``clk`` at the middle of the west edge, and the
-macro clock pins are hung on the register tree. At SS it aims at 30 ps of skew
-and about 450 ps of insertion (estimate). With 5% derate early and late, the
-unshared part of the tree costs about a tenth of its delay in the hold margin
-of the macro inputs. The hold buffers in the channels are sized for it.
-Skew and insertion are measured after clock tree synthesis. The final
-layout reaches 35.5 ps among the registers and 51.3 ps with the macro clock
-pins at SS, with 370 ps of insertion. Each macro's clock buffer stands
-beside the macro and is tapped from the tree one to three levels above a
-leaf. The flow resizes each tapped tree buffer back to its arrival before the
-taps and picks the level and buffer size that bring the macro nearest the
-registers' mean. The levels lie about 40 ps apart, so a macro can still sit
-up to 30 ps from that mean.
+The core tree is built from ``clk`` at the middle of the west edge. At SS it
+aims at 30 ps of skew over every sink, the SRAM clock pins included, and
+about 450 ps of insertion (estimate). With 5% derate early and late, the
+unshared part of the tree costs about a tenth of its delay in the hold
+margin of the macro inputs. The hold buffers in the channels are sized for
+it. Skew and insertion are measured by ``make check-skew`` after the tree
+and on the final layout.
+
+The SRAM clock pins stay on the clock net while the tree is built, so the
+tree builder balances them with the registers as ordinary sinks. Release
+1.0.1 took them off the net, built the register tree and hung each SRAM on
+it afterwards by a buffer tapped one to three levels above a leaf. The
+levels lie about 40 ps apart, so an SRAM could sit up to 30 ps from the
+registers' mean, and the final layout reached 35.5 ps among the registers
+and 51.3 ps with the SRAM clock pins at SS. On the same placement the
+builder gives 16.0 ps over all sinks after the tree, against 32.7 ps with
+the taps (placement parasitics).
+
+``report_clock_skew -setup`` printed 234.2 ps at SS on the final layout of
+release 1.0.1. That figure pairs a launching register,
+``u_matrix.g_group[6].age_q[30]`` with its clock at 362.3 ps, with the clock
+pin of the row-group clock gate ``u_matrix.g_group[6].u_gate`` at 123.0 ps,
+less 5.1 ps of common path. ``make check-skew`` times the tree without
+derates, so the common path is credited only with the spread of its early
+and late arrivals, not with 10% of its delay. The gate's enable is timed
+against its own clock pin, which stands at the head of the gated branch and
+sees the whole branch below it as skew, so the figure is the skew of the
+gating check on that enable and not a skew between two sinks of the tree.
+The enable therefore has about 1,176 - 35 - 234 = 907 ps to arrive. ``make check-skew``
+counts only register and SRAM clock pins. The gating checks are met by
+sign-off's slack.
 
 Clock gates are ``rpl_clock_gate`` instances on the wake and payload input
 registers, the matrix row groups, the reissue registers, BIST and the ring
