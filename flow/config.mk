@@ -29,8 +29,10 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 # floorplan
 export FLOORPLAN_UTILIZATION = 48
 export FLOORPLAN_ASPECT = 1.5
-# the outline was frozen with the RTL at 48% utilization; later netlists keep it and report their utilization
-export FLOORPLAN_OUTLINE = 152.658 228.960
+# The outline is frozen with the RTL and later netlists report their utilization in it. The die steps by
+# 2.16 um in height, and of the two outlines next to 48% the smaller (48.89% with taps and spare cells) is kept.
+# An empty FLOORPLAN_OUTLINE sizes the die from the netlist at FLOORPLAN_UTILIZATION and FLOORPLAN_ASPECT.
+export FLOORPLAN_OUTLINE = 149.796 224.64
 export HOLD_BUFFERS_PER_INPUT = 5
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
@@ -42,6 +44,11 @@ export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export POST_TAPCELL_TCL = $(FLOW_DIR)/post_tapcell.tcl
+
+# spare groups for metal-only changes, about 1% of the cell area, tied off and fixed before placement
+export SPARE_CELLS = TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_SHARE = 1.0
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -24,52 +24,48 @@ module rpl_cancel_picker (
   localparam int THREADS = 2;
   localparam int AGES = 16;
   localparam int FILLS = 16;
+  localparam int GROUP = 4;
+  localparam int GROUPS = ROWS / GROUP;
 
   // counts that stop at two, as {two or more, one or more}
   function automatic logic [1:0] count_two(input logic [1:0] a, input logic [1:0] b);
     return {a[1] | b[1] | (a[0] & b[0]), a[0] | b[0]};
   endfunction
 
-  // first and second set bit by index, from a count of the set bits below each bit
-  typedef struct packed {
-    logic            two;
-    logic [ROWS-1:0] first;
-    logic [ROWS-1:0] second;
-  } found_t;
-
-  function automatic found_t first_two(input logic [ROWS-1:0] bits);
-    logic [ROWS-1:0][1:0] below;
-    logic [ROWS-1:0][1:0] wider;
-    below[0] = '0;
-    for (int r = 1; r < ROWS; r++) begin
-      below[r] = {1'b0, bits[r-1]};
+  // count of the set bits below each bit, stopping at two
+  // The count is formed within groups of four rows and then across the groups. One prefix over all 128 rows
+  // takes about twice the cells at much the same depth.
+  function automatic logic [ROWS-1:0][1:0] count_below(input logic [ROWS-1:0] bits);
+    logic [ROWS-1:0][1:0]   in_group;
+    logic [ROWS-1:0][1:0]   in_group_wider;
+    logic [GROUPS-1:0][1:0] group_below;
+    logic [GROUPS-1:0][1:0] group_wider;
+    for (int r = 0; r < ROWS; r++) begin
+      in_group[r] = r % GROUP == 0 ? 2'b00 : {1'b0, bits[r-1]};
     end
-    for (int span = 1; span < ROWS; span = span * 2) begin
-      wider = below;
-      for (int r = span; r < ROWS; r++) begin
-        wider[r] = count_two(below[r], below[r-span]);
+    for (int span = 1; span < GROUP; span = span * 2) begin
+      in_group_wider = in_group;
+      for (int r = 0; r < ROWS; r++) begin
+        if (r % GROUP >= span) begin
+          in_group_wider[r] = count_two(in_group[r], in_group[r-span]);
+        end
       end
-      below = wider;
+      in_group = in_group_wider;
+    end
+    group_below[0] = '0;
+    for (int g = 1; g < GROUPS; g++) begin
+      group_below[g] = count_two(in_group[g*GROUP-1], {1'b0, bits[g*GROUP-1]});
+    end
+    for (int span = 1; span < GROUPS; span = span * 2) begin
+      group_wider = group_below;
+      for (int g = span; g < GROUPS; g++) begin
+        group_wider[g] = count_two(group_below[g], group_below[g-span]);
+      end
+      group_below = group_wider;
     end
     for (int r = 0; r < ROWS; r++) begin
-      first_two.first[r] = bits[r] & ~below[r][0];
-      first_two.second[r] = bits[r] & below[r][0] & ~below[r][1];
+      count_below[r] = count_two(group_below[r / GROUP], in_group[r]);
     end
-    first_two.two = count_two(below[ROWS-1], {1'b0, bits[ROWS-1]}) == 2'b11;
-  endfunction
-
-  function automatic logic [ROWS-1:0] first_one(input logic [ROWS-1:0] bits);
-    logic [ROWS-1:0] below;
-    logic [ROWS-1:0] wider;
-    below = {bits[ROWS-2:0], 1'b0};
-    for (int span = 1; span < ROWS; span = span * 2) begin
-      wider = below;
-      for (int r = span; r < ROWS; r++) begin
-        wider[r] = below[r] | below[r-span];
-      end
-      below = wider;
-    end
-    return bits & ~below;
   endfunction
 
   function automatic logic [6:0] index_of(input logic [ROWS-1:0] one_hot);
@@ -90,16 +86,18 @@ module rpl_cancel_picker (
     thread <= entry_thread;
   end
 
-  // candidates, without the rows whose pick is visible now
+  // candidates, without the rows whose pick is visible now, and the two halves of each age decoded
   logic [THREADS-1:0][ROWS-1:0] candidate;
-  logic [ROWS-1:0][AGES-1:0]    age_is;
+  logic [ROWS-1:0][3:0]         age_high;
+  logic [ROWS-1:0][3:0]         age_low;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       candidate[0][r] = row_pickable[r] & ~pick_clear[r] & ~thread[r];
       candidate[1][r] = row_pickable[r] & ~pick_clear[r] & thread[r];
-      for (int a = 0; a < AGES; a++) begin
-        age_is[r][a] = row_age[r*4 +: 4] == 4'(a);
+      for (int v = 0; v < 4; v++) begin
+        age_high[r][v] = row_age[r*4+2 +: 2] == 2'(v);
+        age_low[r][v] = row_age[r*4 +: 2] == 2'(v);
       end
     end
   end
@@ -111,17 +109,18 @@ module rpl_cancel_picker (
   logic [THREADS-1:0]           has_second;
 
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
-    logic [AGES-1:0]      present;
-    logic [AGES-1:0]      above_one;
-    logic [AGES-1:0]      above_only_one;
-    logic [ROWS-1:0]      oldest;
-    logic [ROWS-1:0]      next_oldest;
+    logic [AGES-1:0] present;
+    logic [3:0]      oldest_age;
+    logic [3:0]      next_age;
+    logic            two_ages;
+    logic [ROWS-1:0] oldest;
+    logic [ROWS-1:0] next_oldest;
 
     always_comb begin
       for (int a = 0; a < AGES; a++) begin
         present[a] = 1'b0;
         for (int r = 0; r < ROWS; r++) begin
-          present[a] = present[a] | (candidate[t][r] & age_is[r][a]);
+          present[a] = present[a] | (candidate[t][r] & age_high[r][a/4] & age_low[r][a%4]);
         end
       end
     end
@@ -140,27 +139,47 @@ module rpl_cancel_picker (
         end
         above = wider;
       end
+      oldest_age = '0;
+      next_age = '0;
+      two_ages = 1'b0;
       for (int a = 0; a < AGES; a++) begin
-        above_one[a] = above[a][0];
-        above_only_one[a] = above[a][0] & ~above[a][1];
+        if (present[a] && !above[a][0]) begin
+          oldest_age = oldest_age | 4'(a);
+        end
+        if (present[a] && above[a][0] && !above[a][1]) begin
+          next_age = next_age | 4'(a);
+          two_ages = 1'b1;
+        end
       end
     end
 
+    // each row's age is compared with the two ages, which is cheaper than a decoder per row
     always_comb begin
       for (int r = 0; r < ROWS; r++) begin
-        oldest[r] = candidate[t][r] & ~(|(age_is[r] & above_one));
-        next_oldest[r] = candidate[t][r] & (|(age_is[r] & above_only_one));
+        oldest[r] = candidate[t][r] & (row_age[r*4 +: 4] == oldest_age);
+        next_oldest[r] = candidate[t][r] & (row_age[r*4 +: 4] == next_age);
       end
     end
 
     // first pick, and the second from the same age or else the next
-    found_t in_oldest;
+    logic [ROWS-1:0][1:0] oldest_below;
+    logic [ROWS-1:0][1:0] next_below;
+    logic                 oldest_two;
 
-    assign in_oldest = first_two(oldest);
-    assign first[t] = in_oldest.first;
-    assign second[t] = in_oldest.two ? in_oldest.second : first_one(next_oldest);
-    assign has_first[t] = |oldest;
-    assign has_second[t] = in_oldest.two | (|next_oldest);
+    always_comb begin
+      oldest_below = count_below(oldest);
+      next_below = count_below(next_oldest);
+      oldest_two = count_two(oldest_below[ROWS-1], {1'b0, oldest[ROWS-1]}) == 2'b11;
+      for (int r = 0; r < ROWS; r++) begin
+        first[t][r] = oldest[r] & ~oldest_below[r][0];
+        second[t][r] = oldest_two ? oldest[r] & oldest_below[r][0] & ~oldest_below[r][1]
+                                  : next_oldest[r] & ~next_below[r][0];
+      end
+    end
+
+    // the valids come from the ages present, which settle well before the rows are filtered
+    assign has_first[t] = |present;
+    assign has_second[t] = oldest_two | two_ages;
   end
 
   // banks, alternating per thread, each pick against the bank's credit
@@ -222,7 +241,8 @@ module rpl_cancel_picker (
       pick_bank <= bank_next;
       for (int t = 0; t < THREADS; t++) begin
         pick_index[2*t*7 +: 7] <= index_of(first[t]);
-        pick_index[(2*t+1)*7 +: 7] <= index_of(second[t]);
+        // with one age present the next age reads as zero and can match rows, so the index needs has_second
+        pick_index[(2*t+1)*7 +: 7] <= has_second[t] ? index_of(second[t]) : 7'd0;
       end
       pick_clear <= (valid_next[0] ? first[0] : '0) | (valid_next[1] ? second[0] : '0)
                   | (valid_next[2] ? first[1] : '0) | (valid_next[3] ? second[1] : '0);

@@ -1,7 +1,6 @@
 module rpl_list_bank (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
   input  logic         init,
   input  logic         list_block,
 
@@ -14,7 +13,7 @@ module rpl_list_bank (
   input  logic         load,
   input  logic         load_upper,
   input  logic [15:0]  load_mask,
-  input  logic [127:0] load_payload,
+  input  logic [255:0] park_payload,
 
   input  logic [15:0]  outstanding,
   input  logic [15:0]  detach,
@@ -39,10 +38,11 @@ module rpl_list_bank (
   output logic         hold_back,
 
   input  logic [1:0]   take,
-  input  logic [13:0]  take_entry,
+  input  logic [13:0]  release_entry,
   input  logic         relink_valid,
+  input  logic         relink_lane,
   input  logic [6:0]   relink_entry,
-  input  logic [127:0] relink_payload,
+  input  logic [255:0] lane_payload,
   output logic         relink,
 
   output logic         mem_ce,
@@ -86,43 +86,40 @@ module rpl_list_bank (
     return value[0];
   endfunction
 
-  // index of the lowest set bit
+  // index of the lowest set bit, by groups of eight
   function automatic logic [6:0] first_index(input logic [127:0] bits);
-    logic [127:0] found;
-    logic [6:0] index [128];
-    found = bits;
-    for (int i = 0; i < 128; i++) begin
-      index[i] = '0;
+    logic [15:0] group_any;
+    logic [3:0]  group;
+    logic [7:0]  members;
+    logic [2:0]  member;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |bits[8*g +: 8];
     end
-    for (int level = 0; level < 7; level++) begin
-      for (int i = 0; i < (64 >> level); i++) begin
-        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 7'(1 << level));
-        found[i] = found[2*i] | found[2*i+1];
+    group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 4'(g);
       end
     end
-    return index[0];
+    members = bits[8*group +: 8];
+    member = '0;
+    for (int m = 7; m >= 0; m--) begin
+      if (members[m]) begin
+        member = 3'(m);
+      end
+    end
+    return {group, member};
   endfunction
 
   // park stage
-  logic         park_valid;
-  logic         park_enable;
-  logic         park_clk;
-  logic [15:0]  park_pending;
-  logic [127:0] park_payload;
+  // the payload waits in the lane registers of the list manager. the mask and lane are taken every cycle and
+  // read only with park_valid.
+  logic        park_valid;
+  logic [15:0] park_pending;
 
-  assign park_enable = load | rst;
-
-  rpl_clock_gate u_park_gate (
-    .clk         (clk),
-    .enable      (park_enable),
-    .test_enable (scan_en),
-    .gated_clk   (park_clk)
-  );
-
-  always_ff @(posedge park_clk) begin
+  always_ff @(posedge clk) begin
     park_upper <= load_upper;
     park_pending <= load_mask;
-    park_payload <= load_payload;
   end
 
   always_ff @(posedge clk) begin
@@ -134,10 +131,11 @@ module rpl_list_bank (
   end
 
   // free entries
-  // entry 127 has no map bit. the search falls to it when no lower entry is free, and the count says whether it is.
+  // the map holds the free entries other than the one on offer. entry 127 has no map bit. the search falls to it
+  // when the map is empty, and the count says whether it is free.
   logic [126:0] free_map;
   logic [126:0] free_map_next;
-  logic [126:0] take_bit;
+  logic [126:0] search_bit;
   logic [126:0] release_bit;
   logic [6:0]   next_free;
   logic [6:0]   free_count;
@@ -145,39 +143,45 @@ module rpl_list_bank (
   logic [1:0]   release_valid;
   logic [6:0]   release_addr [2];
 
+  assign release_addr[0] = release_entry[6:0];
+  assign release_addr[1] = release_entry[13:7];
+
   assign park = park_valid & |free_count & ~list_block;
-  assign take_bit = park ? 127'd1 << next_free : '0;
-  assign release_bit = (release_valid[0] ? 127'd1 << release_addr[0] : '0) | (release_valid[1] ? 127'd1 << release_addr[1] : '0);
-  assign free_map_next = (free_map & ~take_bit) | release_bit;
   assign free_count_next = free_count - 7'(park) + 7'(release_valid[0]) + 7'(release_valid[1]);
 
-  // any free entry will do, so the search always skips the entry on offer and a take only picks up its result.
-  logic [6:0] free_after;
+  // a new offer is due after a take or while nothing is free. a released entry is offered at once and so
+  // stays out of the map, and otherwise the search result leaves the map.
+  logic       refill;
+  logic [1:0] release_kept;
+  logic       from_search;
+  logic [6:0] free_first;
   logic [6:0] next_free_next;
 
-  assign free_after = first_index({1'b1, free_map & ~(127'd1 << next_free)});
-  assign next_free_next = release_valid[0] ? release_addr[0] : (release_valid[1] ? release_addr[1] : free_after);
+  assign refill = park | ~|free_count;
+  assign release_kept[0] = release_valid[0] & ~refill;
+  assign release_kept[1] = release_valid[1] & ~(refill & ~release_valid[0]);
+  assign from_search = refill & ~|release_valid;
+  assign free_first = first_index({1'b1, free_map});
+  assign next_free_next = release_valid[0] ? release_addr[0] : (release_valid[1] ? release_addr[1] : free_first);
+
+  assign search_bit = from_search ? 127'd1 << free_first : '0;
+  assign release_bit = (release_kept[0] ? 127'd1 << release_addr[0] : '0) | (release_kept[1] ? 127'd1 << release_addr[1] : '0);
+  assign free_map_next = (free_map & ~search_bit) | release_bit;
 
   always_ff @(posedge clk) begin
     if (init) begin
-      free_map <= {{USABLE-1{1'b1}}, {LISTS{1'b0}}};
+      free_map <= {{USABLE-2{1'b1}}, {LISTS+1{1'b0}}};
       next_free <= 7'(LISTS);
       free_count <= 7'(USABLE);
       release_valid <= '0;
     end else begin
       free_map <= free_map_next;
-      if (park | ~|free_count) begin
+      if (refill) begin
         next_free <= next_free_next;
       end
       free_count <= free_count_next;
       release_valid <= take;
     end
-  end
-
-  // an entry is freed when its micro-op is transferred, so a refused one still owns it
-  always_ff @(posedge clk) begin
-    release_addr[0] <= take_entry[6:0];
-    release_addr[1] <= take_entry[13:7];
   end
 
   // credits against picks not yet written
@@ -263,10 +267,22 @@ module rpl_list_bank (
   assign mem_ce = park | relink | write_back | read;
   assign mem_we = park | relink | write_back;
   assign mem_addr = park ? park_tail : (relink ? tail[READY_LIST] : (write_back ? back_tail : read_addr));
+  logic [4:0]   source;
+  logic [127:0] write_payload;
+
+  assign source[0] = park & ~park_upper;
+  assign source[1] = park & park_upper;
+  assign source[2] = relink & ~relink_lane;
+  assign source[3] = relink & relink_lane;
+  assign source[4] = ~park & ~relink;
+  assign write_payload = ({128{source[0]}} & park_payload[127:0]) | ({128{source[1]}} & park_payload[255:128])
+                       | ({128{source[2]}} & lane_payload[127:0]) | ({128{source[3]}} & lane_payload[255:128])
+                       | ({128{source[4]}} & read_payload);
+
   assign mem_wdata[159:151] = write_stamp;
-  assign mem_wdata[150:0] = park ? {park_pending & ~park_fill, next_free, park_payload}
-                                 : (relink ? {16'd0, relink_entry, relink_payload}
-                                           : {read_mask & ~back_fill, current, read_payload});
+  assign mem_wdata[150:128] = park ? {park_pending & ~park_fill, next_free}
+                                   : (relink ? {16'd0, relink_entry} : {read_mask & ~back_fill, current});
+  assign mem_wdata[127:0] = write_payload;
 
   // list update
   logic [6:0]  write_entry;
