@@ -23,18 +23,35 @@ if {[info exists env(SLOTS)] && $env(SLOTS) ne ""} {
 }
 set_reset_inputs {rst_n ring_rst_n}
 
+# trial settings of the area study, none in the flow: area, free, merge or gates
+set trial [expr {[info exists env(SYNTH_TRIAL)] ? $env(SYNTH_TRIAL) : ""}]
+if {$trial ni {"" area free merge gates}} {
+    error "unknown SYNTH_TRIAL $trial"
+}
+if {$trial eq "gates"} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+}
+
 # registers keep their names and polarity for the scan swap and the equivalence proof
-set_register_policy keep
-set_keep_registers
+if {$trial ne "merge"} {
+    set_register_policy keep
+    set_keep_registers
+}
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+if {$trial ne "free"} {
+    read_sdc -read_dir /opt/signoff constraints/func.sdc
+}
 
 # instantiated clock gates stay, also one whose enable turns out constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 file mkdir $out_dir
-synthesize -effort high -stages $out_dir/stages
+if {$trial eq "area"} {
+    synthesize -effort high -goal area -stages $out_dir/stages
+} else {
+    synthesize -effort high -stages $out_dir/stages
+}
 write_netlist $out_dir/novara_rpl.v
 
 report_results > $out_dir/results.txt
