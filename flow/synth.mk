@@ -1,9 +1,13 @@
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # SLOTS is taken from the RTL unless given here, for a trial size
 SLOTS ?=
 export SLOTS
+
+# a trial setting of the area study (area, free, merge or gates), with its own SYNTH_DIR
+SYNTH_TRIAL ?=
+export SYNTH_TRIAL
 
 synth: $(SYNTH_DIR)/novara_rpl.v $(SYNTH_DIR)/novara_rpl.sdc sram-views
 
