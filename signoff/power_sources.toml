@@ -1,216 +1,231 @@
-# from build/route/novara_rpl.def by flow/bumps.py: 7 VDD and 8 VSS bumps on a 50 um array centred on the 152.658 x 228.96 um die, VDD at the centre
+# from build/route/novara_rpl.def by flow/bumps.py: 7 VDD and 8 VSS bumps on a 50 um array centred on the 149.796 x 224.64 um die, VDD at the centre
 [power.sources]
 VDD = [
-  ["M9", 31.000, 54.480],
-  ["M9", 31.000, 59.480],
-  ["M9", 31.000, 64.480],
-  ["M9", 31.000, 69.480],
-  ["M9", 31.000, 74.480],
-  ["M9", 21.000, 54.480],
-  ["M9", 21.000, 59.480],
-  ["M9", 21.000, 64.480],
-  ["M9", 21.000, 69.480],
-  ["M9", 21.000, 74.480],
-  ["M9", 26.000, 54.480],
-  ["M9", 26.000, 59.480],
-  ["M9", 26.000, 64.480],
-  ["M9", 26.000, 69.480],
-  ["M9", 26.000, 74.480],
-  ["M9", 36.000, 54.480],
-  ["M9", 36.000, 59.480],
-  ["M9", 36.000, 64.480],
-  ["M9", 36.000, 69.480],
-  ["M9", 36.000, 74.480],
-  ["M9", 31.000, 154.480],
-  ["M9", 31.000, 159.480],
-  ["M9", 31.000, 164.480],
-  ["M9", 31.000, 169.480],
-  ["M9", 31.000, 174.480],
-  ["M9", 21.000, 154.480],
-  ["M9", 21.000, 159.480],
-  ["M9", 21.000, 164.480],
-  ["M9", 21.000, 169.480],
-  ["M9", 21.000, 174.480],
-  ["M9", 26.000, 154.480],
-  ["M9", 26.000, 159.480],
-  ["M9", 26.000, 164.480],
-  ["M9", 26.000, 169.480],
-  ["M9", 26.000, 174.480],
-  ["M9", 36.000, 154.480],
-  ["M9", 36.000, 159.480],
-  ["M9", 36.000, 164.480],
-  ["M9", 36.000, 169.480],
-  ["M9", 36.000, 174.480],
-  ["M9", 81.000, 4.480],
-  ["M9", 81.000, 9.480],
-  ["M9", 81.000, 14.480],
-  ["M9", 81.000, 19.480],
-  ["M9", 81.000, 24.480],
-  ["M9", 71.000, 4.480],
-  ["M9", 71.000, 9.480],
-  ["M9", 71.000, 14.480],
-  ["M9", 71.000, 19.480],
-  ["M9", 71.000, 24.480],
-  ["M9", 81.000, 104.480],
-  ["M9", 81.000, 109.480],
-  ["M9", 81.000, 114.480],
-  ["M9", 81.000, 119.480],
-  ["M9", 81.000, 124.480],
-  ["M9", 71.000, 104.480],
-  ["M9", 71.000, 109.480],
-  ["M9", 71.000, 114.480],
-  ["M9", 71.000, 119.480],
-  ["M9", 71.000, 124.480],
-  ["M9", 81.000, 204.480],
-  ["M9", 81.000, 209.480],
-  ["M9", 81.000, 214.480],
-  ["M9", 81.000, 219.480],
-  ["M9", 81.000, 224.480],
-  ["M9", 71.000, 204.480],
-  ["M9", 71.000, 209.480],
-  ["M9", 71.000, 214.480],
-  ["M9", 71.000, 219.480],
-  ["M9", 71.000, 224.480],
-  ["M9", 131.000, 54.480],
-  ["M9", 131.000, 59.480],
-  ["M9", 131.000, 64.480],
-  ["M9", 131.000, 69.480],
-  ["M9", 131.000, 74.480],
-  ["M9", 121.000, 54.480],
-  ["M9", 121.000, 59.480],
-  ["M9", 121.000, 64.480],
-  ["M9", 121.000, 69.480],
-  ["M9", 121.000, 74.480],
-  ["M9", 131.000, 154.480],
-  ["M9", 131.000, 159.480],
-  ["M9", 131.000, 164.480],
-  ["M9", 131.000, 169.480],
-  ["M9", 131.000, 174.480],
-  ["M9", 121.000, 154.480],
-  ["M9", 121.000, 159.480],
-  ["M9", 121.000, 164.480],
-  ["M9", 121.000, 169.480],
-  ["M9", 121.000, 174.480],
+  ["M9", 31.000, 52.320],
+  ["M9", 31.000, 57.320],
+  ["M9", 31.000, 62.320],
+  ["M9", 31.000, 67.320],
+  ["M9", 31.000, 72.320],
+  ["M9", 21.000, 52.320],
+  ["M9", 21.000, 57.320],
+  ["M9", 21.000, 62.320],
+  ["M9", 21.000, 67.320],
+  ["M9", 21.000, 72.320],
+  ["M9", 16.000, 52.320],
+  ["M9", 16.000, 57.320],
+  ["M9", 16.000, 62.320],
+  ["M9", 16.000, 67.320],
+  ["M9", 16.000, 72.320],
+  ["M9", 26.000, 52.320],
+  ["M9", 26.000, 57.320],
+  ["M9", 26.000, 62.320],
+  ["M9", 26.000, 67.320],
+  ["M9", 26.000, 72.320],
+  ["M9", 31.000, 152.320],
+  ["M9", 31.000, 157.320],
+  ["M9", 31.000, 162.320],
+  ["M9", 31.000, 167.320],
+  ["M9", 31.000, 172.320],
+  ["M9", 21.000, 152.320],
+  ["M9", 21.000, 157.320],
+  ["M9", 21.000, 162.320],
+  ["M9", 21.000, 167.320],
+  ["M9", 21.000, 172.320],
+  ["M9", 16.000, 152.320],
+  ["M9", 16.000, 157.320],
+  ["M9", 16.000, 162.320],
+  ["M9", 16.000, 167.320],
+  ["M9", 16.000, 172.320],
+  ["M9", 26.000, 152.320],
+  ["M9", 26.000, 157.320],
+  ["M9", 26.000, 162.320],
+  ["M9", 26.000, 167.320],
+  ["M9", 26.000, 172.320],
+  ["M9", 81.000, 2.320],
+  ["M9", 81.000, 7.320],
+  ["M9", 81.000, 12.320],
+  ["M9", 81.000, 17.320],
+  ["M9", 81.000, 22.320],
+  ["M9", 71.000, 2.320],
+  ["M9", 71.000, 7.320],
+  ["M9", 71.000, 12.320],
+  ["M9", 71.000, 17.320],
+  ["M9", 71.000, 22.320],
+  ["M9", 66.000, 2.320],
+  ["M9", 66.000, 7.320],
+  ["M9", 66.000, 12.320],
+  ["M9", 66.000, 17.320],
+  ["M9", 66.000, 22.320],
+  ["M9", 81.000, 102.320],
+  ["M9", 81.000, 107.320],
+  ["M9", 81.000, 112.320],
+  ["M9", 81.000, 117.320],
+  ["M9", 81.000, 122.320],
+  ["M9", 71.000, 102.320],
+  ["M9", 71.000, 107.320],
+  ["M9", 71.000, 112.320],
+  ["M9", 71.000, 117.320],
+  ["M9", 71.000, 122.320],
+  ["M9", 66.000, 102.320],
+  ["M9", 66.000, 107.320],
+  ["M9", 66.000, 112.320],
+  ["M9", 66.000, 117.320],
+  ["M9", 66.000, 122.320],
+  ["M9", 81.000, 202.320],
+  ["M9", 81.000, 207.320],
+  ["M9", 81.000, 212.320],
+  ["M9", 81.000, 217.320],
+  ["M9", 81.000, 222.320],
+  ["M9", 71.000, 202.320],
+  ["M9", 71.000, 207.320],
+  ["M9", 71.000, 212.320],
+  ["M9", 71.000, 217.320],
+  ["M9", 71.000, 222.320],
+  ["M9", 66.000, 202.320],
+  ["M9", 66.000, 207.320],
+  ["M9", 66.000, 212.320],
+  ["M9", 66.000, 217.320],
+  ["M9", 66.000, 222.320],
+  ["M9", 131.000, 52.320],
+  ["M9", 131.000, 57.320],
+  ["M9", 131.000, 62.320],
+  ["M9", 131.000, 67.320],
+  ["M9", 131.000, 72.320],
+  ["M9", 121.000, 52.320],
+  ["M9", 121.000, 57.320],
+  ["M9", 121.000, 62.320],
+  ["M9", 121.000, 67.320],
+  ["M9", 121.000, 72.320],
+  ["M9", 131.000, 152.320],
+  ["M9", 131.000, 157.320],
+  ["M9", 131.000, 162.320],
+  ["M9", 131.000, 167.320],
+  ["M9", 131.000, 172.320],
+  ["M9", 121.000, 152.320],
+  ["M9", 121.000, 157.320],
+  ["M9", 121.000, 162.320],
+  ["M9", 121.000, 167.320],
+  ["M9", 121.000, 172.320],
 ]
 VSS = [
-  ["M9", 33.500, 4.480],
-  ["M9", 33.500, 9.480],
-  ["M9", 33.500, 14.480],
-  ["M9", 33.500, 19.480],
-  ["M9", 33.500, 24.480],
-  ["M9", 23.500, 4.480],
-  ["M9", 23.500, 9.480],
-  ["M9", 23.500, 14.480],
-  ["M9", 23.500, 19.480],
-  ["M9", 23.500, 24.480],
-  ["M9", 18.500, 4.480],
-  ["M9", 18.500, 9.480],
-  ["M9", 18.500, 14.480],
-  ["M9", 18.500, 19.480],
-  ["M9", 18.500, 24.480],
-  ["M9", 28.500, 4.480],
-  ["M9", 28.500, 9.480],
-  ["M9", 28.500, 14.480],
-  ["M9", 28.500, 19.480],
-  ["M9", 28.500, 24.480],
-  ["M9", 33.500, 104.480],
-  ["M9", 33.500, 109.480],
-  ["M9", 33.500, 114.480],
-  ["M9", 33.500, 119.480],
-  ["M9", 33.500, 124.480],
-  ["M9", 23.500, 104.480],
-  ["M9", 23.500, 109.480],
-  ["M9", 23.500, 114.480],
-  ["M9", 23.500, 119.480],
-  ["M9", 23.500, 124.480],
-  ["M9", 18.500, 104.480],
-  ["M9", 18.500, 109.480],
-  ["M9", 18.500, 114.480],
-  ["M9", 18.500, 119.480],
-  ["M9", 18.500, 124.480],
-  ["M9", 28.500, 104.480],
-  ["M9", 28.500, 109.480],
-  ["M9", 28.500, 114.480],
-  ["M9", 28.500, 119.480],
-  ["M9", 28.500, 124.480],
-  ["M9", 33.500, 204.480],
-  ["M9", 33.500, 209.480],
-  ["M9", 33.500, 214.480],
-  ["M9", 33.500, 219.480],
-  ["M9", 33.500, 224.480],
-  ["M9", 23.500, 204.480],
-  ["M9", 23.500, 209.480],
-  ["M9", 23.500, 214.480],
-  ["M9", 23.500, 219.480],
-  ["M9", 23.500, 224.480],
-  ["M9", 18.500, 204.480],
-  ["M9", 18.500, 209.480],
-  ["M9", 18.500, 214.480],
-  ["M9", 18.500, 219.480],
-  ["M9", 18.500, 224.480],
-  ["M9", 28.500, 204.480],
-  ["M9", 28.500, 209.480],
-  ["M9", 28.500, 214.480],
-  ["M9", 28.500, 219.480],
-  ["M9", 28.500, 224.480],
-  ["M9", 83.500, 54.480],
-  ["M9", 83.500, 59.480],
-  ["M9", 83.500, 64.480],
-  ["M9", 83.500, 69.480],
-  ["M9", 83.500, 74.480],
-  ["M9", 73.500, 54.480],
-  ["M9", 73.500, 59.480],
-  ["M9", 73.500, 64.480],
-  ["M9", 73.500, 69.480],
-  ["M9", 73.500, 74.480],
-  ["M9", 68.500, 54.480],
-  ["M9", 68.500, 59.480],
-  ["M9", 68.500, 64.480],
-  ["M9", 68.500, 69.480],
-  ["M9", 68.500, 74.480],
-  ["M9", 83.500, 154.480],
-  ["M9", 83.500, 159.480],
-  ["M9", 83.500, 164.480],
-  ["M9", 83.500, 169.480],
-  ["M9", 83.500, 174.480],
-  ["M9", 73.500, 154.480],
-  ["M9", 73.500, 159.480],
-  ["M9", 73.500, 164.480],
-  ["M9", 73.500, 169.480],
-  ["M9", 73.500, 174.480],
-  ["M9", 68.500, 154.480],
-  ["M9", 68.500, 159.480],
-  ["M9", 68.500, 164.480],
-  ["M9", 68.500, 169.480],
-  ["M9", 68.500, 174.480],
-  ["M9", 133.500, 4.480],
-  ["M9", 133.500, 9.480],
-  ["M9", 133.500, 14.480],
-  ["M9", 133.500, 19.480],
-  ["M9", 133.500, 24.480],
-  ["M9", 123.500, 4.480],
-  ["M9", 123.500, 9.480],
-  ["M9", 123.500, 14.480],
-  ["M9", 123.500, 19.480],
-  ["M9", 123.500, 24.480],
-  ["M9", 133.500, 104.480],
-  ["M9", 133.500, 109.480],
-  ["M9", 133.500, 114.480],
-  ["M9", 133.500, 119.480],
-  ["M9", 133.500, 124.480],
-  ["M9", 123.500, 104.480],
-  ["M9", 123.500, 109.480],
-  ["M9", 123.500, 114.480],
-  ["M9", 123.500, 119.480],
-  ["M9", 123.500, 124.480],
-  ["M9", 133.500, 204.480],
-  ["M9", 133.500, 209.480],
-  ["M9", 133.500, 214.480],
-  ["M9", 133.500, 219.480],
-  ["M9", 133.500, 224.480],
-  ["M9", 123.500, 204.480],
-  ["M9", 123.500, 209.480],
-  ["M9", 123.500, 214.480],
-  ["M9", 123.500, 219.480],
-  ["M9", 123.500, 224.480],
+  ["M9", 33.500, 2.320],
+  ["M9", 33.500, 7.320],
+  ["M9", 33.500, 12.320],
+  ["M9", 33.500, 17.320],
+  ["M9", 33.500, 22.320],
+  ["M9", 23.500, 2.320],
+  ["M9", 23.500, 7.320],
+  ["M9", 23.500, 12.320],
+  ["M9", 23.500, 17.320],
+  ["M9", 23.500, 22.320],
+  ["M9", 18.500, 2.320],
+  ["M9", 18.500, 7.320],
+  ["M9", 18.500, 12.320],
+  ["M9", 18.500, 17.320],
+  ["M9", 18.500, 22.320],
+  ["M9", 28.500, 2.320],
+  ["M9", 28.500, 7.320],
+  ["M9", 28.500, 12.320],
+  ["M9", 28.500, 17.320],
+  ["M9", 28.500, 22.320],
+  ["M9", 33.500, 102.320],
+  ["M9", 33.500, 107.320],
+  ["M9", 33.500, 112.320],
+  ["M9", 33.500, 117.320],
+  ["M9", 33.500, 122.320],
+  ["M9", 23.500, 102.320],
+  ["M9", 23.500, 107.320],
+  ["M9", 23.500, 112.320],
+  ["M9", 23.500, 117.320],
+  ["M9", 23.500, 122.320],
+  ["M9", 18.500, 102.320],
+  ["M9", 18.500, 107.320],
+  ["M9", 18.500, 112.320],
+  ["M9", 18.500, 117.320],
+  ["M9", 18.500, 122.320],
+  ["M9", 28.500, 102.320],
+  ["M9", 28.500, 107.320],
+  ["M9", 28.500, 112.320],
+  ["M9", 28.500, 117.320],
+  ["M9", 28.500, 122.320],
+  ["M9", 33.500, 202.320],
+  ["M9", 33.500, 207.320],
+  ["M9", 33.500, 212.320],
+  ["M9", 33.500, 217.320],
+  ["M9", 33.500, 222.320],
+  ["M9", 23.500, 202.320],
+  ["M9", 23.500, 207.320],
+  ["M9", 23.500, 212.320],
+  ["M9", 23.500, 217.320],
+  ["M9", 23.500, 222.320],
+  ["M9", 18.500, 202.320],
+  ["M9", 18.500, 207.320],
+  ["M9", 18.500, 212.320],
+  ["M9", 18.500, 217.320],
+  ["M9", 18.500, 222.320],
+  ["M9", 28.500, 202.320],
+  ["M9", 28.500, 207.320],
+  ["M9", 28.500, 212.320],
+  ["M9", 28.500, 217.320],
+  ["M9", 28.500, 222.320],
+  ["M9", 83.500, 52.320],
+  ["M9", 83.500, 57.320],
+  ["M9", 83.500, 62.320],
+  ["M9", 83.500, 67.320],
+  ["M9", 83.500, 72.320],
+  ["M9", 73.500, 52.320],
+  ["M9", 73.500, 57.320],
+  ["M9", 73.500, 62.320],
+  ["M9", 73.500, 67.320],
+  ["M9", 73.500, 72.320],
+  ["M9", 68.500, 52.320],
+  ["M9", 68.500, 57.320],
+  ["M9", 68.500, 62.320],
+  ["M9", 68.500, 67.320],
+  ["M9", 68.500, 72.320],
+  ["M9", 83.500, 152.320],
+  ["M9", 83.500, 157.320],
+  ["M9", 83.500, 162.320],
+  ["M9", 83.500, 167.320],
+  ["M9", 83.500, 172.320],
+  ["M9", 73.500, 152.320],
+  ["M9", 73.500, 157.320],
+  ["M9", 73.500, 162.320],
+  ["M9", 73.500, 167.320],
+  ["M9", 73.500, 172.320],
+  ["M9", 68.500, 152.320],
+  ["M9", 68.500, 157.320],
+  ["M9", 68.500, 162.320],
+  ["M9", 68.500, 167.320],
+  ["M9", 68.500, 172.320],
+  ["M9", 133.500, 2.320],
+  ["M9", 133.500, 7.320],
+  ["M9", 133.500, 12.320],
+  ["M9", 133.500, 17.320],
+  ["M9", 133.500, 22.320],
+  ["M9", 123.500, 2.320],
+  ["M9", 123.500, 7.320],
+  ["M9", 123.500, 12.320],
+  ["M9", 123.500, 17.320],
+  ["M9", 123.500, 22.320],
+  ["M9", 133.500, 102.320],
+  ["M9", 133.500, 107.320],
+  ["M9", 133.500, 112.320],
+  ["M9", 133.500, 117.320],
+  ["M9", 133.500, 122.320],
+  ["M9", 123.500, 102.320],
+  ["M9", 123.500, 107.320],
+  ["M9", 123.500, 112.320],
+  ["M9", 123.500, 117.320],
+  ["M9", 123.500, 122.320],
+  ["M9", 133.500, 202.320],
+  ["M9", 133.500, 207.320],
+  ["M9", 133.500, 212.320],
+  ["M9", 133.500, 217.320],
+  ["M9", 133.500, 222.320],
+  ["M9", 123.500, 202.320],
+  ["M9", 123.500, 207.320],
+  ["M9", 123.500, 212.320],
+  ["M9", 123.500, 217.320],
+  ["M9", 123.500, 222.320],
 ]

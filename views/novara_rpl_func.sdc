@@ -24,8 +24,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
-set core [list -clock core_clk -reference_pin [get_pins {u_matrix.g_group[0].row_q[416]$_SDFF_PP0_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_flit[46]$_SDFF_PP0_/CLK}]]
+set core [list -clock core_clk -reference_pin [get_pins {u_reissue.g_lane[1].output_payload[66]$_DFF_P_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_flit[31]$_SDFF_PP0_/CLK}]]
 
 # issue queue, wake
 set wake [get_ports iq_wake_*]
