@@ -135,7 +135,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 HANDOFF_DIR := views
 HANDOFF_NAMES := novara_rpl.lef $(foreach corner,$(VIEW_CORNERS),novara_rpl_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),novara_rpl_$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),novara_rpl_$(mode).sdc) novara_rpl_spares.txt
 VIEW_FILES := $(VIEWS_DIR)/novara_rpl.gds $(VIEWS_DIR)/novara_rpl.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/novara_rpl_$(corner).spef) $(addprefix $(VIEWS_DIR)/,$(HANDOFF_NAMES))
 
@@ -178,6 +178,11 @@ $(VIEWS_DIR)/novara_rpl.v: $(ROUTE_DIR)/novara_rpl.def
 views: $(VIEW_FILES)
 
 # The LEF, Liberty and SDC views are committed, and sign-off compares them with a fresh build.
+# spare cells by instance, master and place, for metal-only changes at the top
+$(VIEWS_DIR)/novara_rpl_spares.txt: $(FLOORPLAN_DIR)/novara_rpl_pdn.odb
+	mkdir -p $(VIEWS_DIR)
+	{ echo "# spare cells of the floorplan, written by make views"; cat $(FLOORPLAN_DIR)/spare_cells.txt; } > $@
+
 handoff: views
 	mkdir -p $(HANDOFF_DIR)
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_NAMES)) $(HANDOFF_DIR)/

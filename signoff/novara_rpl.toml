@@ -84,6 +84,10 @@ committed = "views/novara_rpl_func.sdc"
 built = "build/views/novara_rpl_shift.sdc"
 committed = "views/novara_rpl_shift.sdc"
 
+[[rebuilt]]
+built = "build/views/novara_rpl_spares.txt"
+committed = "views/novara_rpl_spares.txt"
+
 # the release's own bar on the outline, below the specification's 34,953 um2
 [[goal]]
 figure = "die_area_um2"
