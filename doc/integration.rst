@@ -3,8 +3,8 @@ Novara-RPL integration notes
 
 Novara-RPL is hardened once and placed in each core beside the issue queue.
 Its west edge faces the issue queue, its south edge the data cache and its
-north edge the register ring. The outline is 152.658 by 228.960 um, with the
-west edge 1.5 times the north edge, and is fixed at RTL freeze. Signals
+north edge the register ring. The outline is 149.796 by 224.64 um, with the
+west edge 1.4996 times the north edge, and is fixed at RTL freeze. Signals
 inside the block use M1 to M7, and M8 and M9 carry only its power straps.
 The chip routes no signal over the block.
 
@@ -12,10 +12,12 @@ Behaviour at the ports is defined by the Novara-RPL interface specification.
 These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
-Figures come from the final layout, which the flow of commit bd89029
-routes from the RTL of commit 0f34e8a (DEF sha256 3aa847ec), released as
-release 1.0 at commit f2ad02e and unchanged in release 1.0.1 at commit
-1dcea7f, and are renewed by the make target or report named with each.
+Figures come from the layout of release 1.1, which the flow of commit
+cb0b932 routes in the outline above (DEF sha256 5007adb5), and are renewed
+by the make target or report named with each. Release 1.1 is not yet
+signed off. Releases 1.0 (commit f2ad02e) and 1.0.1 (commit 1dcea7f) have
+the outline of 152.658 by 228.960 um and keep their own notes at those
+commits.
 
 Pins
 ----
@@ -36,18 +38,18 @@ edge, layer, bit count and span along the edge from the routed DEF.
    * - west
      - ``iq_payload_data``, ``iq_reissue_payload``
      - M4, M6
-     - 0.6 to 228.4 um
+     - 0.6 to 224.1 um
    * - west
      - ``iq_wake_vector``, ``iq_entry_thread``, ``iq_cancel_vector``,
        ``iq_payload_valid``, ``iq_payload_index``, ``iq_reissue_valid``,
        ``iq_reissue_thread``, ``iq_reissue_ready``, ``iq_reissue_retry``
      - M4, M6
-     - 39.8 to 189.3 um
+     - 39.8 to 185.4 um
    * - west
      - ``clk``, ``iq_wake_valid``, ``iq_wake_index``, ``iq_wake_load``,
        ``iq_load_grant``, ``iq_pick_valid``, ``iq_pick_index``
      - M4, M6
-     - 108.3 to 120.9 um (``clk`` at 114.54 um, M4)
+     - 106.4 to 118.3 um (``clk`` at 112.38 um, M4)
    * - north
      - ``rst_n``, ``ring_rst_n``, ``ring_clk``
      - M5
@@ -56,16 +58,16 @@ edge, layer, bit count and span along the edge from the routed DEF.
      - ``ring_in_valid``, ``ring_in_flit``, ``ring_out_valid``,
        ``ring_out_flit``
      - M5, M7
-     - 2.3 to 37.2 um
+     - 2.2 to 35.5 um
    * - north
      - ``scan_en``, ``scan_in``, ``scan_out``
      - M5, M7
-     - 37.5 to 49.7 um
+     - 35.9 to 46.8 um
    * - south
      - ``dc_resp_valid``, ``dc_resp_hit``, ``dc_resp_fill_id``,
        ``dc_fill_valid``, ``dc_fill_id``
      - M5, M7
-     - 1.6 to 48.4 um
+     - 1.6 to 46.2 um
 
 ``iq_reissue_retry[1:0]`` sits on M6 beside ``iq_reissue_ready``. The supply pins are ``VDD`` and ``VSS``, with their
 straps on M9 (1.4 um wide, 10 um apart) as the contacts for the bumps
@@ -77,7 +79,11 @@ Port budgets
 Each budget is the part of the cycle taken outside the block. It is counted
 from the mean arrival of the clock at the block's registers. The neighbour's
 registers must therefore be clocked at that mean arrival, which follows the
-clock at ``clk`` by the block's insertion. Minimum delays are 0. Each input
+clock at ``clk`` by the block's insertion. Minimum delays are 0, so the
+block meets hold even when an input changes at that mean arrival itself. A
+neighbour whose launching registers hang on the core's tree no earlier than
+15 ps before the mean arrival, with at least 25 ps of clock-to-output delay
+at FF, holds its data 10 ps longer, which the block does not count on. Each input
 is assumed to be driven by ``BUFx4_ASAP7_75t_R``, and each output drives
 5 fF. The last column is what remains of the period inside the block.
 
@@ -364,6 +370,25 @@ output, so the data invert at each flop along a chain. Chain lengths are
 recorded at stitching and delivered with the netlist. ``make scan-sim``
 flushes every chain on the final netlist.
 
+Spare cells
+-----------
+
+The block holds 118 spare groups for metal-only changes, 117.0 um2 or 1% of
+its standard cells at the floorplan. Each group stands in one row and holds
+a ``TIEHIx1``, ``TIELOx1``, ``NAND2x1``, ``NOR2x1``, ``INVx2``, ``BUFx2``,
+``AOI21x1``, ``OAI21x1`` and ``SDFHx1`` of the R flavour, named
+``spare_<n>_<cell>``. The NAND and AOI inputs are tied to the group's
+``TIEHI`` and every other input, the flop's clock, scan enable and scan input
+included, to its ``TIELO``. The outputs are open. A change must cut a spare
+input from its tie before it uses it, and a spare flop clocked by ``clk``
+must be stitched into a chain or listed as unscanned.
+
+The groups lie in 15 rows from 11.9 to 212.8 um up, about 14.3 um apart, and
+in columns about 14 um apart from 11.5 to 141.1 um from the west edge, moved
+aside where a macro pair, its channel or an M5 strap stands.
+``views/novara_rpl_spares.txt`` lists every spare cell with its master, place
+and orientation.
+
 Power and bumps
 ---------------
 
@@ -418,7 +443,7 @@ phases, because only the VDD phase is signed off.
 Sign-off treats each bump as an ideal source. The drop in the bumps and the
 package adds to the block's drop and is not part of its budget.
 
-On the die of 152.658 by 228.960 um the array lands 7 VDD and 8 VSS bumps
+On the die of 149.796 by 224.64 um the array lands 7 VDD and 8 VSS bumps
 (``signoff/power_sources.toml``, written by the flow from the DEF). Power at
 the virus workload is 40.08 mW at SS, of which 22.86 mW are the stated SRAM
 figures and 3.45 mW the clock trees (sign-off report), and the drop at that
