@@ -642,9 +642,9 @@ and in figures.
        the south macro row, about 215 um away, while the SRAM read path was
        sized for at most 100 um of wire.
      - moderate
-     - The read path is derived again for about 250 um of wire, and the
-       slack into the lane registers is reported at placement and on the
-       final layout.
+     - The read path is derived again for about 250 um of wire. At the
+       detailed placement of release 1.1 the lane registers keep 157.9 and
+       151.8 ps of setup slack at SS.
      - ``make report-reissue``, sign-off slack
      - covered by a run
    * - A-2
@@ -654,8 +654,8 @@ and in figures.
        at 48%.
      - moderate
      - The paragraph is removed. Release 1.1 places the picker without a
-       region, and the placement description is marked as that of 1.0.1
-       until the final layout of 1.1 is drawn.
+       region, inside the west part of the matrix, and the placement
+       description is that of the release 1.1 layout.
      - plan text
      - closed by design
    * - A-3

@@ -401,9 +401,10 @@ the wire from the macro pins to the reissue lane registers at the west edge,
 the lane's four-way selection and setup. Each lane is fenced beside its own
 pins (see `Reissue lanes`_), so a lane reads the far macro row across the
 die: lane 0 at the north end takes thread 1's payloads from pins about 22 um
-up and 60 um from the west edge, which is about 250 um of wire. At about
-1.2 ps per micron of buffered M5 to M7 wire at SS (estimate) that takes
-about 300 ps, and leaves about 500 ps for the selection and setup.
+up and 60 um from the west edge, which is about 250 um of wire. At the
+detailed placement of release 1.1 the paths into the lane registers keep
+157.9 ps (lane 0) and 151.8 ps (lane 1) of setup slack at SS
+(``make report-reissue``).
 The walk also feeds the link record back through the next-address
 multiplexer to the address pins of the same bank, whose setup is 50 ps
 (55 ps derated). These figures are estimates and are measured at placement.
@@ -928,31 +929,20 @@ name, and the unnamed logic takes the unit that most of its neighbours on
 shared nets belong to, so unit boundaries are approximate. Pins are drawn
 outside the edge, one lane per interface.
 
-The description below is of the final layout of release 1.0.1. The wake and
-cancel pins fill the west edge from about 43 to 186 um, and the matrix lies
-straight east of them, from the west edge to about 125 um and
-from about 45 to 205 um up. The cancel picker sits north-west of the
-matrix, about 15 to 50 um from the west edge and 185 to 218 um up, below
-the ring node and west of thread 0's payload macros, which begin at 50 um.
-The rest of its cells are spread through the north part of the matrix. Its
-picks reach thread 0's SRAM row directly and thread 1's row across the
-matrix. The list control and most of the four list banks stand in a column
-along the east edge, from about 120 um to the edge and from 25 to 170 um
-up, between the two rows of link macros. Banks 0 and 1 of thread 0 take the
-north half of the column next to their link macros, and banks 2 and 3 of
-thread 1 the south half. About a fifth of banks 2 and 3 sit apart in the
-south-west corner, within 50 um of the west edge and 35 um of the south
-edge, and about a quarter of bank 1 sits beside the slot tracker, 100 to
-125 um from the west edge and 45 to 65 um up.
-
-Reissue data leave the macros westward. The reissue path sits in the south,
-40 to 90 um from the west edge and 15 to 50 um up, over thread 1's even
-payload macros. The reissue pins of lane 1 (1 to 40 um up the west edge) lie
-40 um west of it, with banks 2 and 3 between them, and the outputs of lane
-0 cross the die to the north end of the west edge (190 to 228 um). The slot
-tracker lies at the south-east of the matrix, 80 to 110 um from the west
-edge and 35 to 65 um up, east of the reissue path. The ``dc_`` pins take the
-south edge from 2 to 48 um, about 30 um west of it.
+The wake and cancel pins fill the west edge from about 43 to 182 um, and the
+matrix lies east of them, from about 10 to 130 um from the west edge and
+from about 30 to 180 um up. The cancel picker sits inside the west part of
+the matrix, about 20 to 45 um from the west edge and 95 to 125 um up,
+beside the wake index and pick pins at 106 to 118 um. The four list banks
+stand in a band under thread 0's macro row (60 to 125 um from the west edge,
+180 to 205 um up) and in a column along the east edge from about 110 to 175
+um up. The list manager's park payload registers sit at both ends of the
+west edge, beside the payload pins of their lanes, and the reissue lanes in
+their fences at the edge, lane 0 from about 185 to 224 um up and lane 1
+from 0 to 40 um. The slot tracker lies south of the matrix, 25 to 60 um
+from the west edge and 25 to 35 um up, next to the ``dc_`` pins at 1.6 to
+46 um along the south edge, and the ring node and BIST control sit at the
+west end of the north edge.
 
 Pins
 ~~~~
