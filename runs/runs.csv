@@ -28,7 +28,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23-release-signoff,09cef2a,signoff,50.1,0,15.5,,0,14489
 2026-12-24-release,f2ad02e,signoff,50.1,0,15.5,,0,14489
 2026-12-24-release-1.0.1,1dcea7f,signoff,50.1,0,15.5,,0,14489
-2026-12-24-layout-1.1-taps,8bd4f22-dirty,cts,47.5,0,15.0,,,
+2026-12-24-layout-1.1-taps,1973b2d-dirty,cts,47.5,0,15.0,,,
 2026-12-24-layout-1.1-sram-tree,360ea3d,final,39.9,0,14.2,367,0,
 2026-12-24-layout-1.1-frozen,de9bf09,final,47.1,0,13.9,323,0,
 2026-12-24-layout-1.1-tree-repair,cb0b932,final,40.7,0,13.6,323,0,13808
