@@ -466,18 +466,20 @@ own delays). Power counts each ``fakeram7_128x64`` as 2.0 mW and each
      - SS
      - FF
    * - macro read data to a register
-     - 83.1 ps
-     - 391.0 ps
+     - 66.1 ps
+     - 425.5 ps
    * - register to a macro input, setup
-     - 83.1 ps
-     - 427.8 ps
+     - 58.8 ps
+     - 433.0 ps
    * - register to a macro input, hold
-     - 116.2 ps
-     - 30.8 ps
+     - 112.3 ps
+     - 29.5 ps
 
-The read path is the margin that matters. Its 83.1 ps at SS cover a macro
-clock-to-output of up to about 323 ps, 48% over the typical 218 ps, since
-the derated figure of 240 ps already holds 22 ps of it. A slow macro moves
+The read path is the margin that matters. Its 66.1 ps at SS cover a macro
+clock-to-output of up to about 306 ps, 40% over the typical 218 ps, since
+the derated figure of 240 ps already holds 22 ps of it. The reissue lanes
+read the far macro row across the die, which is why the margin is smaller
+than the 83.1 ps of release 1.0.1. A slow macro moves
 only paths inside the block, so the ports and the Liberty views are not
 affected. If real SRAM views are slower than that, the block must be timed
 again before the top can rely on its views. The IR drop rests on the stated
@@ -531,7 +533,8 @@ It leaves out:
 - any derate on the clock-to-output arcs. The top must set its cell-delay
   derate of 5% early and late, which then applies to those arcs alone, since
   cell-delay derates do not touch check arcs. ``make view-check`` finds the
-  model within 0.8 ps of the flat block that way, and 5% optimistic on
+  model within 1.1 ps of the flat block that way, and optimistic by more
+  than 0.5 ps on one arc of 300 (``scan_out[7]`` at SS, 0.6 ps), and 5% optimistic on
   every output without it (Novara-RPL run record, Liberty model against the
   routed block);
 - the drivers of the inputs and the loads of the outputs, which come from
