@@ -477,9 +477,8 @@ own delays). Power counts each ``fakeram7_128x64`` as 2.0 mW and each
 
 The read path is the margin that matters. Its 66.1 ps at SS cover a macro
 clock-to-output of up to about 306 ps, 40% over the typical 218 ps, since
-the derated figure of 240 ps already holds 22 ps of it. The reissue lanes
-read the far macro row across the die, which is why the margin is smaller
-than the 83.1 ps of release 1.0.1. A slow macro moves
+the derated figure of 240 ps already holds 22 ps of it. Release 1.0.1 had
+83.1 ps on this path. A slow macro moves
 only paths inside the block, so the ports and the Liberty views are not
 affected. If real SRAM views are slower than that, the block must be timed
 again before the top can rely on its views. The IR drop rests on the stated
