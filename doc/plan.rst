@@ -1106,6 +1106,14 @@ and 51.3 ps with the SRAM clock pins at SS. On the same placement the
 builder gives 16.0 ps over all sinks after the tree, against 32.7 ps with
 the taps (placement parasitics).
 
+Routing the leaves widens the skew by about 20 ps, which a tighter bound on
+the tree builder did not prevent (12.2 ps at a bound of 20 ps, 32.6 ps after
+routing). After detailed routing the router's own tree repair therefore
+evens the routed tree out to a bound of 25 ps, rerouting and extracting each
+round. The final layout of release 1.1 reaches 26.8 ps over every sink at
+SS (registers 338.3 to 363.4 ps, SRAM clock pins 347.0 to 365.1 ps) and
+23.5 ps at FF, with 365.1 ps of insertion at SS.
+
 ``report_clock_skew -setup`` printed 234.2 ps at SS on the final layout of
 release 1.0.1. That figure pairs a launching register,
 ``u_matrix.g_group[6].age_q[30]`` with its clock at 362.3 ps, with the clock
