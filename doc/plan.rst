@@ -738,6 +738,52 @@ synthesis of ``make synth`` that the layout starts from.
      - 753 (flat)
      -
 
+The unit synthesis of the merged RTL (``make synth-units`` on commit
+de9bf09) shows where the recoveries landed. Module borders keep logic
+apart there, so the matrix reads larger than in release 1.0.1 while the flat
+netlist is smaller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - 1.0.1 (um2)
+     - 1.1 (um2)
+     - change
+   * - matrix
+     - 6,305
+     - 6,440
+     - +135
+   * - cancel picker
+     - 2,538
+     - 1,918
+     - -621
+   * - list banks (four)
+     - 1,752
+     - 1,594
+     - -158
+   * - list walkers (two)
+     - 439
+     - 380
+     - -59
+   * - list manager
+     - 244
+     - 300
+     - +56
+   * - reissue path
+     - 411
+     - 408
+     - -3
+   * - slot tracker
+     - 216
+     - 218
+     - +3
+   * - all, the SRAMs' 4,128 um2 included
+     - 16,260
+     - 15,649
+     - -611
+
 The picker's function after both changes was proved equal to that of
 release 1.0.1 by equivalence of the new RTL against a synthesis of the old
 one, with the registers free (``make equivalence-release``).
