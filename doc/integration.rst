@@ -208,52 +208,50 @@ registers, from the clock pin, on the extracted layout without derates.
      - source
    * - ``core_clk``
      - SS
-     - 318.9 to 370.3 ps
-     - 339.2 ps
-     - 51.3 ps
+     - 338.3 to 365.1 ps
+     - 339.4 ps
+     - 26.8 ps
      - ``make check-skew``
    * - ``core_clk``
      - TT
      -
-     - 238.0 ps
+     - 237.0 ps
      -
      - sign-off
    * - ``core_clk``
      - FF
-     - 173.9 to 203.0 ps
-     - 181.2 ps
-     - 29.1 ps
+     - 173.2 to 196.6 ps
+     - 179.0 ps
+     - 23.5 ps
      - ``make check-skew``
    * - ``ring_clk``
      - SS
-     - 126.7 to 131.4 ps
-     - 124.4 ps
-     - 4.7 ps
+     - 131.3 to 133.9 ps
+     - 127.7 ps
+     - 2.6 ps
      - ``make check-skew``
    * - ``ring_clk``
      - TT
      -
-     - 86.1 ps
+     - 87.4 ps
      -
      - sign-off
    * - ``ring_clk``
      - FF
-     - 65.9 to 68.2 ps
-     - 64.7 ps
-     - 2.3 ps
+     - 66.2 to 68.1 ps
+     - 65.1 ps
+     - 1.9 ps
      - ``make check-skew``
 
-At SS the registers of ``core_clk`` spread over 35.5 ps (334.8 to 370.3 ps)
-and the SRAM clock pins widen the range to 51.3 ps, against an aim of about
-30 ps. The SRAM pins lie 15 to 30 ps from the registers' mean, which the
-paths into and out of the macros absorb (section SRAM timing and power).
+The SRAM clock pins are sinks of the register tree like the flops, and at
+SS they lie from 347.0 to 365.1 ps, within the 30 ps aim over every sink.
 
 The mean is the figure ``clock_arrival_CLOCK_func_CORNER_ns`` of the
 sign-off report, taken over the flops alone with the derates of sign-off,
 so it need not fall inside the range of the skew check. The port budgets
 count from it, so the neighbour's registers must be clocked that much after
 the block's clock pin. Sign-off holds the registers on port paths close to the
-mean at every corner (port skew 18.1 ps).
+mean at every corner (port skew 16.7 ps).
 
 Resets
 ------
