@@ -419,20 +419,20 @@ with the phase.
      - 1.25 times
    * - VDD (signed off)
      - VDD
-     - 1.71
-     - 2.14
+     - 1.82
+     - 2.28
    * - VDD (signed off)
      - VSS
-     - 1.41
-     - 1.76
+     - 1.33
+     - 1.66
    * - VSS
      - VDD
-     - 1.45
-     - 1.81
+     - 1.43
+     - 1.78
    * - VSS
      - VSS
-     - 1.73
-     - 2.16
+     - 1.58
+     - 1.97
 
 A pitch that is an odd multiple of 50 um would therefore hold the IR limit.
 The rule of 100 um stands until the sign-off configuration covers both
@@ -443,9 +443,9 @@ package adds to the block's drop and is not part of its budget.
 
 On the die of 149.796 by 224.64 um the array lands 7 VDD and 8 VSS bumps
 (``signoff/power_sources.toml``, written by the flow from the DEF). Power at
-the virus workload is 40.08 mW at SS, of which 22.86 mW are the stated SRAM
-figures and 3.45 mW the clock trees (sign-off report), and the drop at that
-power is 1.71% of the supply on VDD and 1.41% on VSS.
+the virus workload is 38.97 mW at SS, of which 22.99 mW are the stated SRAM
+figures and 2.91 mW the clock trees (sign-off report), and the drop at that
+power is 1.82% of the supply on VDD and 1.33% on VSS.
 
 SRAM timing and power
 ---------------------
