@@ -83,5 +83,16 @@ by 1.1 mW with the smaller logic. The SRAMs still draw their stated 22.4 mW
 (23.0 mW with the clock pins' share), so the drop per rail moved little on
 the smaller die.
 
+``make ir-phase`` then solved the other bump phase, VSS at the centre, on
+the same layout and power (20:00 UTC)::
+
+    PASS VDD: 8.99 mV at virus power, 11.24 mV (1.78%) at 1.25 times, limit 18.9 mV (3%)
+    PASS VSS: 9.95 mV at virus power, 12.44 mV (1.97%) at 1.25 times, limit 18.9 mV (3%)
+
+``make view-check`` on the views of this layout found one arc of 300
+optimistic by more than 0.5 ps (``scan_out[7]`` maximum output delay at SS,
+0.6 ps), which stands on the pending list, and ``make sram-slack`` gave
+66.1 ps for the SRAM read path at SS.
+
 Not run here: the release run from a clean checkout, and the comparison of
 the GDS and views with a second build.
