@@ -8,6 +8,7 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/checks.mk
 include model/model.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG = signoff/novara_rpl.toml
 SIGNOFF_JOBS ?= 8

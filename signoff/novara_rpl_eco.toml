@@ -1,0 +1,58 @@
+include = ["signoff/novara_rpl.limits.toml", "signoff/power_sources.toml"]
+design = "eco/design.json"
+patience = 6
+
+[vars]
+layout = "build/eco/route"
+netlist = "build/eco/synth"
+
+[files]
+synth = "$netlist/novara_rpl.v"
+def = "$layout/novara_rpl.def"
+gds = "$layout/novara_rpl.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit ships one typical view of each SRAM, read here without its power groups so that only the stated macro power counts
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+lib = { typical = "build/synth/views/fakeram7_128x64.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+lib = { typical = "build/synth/views/fakeram7_256x32.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into 16 chains after placement, and the RTL ties scan_out low until then"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "both reset pins are asynchronous, and each enters its own domain only through a two-flop reset synchronizer (u_core_reset, u_ring_reset)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.start_request*", "u_ring_node.status_ack*"]
+reason = "ring to core handshake bits, each through a two-flop rpl_sync on the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_core.start_ack*", "u_ring_core.status_request*"]
+reason = "core to ring handshake bits, each through a two-flop rpl_sync on the ring clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core.status_word*"]
+reason = "the core holds the status word while its request is up, and the ring node loads it only under the synchronized request"
+
