@@ -18,3 +18,93 @@ eco-synth: eco-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
 
 .PHONY: eco-src eco-synth
+
+# the change on release 1.1's routed database: spare cells joined, touched nets routed again, nothing moved
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_ORFS = $(BACKEND_ORFS) WORK_HOME=$(abspath $(ECO_ROUTE_DIR))/orfs BACKEND_DIR=$(abspath $(ECO_ROUTE_DIR))
+ECO_RESULTS = $(ECO_ROUTE_DIR)/orfs/results/asap7/novara_rpl/base
+
+$(ECO_ROUTE_DIR)/novara_rpl.def: $(ROUTE_DIR)/novara_rpl.def flow/eco_function.tcl flow/eco.mk scripts/eco_chains.py
+	rm -rf $(ECO_ROUTE_DIR)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ROUTE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	$(FLOW_SDC_SOURCE) $(ECO_RESULTS)/6_0_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_ROUTE_DIR)/eco.log 2>&1 || \
+	  { tail -40 $(ECO_ROUTE_DIR)/eco.log; exit 1; }
+	grep "^eco\|DRT-0199\|ANT-000" $(ECO_ROUTE_DIR)/eco.log | tail -4
+	$(FLOW_SDC_SOURCE) $(ECO_RESULTS)/6_1_fill.sdc
+	$(FLOW_SDC_SOURCE) $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report > $(ECO_ROUTE_DIR)/finish.log 2>&1 || { tail -40 $(ECO_ROUTE_DIR)/finish.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.v $(ECO_ROUTE_DIR)/novara_rpl.v
+	python3 scripts/eco_chains.py --chains $(PLACE_DIR)/scan_chains.json --insert $(ECO_ROUTE_DIR)/eco_chain.txt \
+	  --out $(ECO_ROUTE_DIR)/scan_chains.json
+	$(call stage_timing,$(ECO_ORFS),final,$(ECO_RESULTS)/6_final.odb,extracted,$(ECO_ROUTE_DIR))
+	cp $(ECO_RESULTS)/6_final.def $@
+
+eco-route: $(ECO_ROUTE_DIR)/novara_rpl.def
+
+$(ECO_ROUTE_DIR)/novara_rpl.gds: $(ECO_ROUTE_DIR)/novara_rpl.def flow/gds_dates.py
+	$(ECO_ORFS) do-gds > $(ECO_ROUTE_DIR)/gds.log 2>&1 || { tail -40 $(ECO_ROUTE_DIR)/gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.gds $@.partial
+	python3 flow/gds_dates.py $@.partial
+	mv $@.partial $@
+
+eco-gds: $(ECO_ROUTE_DIR)/novara_rpl.gds
+
+.PHONY: eco-route eco-gds
+
+# the changed layout's netlist against the changed RTL
+eco-equivalence: eco-src
+	$(EQUIV) --design eco/design.json --netlist $(ECO_ROUTE_DIR)/novara_rpl.v --stages $(ECO_DIR)/synth/stages \
+	  --work $(ECO_DIR)/eqcheck
+
+.PHONY: eco-equivalence
+
+# hand-off views of release 1.2, made by the view rules of the frozen flow on the changed database
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_VIEW_MAKE = $(MAKE) --no-print-directory -o $(ECO_ROUTE_DIR)/novara_rpl.def -o $(ECO_ROUTE_DIR)/novara_rpl.gds \
+  ROUTE_DIR=$(ECO_ROUTE_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
+ECO_VIEW_FILES := $(filter-out %/novara_rpl_spares.txt,$(subst $(VIEWS_DIR)/,$(ECO_VIEWS_DIR)/,$(VIEW_FILES)))
+
+eco-views: $(ECO_ROUTE_DIR)/novara_rpl.gds scripts/eco_spares.py
+	$(ECO_VIEW_MAKE) $(ECO_VIEW_FILES)
+	python3 scripts/eco_spares.py --spares $(FLOORPLAN_DIR)/spare_cells.txt --used $(ECO_ROUTE_DIR)/eco_cells.txt \
+	  --release 1.2 > $(ECO_VIEWS_DIR)/novara_rpl_spares.txt
+
+eco-view-check: eco-views
+	$(ECO_VIEW_MAKE) view-check
+
+eco-handoff: eco-views
+	mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(HANDOFF_NAMES)) $(HANDOFF_DIR)/
+
+# the project's own checks on the changed layout
+ECO_SIGNOFF_OUT ?= $(ECO_DIR)/signoff
+ECO_CHECK_VARS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_DEF=$(ECO_ROUTE_DIR)/novara_rpl.def \
+  CHECK_NETLIST=$(ECO_ROUTE_DIR)/novara_rpl.v SCAN_CHAINS=$(ECO_ROUTE_DIR)/scan_chains.json SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+ECO_CHECKS := check-ir check-skew check-slvt scan-sim bist-sim eco-x-reset
+
+# the four-state reset run on the changed netlist, whose scan outputs are left out (tests/x_reset)
+eco-x-reset:
+	$(MAKE) --no-print-directory $(CELL_MODELS) CHECKS_DIR=$(ECO_DIR)/checks
+	mkdir -p $(ECO_DIR)/checks/x_reset
+	$(SIM_X_RESET) +stitched $(ECO_DIR)/checks/cells/asap7_cells.v tb/models/ICGx1_ASAP7_75t_R.sv $(X_RESET_MODELS) \
+	  $(ECO_ROUTE_DIR)/novara_rpl.v tests/x_reset/tb_x_reset.sv > $(ECO_DIR)/checks/x_reset/x_reset.log 2>&1 || \
+	  { tail -n 20 $(ECO_DIR)/checks/x_reset/x_reset.log; exit 1; }
+	$(call sim_verdict,$(ECO_DIR)/checks/x_reset/x_reset.log,X_RESET PASS)
+
+# the same run with a clock gate model that never opens
+eco-x-reset-bad:
+	$(MAKE) --no-print-directory $(CELL_MODELS) CHECKS_DIR=$(ECO_DIR)/checks
+	mkdir -p $(ECO_DIR)/checks/x_reset_bad
+	! $(SIM_X_RESET) +stitched $(ECO_DIR)/checks/cells/asap7_cells.v tests/cases/x_reset_bad_icg.sv $(X_RESET_MODELS) \
+	  $(ECO_ROUTE_DIR)/novara_rpl.v tests/x_reset/tb_x_reset.sv > $(ECO_DIR)/checks/x_reset_bad/x_reset.log 2>&1
+	tail -n 2 $(ECO_DIR)/checks/x_reset_bad/x_reset.log
+	grep -q "^X_RESET FAIL" $(ECO_DIR)/checks/x_reset_bad/x_reset.log
+
+eco-checks:
+	status=0; for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { status=1; echo "FAIL $$check"; }; \
+	done; exit $$status
+
+.PHONY: eco-views eco-view-check eco-handoff eco-x-reset eco-x-reset-bad eco-checks

@@ -1,5 +1,8 @@
+# release 1.2: the functional change made with spare cells on the routed database of release 1.1
 include = ["signoff/novara_rpl.limits.toml", "signoff/power_sources.toml"]
 design = "eco/design.json"
+
+# the constraint audit times each of the 1,800 ports in turn, which took over an hour at the slow corner
 patience = 6
 
 [vars]
@@ -56,3 +59,38 @@ scheme = "qualified"
 from = ["u_ring_core.status_word*"]
 reason = "the core holds the status word while its request is up, and the ring node loads it only under the synchronized request"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.clear_mask_n_*"]
+reason = "the ring node loads the clear mask only in the cycle in which it takes a status copy and raises status_ack, and holds it until the next copy, which waits for the core to drop its request; the core applies it only in the one cycle in which its synchronized status_ack is first seen with the request still up"
+
+# A metal-only change: every cell of release 1.1 stays where it is, and M1 to M7 with the vias between them are
+# drawn again where the touched nets run. The grid's layers above M7 stay as they are.
+[frozen]
+start = "build/route/novara_rpl.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare_94_sdfh", "spare_95_sdfh", "spare_104_sdfh", "spare_105_sdfh", "spare_106_sdfh", "spare_112_sdfh",
+  "spare_113_sdfh", "spare_115_sdfh", "spare_116_sdfh", "spare_117_sdfh", "spare_105_buf"]
+reason = "the ten spare flops that hold clear_pending and clear_mask join the ring clock, the five mask flops through the spare buffer spare_105_buf beside them, so the ring clock tree gains these sinks and one buffer; no cell of release 1.1 moves and no base layer changes"
+
+# targets of the change
+[[goal]]
+figure = "die_area_um2"
+max = 33650.3
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

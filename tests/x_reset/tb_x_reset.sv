@@ -29,6 +29,10 @@ module tb_x_reset;
   int           core_checks = 0;
   int           ring_checks = 0;
 
+  // In a stitched netlist each scan_out is the last flop of its chain, and most chains end on a flop without
+  // reset, so a netlist run leaves scan_out, a shift-mode output, out of the check.
+  bit           scan_checked = !$test$plusargs("stitched");
+
   always #(CORE_HALF) clk = !clk;
   always #(RING_HALF) ring_clk = !ring_clk;
 
@@ -88,8 +92,9 @@ module tb_x_reset;
     if (core_checking) begin
       core_checks <= core_checks + 1;
       signature <= {signature[30:0], signature[31]}
-                   ^ 32'({iq_load_grant, iq_pick_valid, iq_reissue_valid, ^iq_cancel_vector, ^scan_out, ring_out_valid});
-      if ($isunknown({iq_load_grant, iq_cancel_vector, iq_pick_valid, iq_reissue_valid, scan_out})) begin
+                   ^ 32'({iq_load_grant, iq_pick_valid, iq_reissue_valid, ^iq_cancel_vector, ^(scan_out & {16{scan_checked}}),
+                          ring_out_valid});
+      if ($isunknown({iq_load_grant, iq_cancel_vector, iq_pick_valid, iq_reissue_valid, scan_out & {16{scan_checked}}})) begin
         failures <= failures + 1;
         $error("unknown core output at %0.3f ns: grant %b pick %b reissue %b scan %b cancel %h", $realtime,
                iq_load_grant, iq_pick_valid, iq_reissue_valid, scan_out, iq_cancel_vector);
