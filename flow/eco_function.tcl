@@ -67,7 +67,7 @@ for { set bit 0 } { $bit < 5 } { incr bit } {
 
 # Spare groups. Each bit takes two groups, one beside the ring node for its pending clear and one beside the
 # error register for its mask, and the spare AOI21 and NOR2 of the first five carry the shared logic.
-set pending_group {115 116 112 113 117}
+set pending_group {113 112 116 117 115}
 set mask_group {105 104 95 106 94}
 
 # gate, spare cell, its pins and where each goes; high and low are the group's own tie cells
@@ -215,18 +215,19 @@ foreach tie $ties {
   $tie setDoNotTouch 1
 }
 
-# spare cells used, with the farthest pin of each net that they join
+# spare cells used, with the longest wire that each needs: for every net that a cell joins, the distance to
+# the nearest other pin of that net
 proc location { inst } {
   set box [$inst getBBox]
   list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]
 }
 
 set listing [open $::env(BACKEND_DIR)/eco_cells.txt w]
-puts $listing "instance cell x_um y_um farthest_pin_um nets"
+puts $listing "instance cell x_um y_um longest_link_um nets"
 foreach spare $used {
   set inst [find_inst $spare]
   lassign [location $inst] x y
-  set farthest 0
+  set longest 0
   set names {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -234,12 +235,21 @@ foreach spare $used {
       continue
     }
     lappend names [$net getName]
+    set nearest {}
     foreach other [$net getITerms] {
-      lassign [location [$other getInst]] other_x other_y
-      set farthest [expr { max($farthest, abs($other_x - $x) + abs($other_y - $y)) }]
+      if { [$other getInst] != $inst } {
+        lassign [location [$other getInst]] other_x other_y
+        set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+        if { $nearest eq "" || $distance < $nearest } {
+          set nearest $distance
+        }
+      }
+    }
+    if { $nearest ne "" && $nearest > $longest } {
+      set longest $nearest
     }
   }
-  puts $listing [format "%s %s %.3f %.3f %.1f %s" $spare [[$inst getMaster] getName] $x $y $farthest [join $names ,]]
+  puts $listing [format "%s %s %.3f %.3f %.1f %s" $spare [[$inst getMaster] getName] $x $y $longest [join $names ,]]
 }
 close $listing
 
