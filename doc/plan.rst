@@ -1186,6 +1186,463 @@ to within one flop and one in ``ring_clk``, stitched by location after global
 placement. No chain ends on the first stage of a synchronizer. ``scan_en``
 gets a separate buffer tree. Chain lengths are recorded at stitching.
 
+Release 1.2 change
+------------------
+
+Release 1.2 is a metal-only change to the routed database of release 1.1.
+ERROR becomes write-one-to-clear and ID[11:8] reads the revision, 1 from
+this release on. The behaviour is given in the Novara-RPL interface
+specification (Register ring, Error clears). The RTL of release 1.1 stays
+in ``rtl/``, and the change is a patch, ``eco/rtl.patch``, that ``make
+eco-src`` applies to a copy in ``build/eco/src``. ``flow/eco_function.tcl``
+makes the change on the routed database with spare cells alone, so that
+every cell of release 1.1 keeps its master and place and only M1 to M7 and
+their vias change.
+
+Logic
+~~~~~
+
+The ring node gathers the data bits [4:0] of each write to ERROR, outside
+ring reset, in ``clear_pending``. In each copy cycle, the ring cycle in
+which the node takes a status copy and raises ``status_ack`` outside ring
+reset, ``clear_mask`` takes ``clear_pending`` and ``clear_pending`` restarts
+with the bits of a write in that same cycle. ``clear_mask`` has no reset and
+changes only in copy cycles. The core clears in the one core cycle in which
+it first sees the synchronized acknowledge with ``status_request`` still up
+(``clear``), and a new error in that cycle sets its bit. In RTL terms:
+
+.. code-block:: systemverilog
+
+   errors <= (errors & ~({5{clear}} & clear_mask)) | new_errors;
+
+The mask cannot change while the core reads it, because the next copy
+cycle follows a new request, which the core raises only after it has seen
+the acknowledge fall. The read data of ID gains bit 8, the ID read decode
+gated by a tie cell. Bits 11:9 stay 0 as synthesized.
+
+The change reads these nets of release 1.1, each found at the pin that
+drives it: the request hit, the write bit of ``ring_in_flit[46]``'s port
+buffer, the ERROR and ID read decodes, the QN of the ring reset flop, the
+enable of the status copy's clock gate (copy cycle or reset), the D and QN
+of ``status_ack``, the QN of ``status_request`` and of the acknowledge
+synchronizer in the core, the port buffers of ``ring_in_flit[4:0]``, and
+the D net and next-state gate of each register it changes. Each error
+register's next state is ``~((QN & new_error_n) | reset)``, an AOI21 or an
+AO21 behind an inverter. The change gives its A1 the register's QN or the
+clear instead of QN alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - net
+     - gates
+   * - ``clear_write``
+     - NOR2(NAND2(hit, write), NAND2(ERROR decode, ring reset n))
+   * - ``clear_copy``
+     - INV(NAND2(D of ``status_ack``, its QN))
+   * - D of ``clear_pending[i]``
+     - OAI21(its QN, copy gate enable, NAND2(``clear_write``, data bit i))
+   * - D of ``clear_mask[i]``
+     - OAI21(its QN, ``clear_copy``, NAND2(``clear_copy``, ``clear_pending[i]``))
+   * - ``clear``
+     - NOR2(QN of ``status_request``, QN of the acknowledge synchronizer)
+   * - A1 of the gate before ``errors[i]``
+     - INV(NOR2(QN of ``errors[i]``, NOR2(INV(``clear``), QN of ``clear_mask[i]``)))
+   * - D of ``ring_out_flit[8]``
+     - NAND2(INV(old D), NAND2(ID read, TIEHI))
+
+Spare cells
+~~~~~~~~~~~
+
+The change takes 61 cells of 12 spare groups (94, 95, 104 to 106 and 112 to
+117), all within 50 um of the ring node and the error register in the
+north-west corner. Each bit takes two groups in one column: its pending
+flop in the row at 199 or 213 um and its mask flop, with the gates that
+clear the error bit, in the row at 170 or 184 um beside the error register.
+The spare AOI21 and NOR2 of the five pending groups carry the shared logic,
+as NAND2, NOR2 or inverters with an input on the group's own tie cell. The
+table is the listing that the ECO stage writes (``eco_cells.txt``, run of
+2026-12-24); the longest link is the distance from the cell to the nearest
+other pin of each net that it joins, the longest of these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 50 13 13
+
+   * - spare cell
+     - used as
+     - output
+     - place (um)
+     - longest link (um)
+   * - ``spare_116_aoi21``
+     - NAND2
+     - ``clear_hit_n``, from the request hit and the write bit
+     - 29.4, 212.9
+     - 17.6
+   * - ``spare_115_aoi21``
+     - NAND2
+     - ``clear_live_n``, from the ERROR address decode and the ring reset flop's QN
+     - 13.2, 212.9
+     - 18.1
+   * - ``spare_116_nor2``
+     - NOR2
+     - ``clear_write``
+     - 28.5, 212.9
+     - 15.3
+   * - ``spare_113_aoi21``
+     - NAND2
+     - ``clear_copy_n``, from the D and QN of ``status_ack``
+     - 24.5, 198.6
+     - 17.3
+   * - ``spare_113_nor2``
+     - INV
+     - ``clear_copy``
+     - 23.6, 198.6
+     - 18.9
+   * - ``spare_105_buf``
+     - BUF
+     - ``clear_mask_clock``, the mask flops' ring clock
+     - 29.0, 184.3
+     - 17.6
+   * - ``spare_113_nand2``
+     - NAND2
+     - ``clear_data_n_0``, from ``clear_write`` and ``ring_in_flit[0]``
+     - 23.3, 198.6
+     - 25.8
+   * - ``spare_113_oai21``
+     - OAI21
+     - D of ``clear_pending[0]``
+     - 24.9, 198.6
+     - 11.3
+   * - ``spare_113_sdfh``
+     - SDFH
+     - ``clear_pending[0]``
+     - 25.8, 198.6
+     - 11.3
+   * - ``spare_113_inv``
+     - INV
+     - ``clear_pending[0]``, true polarity
+     - 23.9, 198.6
+     - 18.6
+   * - ``spare_105_nand2``
+     - NAND2
+     - ``clear_mask_load_n_0``
+     - 28.2, 184.3
+     - 18.6
+   * - ``spare_105_oai21``
+     - OAI21
+     - D of ``clear_mask[0]``
+     - 29.8, 184.3
+     - 1.6
+   * - ``spare_105_sdfh``
+     - SDFH
+     - ``clear_mask[0]``
+     - 30.7, 184.3
+     - 10.8
+   * - ``spare_112_nand2``
+     - NAND2
+     - ``clear_data_n_1``, from ``clear_write`` and ``ring_in_flit[1]``
+     - 12.0, 198.6
+     - 26.6
+   * - ``spare_112_oai21``
+     - OAI21
+     - D of ``clear_pending[1]``
+     - 13.6, 198.6
+     - 11.3
+   * - ``spare_112_sdfh``
+     - SDFH
+     - ``clear_pending[1]``
+     - 14.5, 198.6
+     - 14.3
+   * - ``spare_112_inv``
+     - INV
+     - ``clear_pending[1]``, true polarity
+     - 12.6, 198.6
+     - 14.9
+   * - ``spare_104_nand2``
+     - NAND2
+     - ``clear_mask_load_n_1``
+     - 12.0, 184.3
+     - 14.9
+   * - ``spare_104_oai21``
+     - OAI21
+     - D of ``clear_mask[1]``
+     - 13.6, 184.3
+     - 1.6
+   * - ``spare_104_sdfh``
+     - SDFH
+     - ``clear_mask[1]``
+     - 14.5, 184.3
+     - 14.3
+   * - ``spare_116_nand2``
+     - NAND2
+     - ``clear_data_n_2``, from ``clear_write`` and ``ring_in_flit[2]``
+     - 28.2, 212.9
+     - 18.3
+   * - ``spare_116_oai21``
+     - OAI21
+     - D of ``clear_pending[2]``
+     - 29.8, 212.9
+     - 5.9
+   * - ``spare_116_sdfh``
+     - SDFH
+     - ``clear_pending[2]``
+     - 30.7, 212.9
+     - 10.7
+   * - ``spare_116_inv``
+     - INV
+     - ``clear_pending[2]``, true polarity
+     - 28.8, 212.9
+     - 48.4
+   * - ``spare_95_nand2``
+     - NAND2
+     - ``clear_mask_load_n_2``
+     - 23.3, 170.0
+     - 48.4
+   * - ``spare_95_oai21``
+     - OAI21
+     - D of ``clear_mask[2]``
+     - 24.9, 170.0
+     - 1.6
+   * - ``spare_95_sdfh``
+     - SDFH
+     - ``clear_mask[2]``
+     - 25.8, 170.0
+     - 17.0
+   * - ``spare_117_nand2``
+     - NAND2
+     - ``clear_data_n_3``, from ``clear_write`` and ``ring_in_flit[3]``
+     - 39.0, 212.9
+     - 28.7
+   * - ``spare_117_oai21``
+     - OAI21
+     - D of ``clear_pending[3]``
+     - 40.6, 212.9
+     - 10.8
+   * - ``spare_117_sdfh``
+     - SDFH
+     - ``clear_pending[3]``
+     - 41.5, 212.9
+     - 10.8
+   * - ``spare_117_inv``
+     - INV
+     - ``clear_pending[3]``, true polarity
+     - 39.6, 212.9
+     - 29.2
+   * - ``spare_106_nand2``
+     - NAND2
+     - ``clear_mask_load_n_3``
+     - 39.0, 184.3
+     - 29.2
+   * - ``spare_106_oai21``
+     - OAI21
+     - D of ``clear_mask[3]``
+     - 40.6, 184.3
+     - 1.6
+   * - ``spare_106_sdfh``
+     - SDFH
+     - ``clear_mask[3]``
+     - 41.5, 184.3
+     - 28.6
+   * - ``spare_115_nand2``
+     - NAND2
+     - ``clear_data_n_4``, from ``clear_write`` and ``ring_in_flit[4]``
+     - 12.0, 212.9
+     - 14.3
+   * - ``spare_115_oai21``
+     - OAI21
+     - D of ``clear_pending[4]``
+     - 13.6, 212.9
+     - 7.8
+   * - ``spare_115_sdfh``
+     - SDFH
+     - ``clear_pending[4]``
+     - 14.5, 212.9
+     - 23.7
+   * - ``spare_115_inv``
+     - INV
+     - ``clear_pending[4]``, true polarity
+     - 12.6, 212.9
+     - 43.5
+   * - ``spare_94_nand2``
+     - NAND2
+     - ``clear_mask_load_n_4``
+     - 12.0, 170.0
+     - 43.5
+   * - ``spare_94_oai21``
+     - OAI21
+     - D of ``clear_mask[4]``
+     - 13.6, 170.0
+     - 1.6
+   * - ``spare_94_sdfh``
+     - SDFH
+     - ``clear_mask[4]``
+     - 14.5, 170.0
+     - 11.3
+   * - ``spare_112_nor2``
+     - NOR2
+     - ``clear``, from the QN of ``status_request`` and of the acknowledge synchronizer
+     - 12.3, 198.6
+     - 41.3
+   * - ``spare_117_nor2``
+     - INV
+     - ``clear_n``
+     - 39.3, 212.9
+     - 41.3
+   * - ``spare_105_nor2``
+     - NOR2
+     - ``errors_cleared_0``
+     - 28.5, 184.3
+     - 10.8
+   * - ``spare_105_aoi21``
+     - NOR2
+     - ``errors_kept_0``
+     - 29.4, 184.3
+     - 6.4
+   * - ``spare_105_inv``
+     - INV
+     - ``errors_dropped_0``, into A1 of the gate before ``errors[0]``
+     - 28.8, 184.3
+     - 7.9
+   * - ``spare_104_nor2``
+     - NOR2
+     - ``errors_cleared_1``
+     - 12.3, 184.3
+     - 14.3
+   * - ``spare_104_aoi21``
+     - NOR2
+     - ``errors_kept_1``
+     - 13.2, 184.3
+     - 5.5
+   * - ``spare_104_inv``
+     - INV
+     - ``errors_dropped_1``, into A1 of the gate before ``errors[1]``
+     - 12.6, 184.3
+     - 4.4
+   * - ``spare_95_nor2``
+     - NOR2
+     - ``errors_cleared_2``
+     - 23.6, 170.0
+     - 11.3
+   * - ``spare_95_aoi21``
+     - NOR2
+     - ``errors_kept_2``
+     - 24.5, 170.0
+     - 15.4
+   * - ``spare_95_inv``
+     - INV
+     - ``errors_dropped_2``, into A1 of the gate before ``errors[2]``
+     - 23.9, 170.0
+     - 16.6
+   * - ``spare_106_nor2``
+     - NOR2
+     - ``errors_cleared_3``
+     - 39.3, 184.3
+     - 10.8
+   * - ``spare_106_aoi21``
+     - NOR2
+     - ``errors_kept_3``
+     - 40.2, 184.3
+     - 12.4
+   * - ``spare_106_inv``
+     - INV
+     - ``errors_dropped_3``, into A1 of the gate before ``errors[3]``
+     - 39.6, 184.3
+     - 12.4
+   * - ``spare_94_nor2``
+     - NOR2
+     - ``errors_cleared_4``
+     - 12.3, 170.0
+     - 11.3
+   * - ``spare_94_aoi21``
+     - NOR2
+     - ``errors_kept_4``
+     - 13.2, 170.0
+     - 18.8
+   * - ``spare_94_inv``
+     - INV
+     - ``errors_dropped_4``, into A1 of the gate before ``errors[4]``
+     - 12.6, 170.0
+     - 18.8
+   * - ``spare_117_aoi21``
+     - NAND2
+     - ``revision_read_n``, from the ID read decode and the group's TIEHI
+     - 40.2, 212.9
+     - 41.3
+   * - ``spare_115_nor2``
+     - INV
+     - ``flit_8_old_n``, from the old D net of ``ring_out_flit[8]``
+     - 12.3, 212.9
+     - 15.2
+   * - ``spare_112_aoi21``
+     - NAND2
+     - ``flit_8_next``, into D of ``ring_out_flit[8]``
+     - 13.2, 198.6
+     - 41.3
+
+1,001 of the 1,062 spare cells are left, and 106 of the 118 groups are
+untouched (``views/novara_rpl_spares.txt``).
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The five pending flops hang on ``clknet_leaf_1_ring_clk``, the leaf of the
+ring clock tree that clocks the ring node's handshake flops. The five mask
+flops stand 30 to 45 um south of that leaf, so a spare buffer beside them
+(``spare_105_buf``) drives their clock from the same leaf. The leaf then
+drives 13 pins instead of 7. With all ten flops on the leaf, its slew
+reached 43 ps at FF and the hold slack of the ring's handshake flops fell
+from 13.6 to 7.8 ps, so the buffer is used.
+
+The ten flops are stitched into chain 15, the ring chain, after
+``status_ack`` and before ``status_copy[16]``, in the order of groups 116,
+117, 106, 105, 95, 94, 104, 112, 113 and 115. Their scan enable is the net
+that ``status_ack`` uses. Chain 15 grows from 78 to 88 flops, and the 15
+core chains are unchanged.
+
+Crossing
+~~~~~~~~
+
+``clear_mask`` is a new crossing from ``ring_clk`` into the error
+register on ``clk``. It is qualified data: the core reads it only in its
+clear cycle, which follows from the acknowledge synchronizer, and the node
+holds it from the copy cycle until the next. The constraint is the existing
+bound between the two clocks (``set_max_delay 1176 -ignore_clock_latency``
+with the hold check cut), so the constraints are unchanged.
+
+Timing
+~~~~~~
+
+Setup and hold of the new paths, by the flow's extracted timing of the
+changed database in mode ``func`` (run of 2026-12-24), in ps:
+
+==================================================  ========  ========  ========  =======
+path                                                setup SS  hold SS   setup FF  hold FF
+==================================================  ========  ========  ========  =======
+``ring_in_flit[4:0]`` to ``clear_pending``          1,361.0   35.2      1,682.0   11.9
+``clear_pending`` to ``clear_mask`` (scan input)    3,832.7   35.9      3,904.6   14.5
+``clear_mask`` to ``errors``, bound 1,176           859.9     cut       1,031.1   cut
+core clear to ``errors``                            506.2     97.2      810.0     63.1
+==================================================  ========  ========  ========  =======
+
+The whole design, flow timing of the final database, in ps:
+
+=======  ======  ===============  ===============
+mode     corner  release 1.1      release 1.2
+=======  ======  ===============  ===============
+func     SS      setup 40.7,      setup 40.7,
+                 hold 41.6        hold 35.2
+func     FF      setup 263.1,     setup 263.4,
+                 hold 13.6        hold 11.9
+shift    SS      setup 968.7      setup 859.9
+shift    FF      setup 1,081.4    setup 1,031.1
+=======  ======  ===============  ===============
+
+The worst hold of release 1.2 at both corners is the new input path from
+``ring_in_flit[4]`` into ``clear_pending[4]``, whose flop stands next to the
+port buffer. The lower shift setup is the new crossing in shift mode.
+
 Verification
 ------------
 
