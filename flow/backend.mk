@@ -133,7 +133,7 @@ gds: $(ROUTE_DIR)/novara_rpl.gds
 # and in a session for each corner, since a session with several corners gives the fast view slow arcs.
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-HANDOFF_DIR := views
+HANDOFF_DIR := views/1.1
 HANDOFF_NAMES := novara_rpl.lef $(foreach corner,$(VIEW_CORNERS),novara_rpl_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),novara_rpl_$(mode).sdc) novara_rpl_spares.txt
 VIEW_FILES := $(VIEWS_DIR)/novara_rpl.gds $(VIEWS_DIR)/novara_rpl.v \
@@ -233,17 +233,12 @@ $(VIEWS_DIR)/pins.txt: $(ROUTE_DIR)/novara_rpl.def scripts/pin_table.py
 pin-table: $(VIEWS_DIR)/pins.txt
 	cat $<
 
-# sign-off from a clean checkout: the layout through GDS and the views, then the sign-off command and the
-# project's own checks
-# The own checks follow the sign-off run, which then has the machine to itself, and a failed one still leaves
-# the others to run. check-ir reads the run's drop figures. SIGNOFF_FLAGS=--release gives the release run.
-SIGNOFF_CHECKS := check-ir check-skew check-slvt check-util scan-sim bist-sim x-reset
+# sign-off of release 1.1 from a clean checkout: the layout through GDS and the views, then the sign-off
+# command. make signoff (flow/eco.mk) runs it with the change of release 1.2 and the project's own checks.
+# SIGNOFF_FLAGS=--release gives the release run.
 SIGNOFF_FLAGS ?=
 
-signoff: $(ROUTE_DIR)/novara_rpl.gds $(VIEW_FILES) $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
-	status=0; signoff run signoff/novara_rpl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	  for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { status=1; echo "FAIL $$check"; }; \
-	  done; exit $$status
+signoff-base: $(ROUTE_DIR)/novara_rpl.gds $(VIEW_FILES) $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
+	signoff run signoff/novara_rpl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)
 
-.PHONY: cts route gds views handoff release-hashes view-check sram-slack pin-table signoff
+.PHONY: cts route gds views handoff release-hashes view-check sram-slack pin-table signoff-base

@@ -115,12 +115,13 @@ ir-maps:
 # power run, and at two jobs it took about 15 minutes and up to 14 GB.
 IR_PHASE_DIR ?= build/ir_phase
 IR_PHASE_OUT ?= build/signoff_ir_vss_centre
+IR_PHASE_CONFIG ?= signoff/novara_rpl_vss_centre.toml
 
 ir-phase:
 	$(call check_inputs,$(BUMP_DEF))
 	mkdir -p $(IR_PHASE_DIR)
 	python3 flow/bumps.py --def $(BUMP_DEF) --centre VSS --out $(IR_PHASE_DIR)/power_sources_vss_centre.toml
-	signoff run signoff/novara_rpl_vss_centre.toml -D layout=$(patsubst %/,%,$(dir $(BUMP_DEF))) \
+	signoff run $(IR_PHASE_CONFIG) -D layout=$(patsubst %/,%,$(dir $(BUMP_DEF))) \
 	  --only ir --out $(IR_PHASE_OUT) -j 1
 	python3 scripts/check_ir.py --out $(IR_PHASE_OUT)
 	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(IR_PHASE_OUT) IR_MAP_DEF=$(BUMP_DEF) \

@@ -74,15 +74,18 @@ eco-views: $(ECO_ROUTE_DIR)/novara_rpl.gds scripts/eco_spares.py
 eco-view-check: eco-views
 	$(ECO_VIEW_MAKE) view-check
 
+# release 1.2 is the hand-off in views/, and release 1.1's views stay in views/1.1
+ECO_HANDOFF_DIR := views
+
 eco-handoff: eco-views
-	mkdir -p $(HANDOFF_DIR)
-	cp $(addprefix $(ECO_VIEWS_DIR)/,$(HANDOFF_NAMES)) $(HANDOFF_DIR)/
+	mkdir -p $(ECO_HANDOFF_DIR)
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(HANDOFF_NAMES)) $(ECO_HANDOFF_DIR)/
 
 # the project's own checks on the changed layout
 ECO_SIGNOFF_OUT ?= $(ECO_DIR)/signoff
 ECO_CHECK_VARS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_DEF=$(ECO_ROUTE_DIR)/novara_rpl.def \
   CHECK_NETLIST=$(ECO_ROUTE_DIR)/novara_rpl.v SCAN_CHAINS=$(ECO_ROUTE_DIR)/scan_chains.json SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
-ECO_CHECKS := check-ir check-skew check-slvt scan-sim bist-sim eco-x-reset
+ECO_CHECKS := check-ir check-skew check-slvt check-util scan-sim bist-sim eco-x-reset
 
 # the four-state reset run on the changed netlist, whose scan outputs are left out (tests/x_reset)
 eco-x-reset:
@@ -108,3 +111,25 @@ eco-checks:
 	done; exit $$status
 
 .PHONY: eco-views eco-view-check eco-handoff eco-x-reset eco-x-reset-bad eco-checks
+
+# the changed RTL's testbench runs, as CI runs them
+eco-bench: eco-src
+	signoff run signoff/novara_rpl_eco.toml --only lock,design,bench --out $(ECO_DIR)/bench -j $(SIGNOFF_JOBS)
+
+.PHONY: eco-bench
+
+# Sign-off of release 1.2 from a clean checkout: release 1.1's layout and views, the change on its database
+# and the new views, then the sign-off command on both configurations and the project's own checks on the
+# changed layout, the other bump phase among them. The runs follow one another, since each takes most of the
+# machine's memory, and a failed one still leaves the others to run.
+signoff: $(ROUTE_DIR)/novara_rpl.gds $(VIEW_FILES) $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
+	$(MAKE) --no-print-directory eco-synth eco-views
+	status=0; \
+	signoff run signoff/novara_rpl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/novara_rpl_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory ir-phase BUMP_DEF=$(ECO_ROUTE_DIR)/novara_rpl.def IR_PHASE_CONFIG=signoff/novara_rpl_eco_vss_centre.toml \
+	  IR_PHASE_OUT=$(ECO_DIR)/signoff_ir_vss_centre || { status=1; echo "FAIL ir-phase"; }; \
+	exit $$status
+
+.PHONY: signoff

@@ -62,31 +62,31 @@ reason = "the core holds the status word while its request is up, and the ring n
 # hand-off views, written by make views and copied by make handoff
 [[rebuilt]]
 built = "build/views/novara_rpl.lef"
-committed = "views/novara_rpl.lef"
+committed = "views/1.1/novara_rpl.lef"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_SS.lib"
-committed = "views/novara_rpl_SS.lib"
+committed = "views/1.1/novara_rpl_SS.lib"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_TT.lib"
-committed = "views/novara_rpl_TT.lib"
+committed = "views/1.1/novara_rpl_TT.lib"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_FF.lib"
-committed = "views/novara_rpl_FF.lib"
+committed = "views/1.1/novara_rpl_FF.lib"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_func.sdc"
-committed = "views/novara_rpl_func.sdc"
+committed = "views/1.1/novara_rpl_func.sdc"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_shift.sdc"
-committed = "views/novara_rpl_shift.sdc"
+committed = "views/1.1/novara_rpl_shift.sdc"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_spares.txt"
-committed = "views/novara_rpl_spares.txt"
+committed = "views/1.1/novara_rpl_spares.txt"
 
 # the release's own bar on the outline, below the specification's 34,953 um2
 [[goal]]

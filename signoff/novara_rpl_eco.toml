@@ -64,6 +64,35 @@ scheme = "qualified"
 from = ["u_ring_node.clear_mask_n_*"]
 reason = "the ring node loads the clear mask only in the cycle in which it takes a status copy and raises status_ack, and holds it until the next copy, which waits for the core to drop its request; the core applies it only in the one cycle in which its synchronized status_ack is first seen with the request still up"
 
+# hand-off views of release 1.2, written by make eco-views and copied by make eco-handoff
+[[rebuilt]]
+built = "build/eco/views/novara_rpl.lef"
+committed = "views/novara_rpl.lef"
+
+[[rebuilt]]
+built = "build/eco/views/novara_rpl_SS.lib"
+committed = "views/novara_rpl_SS.lib"
+
+[[rebuilt]]
+built = "build/eco/views/novara_rpl_TT.lib"
+committed = "views/novara_rpl_TT.lib"
+
+[[rebuilt]]
+built = "build/eco/views/novara_rpl_FF.lib"
+committed = "views/novara_rpl_FF.lib"
+
+[[rebuilt]]
+built = "build/eco/views/novara_rpl_func.sdc"
+committed = "views/novara_rpl_func.sdc"
+
+[[rebuilt]]
+built = "build/eco/views/novara_rpl_shift.sdc"
+committed = "views/novara_rpl_shift.sdc"
+
+[[rebuilt]]
+built = "build/eco/views/novara_rpl_spares.txt"
+committed = "views/novara_rpl_spares.txt"
+
 # A metal-only change: every cell of release 1.1 stays where it is, and M1 to M7 with the vias between them are
 # drawn again where the touched nets run. The grid's layers above M7 stay as they are.
 [frozen]
