@@ -9,6 +9,7 @@ include flow/backend.mk
 include flow/checks.mk
 include model/model.mk
 include flow/eco.mk
+include flow/eco_bench.mk
 
 SIGNOFF_CONFIG = signoff/novara_rpl.toml
 SIGNOFF_JOBS ?= 8

@@ -10,6 +10,12 @@ ports and ring registers, cycle by cycle, fully enough to verify the unit
 from. The plan (Novara-RPL design plan) derives the sizes, floorplan and
 clocking.
 
+This edition describes release 1.2, a metal-only change of release 1.1 that
+touches the ring registers alone: ERROR becomes write-one-to-clear, and ID
+carries the metal revision so that software can tell the two dies apart.
+Text that release 1.2 changed is marked "(changed in 1.2)", and everything
+else holds for both releases.
+
 Conventions
 -----------
 
@@ -447,13 +453,18 @@ register's value in data. Every other flit passes unchanged.
 =======  ===========  ====  =====================================================
 address  name         type  content
 =======  ===========  ====  =====================================================
-0x00     ID           RO    [31:24] 0x52, [23:16] SLOTS, [5:0] NODE_ID
+0x00     ID           RO    [31:24] 0x52, [23:16] SLOTS, [11:8] metal revision,
+                            [5:0] NODE_ID. The revision reads 1 from release
+                            1.2 on and 0 before (changed in 1.2)
 0x01     BIST_CTRL    RW    write bit 0 = 1 requests a BIST run. Bit 0 reads 1
                             until the core has taken the request
 0x02     BIST_STATUS  RO    [0] busy, [1] done since reset, [2] fail,
                             [27:16] failing macro
-0x03     ERROR        RO    sticky until core reset: [0] response, [1] payload,
-                            [2] fill, [3] list, [4] load without grant
+0x03     ERROR        W1C   sticky until cleared by a write of 1 to the bit
+                            (see `Error clears`_) or by a core reset:
+                            [0] response, [1] payload, [2] fill, [3] list,
+                            [4] load without grant (changed in 1.2, read-only
+                            and cleared by a core reset alone before)
 =======  ===========  ====  =====================================================
 
 Other addresses read 0 and ignore writes. A write's response carries the
@@ -461,6 +472,126 @@ written data. BIST_STATUS and ERROR are copies of core registers, renewed
 by a handshake at least every 16 ring cycles. Macro bit *i* of the failing
 set counts t0 even lo, t0 even hi, t0 odd lo, t0 odd hi, t0 even link,
 t0 odd link, and then the same for thread 1.
+
+Error clears
+------------
+
+(Changed in 1.2.) A ring write to ERROR addressed to this node clears every
+bit written as 1 and leaves the others. Its response carries the written
+data, as for every write. A write to ERROR for another node, and a response
+flit, pass unchanged and clear nothing. A clear reaches the core register
+through the status handshake that renews the copies, so its timing follows
+from that handshake and from the clock periods (core 1.176 ns, ring
+4.0 ns).
+
+The core loads a new status word and raises its request at the end of the
+same core cycle. The ring node sees the request through a two-flop
+synchronizer, which samples it at the first ring edge after it rises and
+shows it from the next. In the first ring cycle in which the ring node sees
+the request with its acknowledge low, the copy cycle, it takes the word into
+its copies, takes the clears written so far, and raises its acknowledge at
+the end of the cycle. The core sees the acknowledge through a two-flop
+synchronizer in the same way, so the core cycle in which it first sees it,
+the clear cycle, begins one to two core periods (1.176 to 2.352 ns) after
+the ring edge that ends the copy cycle. At the end of the clear cycle the
+core applies the clear and drops its request. The core leaves the request
+low until it sees the acknowledge low again, and then loads the next word.
+Each response of the core to a change of the acknowledge is made within
+three core periods (3.528 ns), which is less than one ring period, so it is
+made within the ring cycle in which the acknowledge changed. This fixes the
+cycle of every step for a copy in ring cycle *k*:
+
+==============  ===========================================================
+ring cycle      step
+==============  ===========================================================
+*k*             copy cycle: the copies and the clears are taken, the
+                acknowledge rises at the end
+*k* + 1         clear cycle, in which the core clears the register, and the
+                core drops its request
+*k* + 3         the ring node sees the request low and drops its
+                acknowledge at the end
+*k* + 4         the core sees the acknowledge low, loads the next word and
+                raises its request
+*k* + 6         next copy cycle
+*k* + 7         first cycle whose reads return the copy of *k* + 6
+==============  ===========================================================
+
+Outside resets the ring node therefore takes a copy in every sixth ring
+cycle, and a read in ring cycle *r* returns the copy of the last copy cycle
+before *r*.
+
+A write in ring cycle *w* is carried by the first copy cycle after *w*, so
+*k* lies between *w* + 1 and *w* + 6, and a write in a copy cycle goes to
+the next one. The core register is then cleared within ring cycle *k* + 1,
+two to seven ring cycles after the write's cycle. The copy that the ring
+node takes in cycle *k* was loaded before the clear, and the first copy that
+shows the clear is the one of cycle *k* + 6, so the first read that shows it
+is in ring cycle *k* + 7, six ring cycles after the register is cleared. A
+read in ring cycle *w* + 7 or earlier never shows the clear, and a read in
+*w* + 13 or later always does.
+
+Writes to ERROR between two copy cycles are merged: the ring node ORs their
+data and the next copy cycle carries every bit written as 1, so no clear is
+lost. A write made while an earlier clear is between its copy cycle and its
+clear cycle waits for the next copy cycle.
+
+The clear acts on the register as it stands in the clear cycle. Errors that
+the core records before the clear cycle are cleared with their bit, even
+when they were recorded after the write. An error recorded in the clear
+cycle wins, and its bit stays set, as does every bit recorded later. For
+this rule, an error whose cause is in core cycle *n* is recorded in cycle
+*n* + 1 for a load without a grant or a payload transfer without a pick,
+and in cycle *n* + 2 for a response without a load, a response missing in
+cycle *n*, a fill of an ID that is not outstanding and a second fill of one
+ID.
+
+A core reset clears every bit of the register, and a ring reset drops the
+writes that the ring node has not yet copied. What each reset does to a clear depends on
+how far the clear has gone when the reset begins, the reset beginning with
+the first cycle of its domain in reset:
+
+===========================  ===================  ===================  ===============
+reset begins                 core reset           ring reset           both resets
+===========================  ===================  ===================  ===============
+before the copy cycle, and   the clear is kept    the clear is         the clear is
+no copy is taken             and applied after    dropped              lost
+                             the reset
+from the copy cycle to the   the clear is lost    the clear is         the clear is
+clear cycle                                       applied in the       lost
+                                                  clear cycle
+after the clear cycle        the clear has been   the clear has been   the clear has
+                             applied              applied              been applied
+===========================  ===================  ===================  ===============
+
+The ring node takes no copy in a cycle in which the ring domain is in reset.
+After a core reset begins, the ring node can still take the copy of cycle
+*k*, and does so when the request is still up at the ring edge that begins
+cycle *k* - 1, that is when the first core cycle in reset ends after that
+edge. The clear is then lost.
+A clear lost to a core reset only concerns bits that the core reset clears
+anyway. A clear kept through a core reset is carried by the first copy after
+it. The core raises its first request after a reset at the end of core cycle
+*E* + 16, *E* being its last cycle in reset, so the clear cycle of that copy
+is core cycle *E* + 25 to *E* + 29, and the clear also removes the errors
+recorded after the reset and before it. After a ring reset alone, the ring
+node takes its first copy in its first cycle out of reset, ERROR reads 0
+until that copy arrives, and the copies then follow every sixth ring cycle
+again.
+
+A clear that the ring node has copied is applied even when a ring reset
+follows, because the acknowledge stays up for at least one ring cycle
+(4.0 ns), which the core's synchronizer always samples, and because the
+ring node keeps the copied clear until its next copy cycle. The stated
+minimum reset lengths are enough for clears. The ring node's acknowledge of
+a request that a core reset dropped ends at most three ring cycles
+(12.0 ns) after the request falls, and the core sees it low at most
+14.4 ns after the fall. The core's first request after a reset of four
+cycles is decided 18 core periods (21.2 ns) after the fall, so it can never
+meet an old acknowledge. A ring reset of four cycles lets the core raise its
+request and the ring node see it before the reset ends.
+
+A write to ERROR during a BIST run clears as at any other time, since the
+status handshake goes on during the run.
 
 Memory BIST
 -----------

@@ -1,0 +1,12 @@
+diff --git a/rtl/rpl_ring_node.sv b/rtl/rpl_ring_node.sv
+--- a/rtl/rpl_ring_node.sv
++++ b/rtl/rpl_ring_node.sv
+@@ -125,7 +125,7 @@
+     if (rst) begin
+       clear_pending <= '0;
+     end else if (capture) begin
+-      clear_pending <= clear_write ? flit_data[4:0] : '0;
++      clear_pending <= '0;
+     end else if (clear_write) begin
+       clear_pending <= clear_pending | flit_data[4:0];
+     end
