@@ -39,7 +39,7 @@ signoff-early: $(PLACE_DIR)/checks.txt
 equivalence-placed: $(PLACE_DIR)/checks.txt
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACE_DIR)/novara_rpl_placed.v
 
-CI_STAGES = signoff-function bench-bad eco-bench synth place check-layout check-layout-bad equivalence-placed signoff-early
+CI_STAGES = signoff-function bench-bad eco-bench eco-bench-bad synth place check-layout check-layout-bad equivalence-placed signoff-early
 
 ci:
 	@pass=0; fail=0; failed=""; \

@@ -66,7 +66,7 @@ while IFS= read -r line; do
   if [ ! -d $copy ]; then
     mkdir -p $copy
     cp -r $source/rtl $copy/
-    patch -s -p1 -d $copy < eco/bad/$variant.patch || { echo "FAIL  $variant: eco/bad/$variant.patch does not apply"; failed=$((failed + 1)); continue; }
+    patch -s -p1 -d $copy < tests/cases/eco_bad/$variant.patch || { echo "FAIL  $variant: tests/cases/eco_bad/$variant.patch does not apply"; failed=$((failed + 1)); continue; }
     file_list $copy/rtl > $copy/files.f || exit 1
   fi
   log=$build/case_$number.log
