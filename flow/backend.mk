@@ -146,9 +146,12 @@ $(VIEWS_DIR)/views.sdc: constraints/func.sdc
 	mkdir -p $(VIEWS_DIR)
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEWS_DIR)/novara_rpl_%.lib $(VIEWS_DIR)/novara_rpl_%.spef: $(ROUTE_DIR)/novara_rpl.def $(VIEWS_DIR)/views.sdc flow/views_model.tcl
+VIEW_OPERATING_LOADS ?= 0
+
+$(VIEWS_DIR)/novara_rpl_%.lib $(VIEWS_DIR)/novara_rpl_%.spef: $(ROUTE_DIR)/novara_rpl.def $(VIEWS_DIR)/views.sdc flow/views_model.tcl flow/views_loads.tcl
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_model.tcl RUN_LOG_NAME_STEM=views_$* NUM_CORES=2 \
 	  VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEWS_DIR))/views.sdc VIEW_DIR=$(abspath $(VIEWS_DIR)) \
+	  VIEW_OPERATING_LOADS=$(VIEW_OPERATING_LOADS) \
 	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	grep -q "^library (novara_rpl_$*)" $(VIEWS_DIR)/novara_rpl_$*.raw.lib
 	$(call VIEW_STAMP,/*,*/) $(VIEWS_DIR)/novara_rpl_$*.raw.lib > $(VIEWS_DIR)/novara_rpl_$*.lib

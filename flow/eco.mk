@@ -24,7 +24,7 @@ ECO_ROUTE_DIR := $(ECO_DIR)/route
 ECO_ORFS = $(BACKEND_ORFS) WORK_HOME=$(abspath $(ECO_ROUTE_DIR))/orfs BACKEND_DIR=$(abspath $(ECO_ROUTE_DIR))
 ECO_RESULTS = $(ECO_ROUTE_DIR)/orfs/results/asap7/novara_rpl/base
 
-$(ECO_ROUTE_DIR)/novara_rpl.def: $(ROUTE_DIR)/novara_rpl.def flow/eco_function.tcl flow/eco.mk scripts/eco_chains.py
+$(ECO_ROUTE_DIR)/novara_rpl.def: $(ROUTE_DIR)/novara_rpl.def flow/eco_function.tcl scripts/eco_chains.py
 	rm -rf $(ECO_ROUTE_DIR)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ROUTE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
@@ -63,7 +63,7 @@ eco-equivalence: eco-src
 # hand-off views of release 1.2, made by the view rules of the frozen flow on the changed database
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_VIEW_MAKE = $(MAKE) --no-print-directory -o $(ECO_ROUTE_DIR)/novara_rpl.def -o $(ECO_ROUTE_DIR)/novara_rpl.gds \
-  ROUTE_DIR=$(ECO_ROUTE_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
+  ROUTE_DIR=$(ECO_ROUTE_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_OPERATING_LOADS=1
 ECO_VIEW_FILES := $(filter-out %/novara_rpl_spares.txt,$(subst $(VIEWS_DIR)/,$(ECO_VIEWS_DIR)/,$(VIEW_FILES)))
 
 eco-views: $(ECO_ROUTE_DIR)/novara_rpl.gds scripts/eco_spares.py
