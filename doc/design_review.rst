@@ -499,6 +499,75 @@ remove them.
        age.
      - pick order, in a case the bench does not make
 
+Mutants of release 1.2
+----------------------
+
+Release 1.2 leaves the matrix, the cancel picker and the list banks as they
+were in release 1.1, so the three survivors of release 1.1 stand. The bench
+of release 1.2 is the released bench with ``eco/bench_pick.patch`` applied,
+which adds the cases ``idle_group`` and ``lone_age`` to the end of
+``hazards``. Sign-off allows twelve runs and the bench already has twelve,
+so the cases join an existing run.
+
+The reference model already compares every pick and its lane with the
+specification's order in all twelve runs, so mutants 30 and 107 survived
+for want of a state, not of a check. Mutant 30 shows only while a pickable
+row waits at age 11 or more in a row group whose other rows are saturated
+and idle, with no load response anywhere in the unit, because every
+response runs all group clocks. Mutant 107 shows only while row 73 is
+thread 1's one row at age 10 and that age decides a pick. Random traffic
+answers loads in nearly every cycle, and the directed backlogs wake their
+rows by the dozen from one load, so neither state was reached.
+
+Each case fails in ``hazards`` on a copy of the RTL with its mutant planted
+by hand (``tests/cases/mutant_30.patch`` and ``tests/cases/mutant_107.patch``,
+applied with ``patch -p1`` at the root of the copy), where the reference
+model reports the pick of the deciding cycle, and passes on the released
+RTL. Mutant 24 stays equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - mutant
+     - case or reason
+     - covering run
+   * - 24: ``room_next[8]`` stuck at 0 in ``room_positive`` of
+       ``rpl_list_bank`` (bank 3)
+     - No port effect, as for survivor 27 of release 1.0.1 (see `Mutants
+       without a port effect`_), and the argument holds for the list bank,
+       list manager and picker of release 1.2. A bank takes at most one pick
+       a cycle, and the picker gives it one only while ``room_next`` of the
+       previous cycle is at least 1, or at least 3 with a pick into the bank
+       visible. From one cycle to the next ``room_next`` falls by the newly
+       visible pick at most, because a park never exceeds the pick made
+       three cycles before it and a release only adds. A core reset and the
+       list clear at the end of BIST set the free count to 111 with no pick
+       in flight. ``room_next`` is therefore never negative and
+       ``room_positive`` is always 1.
+     - all twelve runs with ``room_next[8]`` asserted 0 in every bank
+       (``tests/cases/room_invariant.patch``). The assertion fails in
+       ``random``, ``slot_exhaust`` and ``virus`` when the bank credits
+       ignore the room (``tests/cases/room_invariant_bad.patch``).
+   * - 30: bit 2 of row 15's wake age (bit 62 of the flattened ``age``)
+       stuck at 1 in ``age[r] != 4'd15`` of ``group_busy`` in
+       ``rpl_matrix`` (row group 0)
+     - Case ``idle_group``. A missing load of thread 0 wakes rows 64 to 83,
+       a second wakes row 15 three cycles later and a third wakes row 40
+       one cycle after that. The twenty rows take both picks of the thread
+       for ten cycles, and the last response comes before row 15 is
+       pickable. Rows 15 and 40 must then be picked together at wake ages
+       14 and 13, row 15 on lane 0. With the mutant, row 15's group clock
+       stops at age 11 and row 40 is picked on lane 0.
+     - ``hazards``
+   * - 107: ``candidate[1][73] & age_high[73][2]`` stuck at 0 in
+       ``present[10]`` of thread 1 in ``rpl_cancel_picker``
+     - Case ``lone_age``, the same sequence in thread 1 with rows 96 to
+       107, row 73 and row 20. Rows 73 and 20 must be picked together at
+       wake ages 10 and 9, row 73 on lane 2. With the mutant, age 10 reads
+       as absent and thread 1 picks one row in that cycle.
+     - ``hazards``
+
 Verification gaps of release 1.0
 --------------------------------
 
