@@ -1,6 +1,6 @@
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/bench_pick.patch
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 # release 1.2 sources: the released RTL and testbench with the change patches applied, in a copy
