@@ -96,16 +96,25 @@ Clocks and resets
 -----------------
 
 Everything but the ring node runs on ``clk``. The ring node runs on
-``ring_clk``, and the two domains meet only in handshakes through two-flop
-synchronizers. Each reset is synchronized by two flops on the ungated clock
-of its domain and then applied synchronously to every register of the
-domain. Every clock gate is enabled while its domain is in reset.
+``ring_clk``. The two domains meet in handshakes through two-flop
+synchronizers, and in held data that a synchronized handshake bit qualifies:
+the core's status word, which the ring node copies, and the ring node's
+clear mask, which the core applies to ERROR (see `Error clears`_, changed in
+1.2). Each reset is synchronized by two flops on the ungated clock of its
+domain and then applied synchronously to the control registers of the
+domain. The synchronizers, the core's status word, the ring node's clear
+mask (changed in 1.2) and data registers that are read only under a valid
+bit keep their values through a reset. Every clock gate is enabled while its
+domain is in reset.
 
 Let edge *E* be the first rising edge of a domain's clock at which its reset
 input is sampled high. The domain is in reset from the second edge at which
 the reset is sampled low up to cycle *E*. The first cycle in which the
 domain accepts transfers is cycle *E* + 1, and its outputs first leave their
-reset values in cycle *E* + 2. Each reset must be held low for at least four
+reset values in cycle *E* + 2. The reset takes effect at the edge that ends
+the first cycle in reset, so outputs hold their reset values from the second
+cycle in reset through cycle *E* + 1, and the first cycle in reset still
+delivers what the cycle before it decided. Each reset must be held low for at least four
 rising edges of its own clock. Either reset may be applied while the other
 domain runs, at any time, including in any cycle of a handshake between the
 domains. After power-up the ring domain must have been in reset before the
@@ -454,8 +463,8 @@ register's value in data. Every other flit passes unchanged.
 address  name         type  content
 =======  ===========  ====  =====================================================
 0x00     ID           RO    [31:24] 0x52, [23:16] SLOTS, [11:8] metal revision,
-                            [5:0] NODE_ID. The revision reads 1 from release
-                            1.2 on and 0 before (changed in 1.2)
+                            [5:0] NODE_ID. The revision reads 1 in release
+                            1.2 and 0 in release 1.1 (changed in 1.2)
 0x01     BIST_CTRL    RW    write bit 0 = 1 requests a BIST run. Bit 0 reads 1
                             until the core has taken the request
 0x02     BIST_STATUS  RO    [0] busy, [1] done since reset, [2] fail,
@@ -464,12 +473,15 @@ address  name         type  content
                             (see `Error clears`_) or by a core reset:
                             [0] response, [1] payload, [2] fill, [3] list,
                             [4] load without grant (changed in 1.2, read-only
-                            and cleared by a core reset alone before)
+                            and cleared by a core reset alone before). The
+                            list bit is an internal check that no input
+                            sequence sets in a working unit
 =======  ===========  ====  =====================================================
 
 Other addresses read 0 and ignore writes. A write's response carries the
 written data. BIST_STATUS and ERROR are copies of core registers, renewed
-by a handshake at least every 16 ring cycles. Macro bit *i* of the failing
+by a handshake every sixth ring cycle outside resets (see `Error clears`_;
+changed in 1.2, where the earlier edition gave a bound of 16 ring cycles). Macro bit *i* of the failing
 set counts t0 even lo, t0 even hi, t0 odd lo, t0 odd hi, t0 even link,
 t0 odd link, and then the same for thread 1.
 
@@ -540,43 +552,52 @@ the core records before the clear cycle are cleared with their bit, even
 when they were recorded after the write. An error recorded in the clear
 cycle wins, and its bit stays set, as does every bit recorded later. For
 this rule, an error whose cause is in core cycle *n* is recorded in cycle
-*n* + 1 for a load without a grant or a payload transfer without a pick,
-and in cycle *n* + 2 for a response without a load, a response missing in
-cycle *n*, a fill of an ID that is not outstanding and a second fill of one
-ID.
+*n* + 1 for a load without a grant, a payload transfer without a pick, a
+payload missing in cycle *n* or one with the wrong index, and the list
+check (two picks of one thread into one bank in cycle *n*, or a park in
+cycle *n* that finds no free entry), and in cycle *n* + 2 for a response
+without a load, a response missing in cycle *n*, a fill of an ID that is not
+outstanding and a second fill of one ID.
 
 A core reset clears every bit of the register, and a ring reset drops the
-writes that the ring node has not yet copied. What each reset does to a clear depends on
-how far the clear has gone when the reset begins, the reset beginning with
-the first cycle of its domain in reset:
+writes that the ring node has not yet copied. The first copy that the ring
+node takes after a core reset clears nothing, whatever it carries (changed
+in 1.2 against the first edition of this section): its clears were written
+before or during the reset, or while reads still returned the copy from
+before the reset, so they refer to bits that the reset has cleared. A write
+to ERROR while the core domain is in reset is answered on the ring and
+clears nothing. What each reset does to a clear depends on how far the
+clear has gone when the reset begins, the reset beginning with the first
+cycle of its domain in reset:
 
 ===========================  ===================  ===================  ===============
 reset begins                 core reset           ring reset           both resets
 ===========================  ===================  ===================  ===============
-before the copy cycle, and   the clear is kept    the clear is         the clear is
-no copy is taken             and applied after    dropped              lost
-                             the reset
-from the copy cycle to the   the clear is lost    the clear is         the clear is
-clear cycle                                       applied in the       lost
+in or before the cycle that  the clear is lost    the clear is         the clear is
+would be the copy cycle                           dropped              lost
+after the copy cycle, up to  the clear is lost    the clear is         the clear is
+the clear cycle                                   applied in the       lost
                                                   clear cycle
 after the clear cycle        the clear has been   the clear has been   the clear has
                              applied              applied              been applied
 ===========================  ===================  ===================  ===============
 
-The ring node takes no copy in a cycle in which the ring domain is in reset.
+The ring node takes no copy in a cycle in which the ring domain is in reset,
+so a ring reset whose first cycle would be the copy cycle drops the clear.
 After a core reset begins, the ring node can still take the copy of cycle
 *k*, and does so when the request is still up at the ring edge that begins
 cycle *k* - 1, that is when the first core cycle in reset ends after that
-edge. The clear is then lost.
-A clear lost to a core reset only concerns bits that the core reset clears
-anyway. A clear kept through a core reset is carried by the first copy after
-it. The core raises its first request after a reset at the end of core cycle
-*E* + 16, *E* being its last cycle in reset, so the clear cycle of that copy
-is core cycle *E* + 25 to *E* + 29, and the clear also removes the errors
-recorded after the reset and before it. After a ring reset alone, the ring
-node takes its first copy in its first cycle out of reset, ERROR reads 0
-until that copy arrives, and the copies then follow every sixth ring cycle
-again.
+edge. The clear is then lost. A clear lost to a core reset only concerns
+bits that the core reset clears anyway. The core raises its first request
+after a reset at the end of core cycle *E* + 16, *E* being its last cycle in
+reset, and the clear cycle of that first copy, in core cycle *E* + 25 to
+*E* + 29, clears nothing. A write in a ring cycle after that first copy
+cycle acts as usual, so every error recorded after a core reset can be
+cleared by a write made once the copy that shows it can be read. After a
+ring reset alone, the ring node takes its first copy in its first cycle out
+of reset, because the synchronizers keep their values through the reset,
+ERROR reads 0 until that copy arrives, and the copies then follow every
+sixth ring cycle again.
 
 A clear that the ring node has copied is applied even when a ring reset
 follows, because the acknowledge stays up for at least one ring cycle

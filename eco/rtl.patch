@@ -31,7 +31,7 @@ index c7da3ea..baaa5c7 100644
  
  endmodule
 diff --git a/rtl/rpl_ring_core.sv b/rtl/rpl_ring_core.sv
-index e8955e3..ce0d1c2 100644
+index e8955e3..5cbb452 100644
 --- a/rtl/rpl_ring_core.sv
 +++ b/rtl/rpl_ring_core.sv
 @@ -15,7 +15,8 @@ module rpl_ring_core (
@@ -44,15 +44,16 @@ index e8955e3..ce0d1c2 100644
  );
  
    logic       start_request_synced;
-@@ -24,6 +25,7 @@ module rpl_ring_core (
+@@ -24,6 +25,8 @@ module rpl_ring_core (
    logic [3:0] settle_count;
    logic       settled;
    logic       load;
 +  logic       clear;
++  logic       clear_armed;
  
    // crossings from the ring
    rpl_sync #(
-@@ -55,12 +57,16 @@ module rpl_ring_core (
+@@ -55,12 +58,26 @@ module rpl_ring_core (
      end
    end
  
@@ -60,7 +61,17 @@ index e8955e3..ce0d1c2 100644
 +  // sticky errors, cleared by ring writes
 +  // the ring node holds clear_mask from the status copy that it acknowledges until its next copy, so the mask is
 +  // steady in the one cycle in which the acknowledge is first seen with the request still up
-+  assign clear = status_request && status_ack_synced;
++  assign clear = status_request && status_ack_synced && clear_armed;
++
++  // The first copy after a core reset carries clears written before the reset, or while only the copy from
++  // before it could be read, so it clears nothing: the reset has cleared those bits, and later errors stay.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      clear_armed <= 1'b0;
++    end else if (status_request && status_ack_synced) begin
++      clear_armed <= 1'b1;
++    end
++  end
 +
    always_ff @(posedge clk) begin
      if (rst) begin

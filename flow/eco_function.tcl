@@ -65,6 +65,17 @@ for { set bit 0 } { $bit < 5 } { incr bit } {
   lappend error_gates $gate
 }
 
+# The armed flop takes the core reset of the error register's gate and the clock leaf of the acknowledge
+# synchronizer, which stands 20 um from its group. It joins chain 4, one of the chains a flop shorter than the
+# others, at its nearest link whose flops hang on leaves of the same depth: the leaf nearest the group is two
+# levels shallower, and a link between the matrix rows' gated clocks is later still, and each missed hold on the
+# shift path by more than 20 ps.
+set chain_4_next {u_slot_tracker.response_fill\[6\]$_DFF_P_}
+dict set existing core_reset [[[lindex $error_gates 0] findITerm B] getNet]
+dict set existing core_clock [pin_net $core_ack CLK]
+dict set existing core_scan_enable [pin_net $chain_4_next SE]
+dict set existing chain_4_in [pin_net $chain_4_next SI]
+
 # Spare groups. Each bit takes two groups, one beside the ring node for its pending clear and one beside the
 # error register for its mask, and the spare AOI21 and NOR2 of the first five carry the shared logic.
 set pending_group {113 112 116 117 115}
@@ -107,8 +118,16 @@ for { set bit 0 } { $bit < 5 } { incr bit } {
 }
 
 # the core's clear cycle: request still up and the acknowledge seen
-gate spare_112_nor2 {A existing:request_n B existing:ack_synced_n Y net:u_ring_core.clear}
-gate spare_117_nor2 {A net:u_ring_core.clear B low Y net:u_ring_core.clear_n}
+gate spare_112_nor2 {A existing:request_n B existing:ack_synced_n Y net:u_ring_core.clear_cycle}
+gate spare_117_nor2 {A net:u_ring_core.clear_cycle B low Y net:u_ring_core.clear_cycle_n}
+
+# clear_armed, set by the first clear cycle after a core reset, which itself clears nothing
+gate spare_114_aoi21 {A1 net:u_ring_core.clear_armed_n A2 net:u_ring_core.clear_cycle_n B existing:core_reset
+  Y net:u_ring_core.clear_armed_next}
+gate spare_114_sdfh {D net:u_ring_core.clear_armed_next CLK existing:core_clock SE existing:core_scan_enable
+  QN net:u_ring_core.clear_armed_n}
+gate spare_114_nor2 {A net:u_ring_core.clear_cycle_n B net:u_ring_core.clear_armed_n Y net:u_ring_core.clear}
+gate spare_114_inv {A net:u_ring_core.clear Y net:u_ring_core.clear_n}
 
 # an error bit is kept unless it is cleared, and a new error still sets it
 for { set bit 0 } { $bit < 5 } { incr bit } {
@@ -210,6 +229,8 @@ foreach group $chain_order {
   set previous [[$flop findITerm QN] getNet]
 }
 connect [[find_inst $chain_next] findITerm SI] $previous
+connect [[find_inst spare_114_sdfh] findITerm SI] [dict get $existing chain_4_in]
+connect [[find_inst $chain_4_next] findITerm SI] [[[find_inst spare_114_sdfh] findITerm QN] getNet]
 
 foreach tie $ties {
   $tie setDoNotTouch 1
@@ -256,6 +277,8 @@ close $listing
 # the new flops' place in chain 15, for the scan shift check
 set listing [open $::env(BACKEND_DIR)/eco_chain.txt w]
 puts $listing "15 $ring_ack [lmap group $chain_order { string cat spare_${group}_sdfh }]"
+set chain_4_previous [[[[find_inst spare_114_sdfh] findITerm SI] getNet] getFirstOutput]
+puts $listing "4 [[$chain_4_previous getInst] getName] spare_114_sdfh"
 close $listing
 
 foreach net [dict values $touched] {

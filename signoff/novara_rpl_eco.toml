@@ -99,9 +99,9 @@ committed = "views/novara_rpl_spares.txt"
 start = "build/route/novara_rpl.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_94_sdfh", "spare_95_sdfh", "spare_104_sdfh", "spare_105_sdfh", "spare_106_sdfh", "spare_112_sdfh",
+except = ["spare_94_sdfh", "spare_95_sdfh", "spare_104_sdfh", "spare_105_sdfh", "spare_106_sdfh", "spare_112_sdfh", "spare_114_sdfh",
   "spare_113_sdfh", "spare_115_sdfh", "spare_116_sdfh", "spare_117_sdfh", "spare_105_buf"]
-reason = "the ten spare flops that hold clear_pending and clear_mask join the ring clock, the five mask flops through the spare buffer spare_105_buf beside them, so the ring clock tree gains these sinks and one buffer; no cell of release 1.1 moves and no base layer changes"
+reason = "the ten spare flops that hold clear_pending and clear_mask join the ring clock, the five mask flops through the spare buffer spare_105_buf beside them, and the flop that holds clear_armed joins a leaf of the core clock, so the trees gain these sinks and one buffer; no cell of release 1.1 moves and no base layer changes"
 
 # targets of the change
 [[goal]]
