@@ -1190,14 +1190,20 @@ Release 1.2 change
 ------------------
 
 Release 1.2 is a metal-only change to the routed database of release 1.1.
-ERROR becomes write-one-to-clear and ID[11:8] reads the revision, 1 from
-this release on. The behaviour is given in the Novara-RPL interface
+ERROR becomes write-one-to-clear and ID[11:8] reads the metal revision, 1
+in this release. The behaviour is given in the Novara-RPL interface
 specification (Register ring, Error clears). The RTL of release 1.1 stays
 in ``rtl/``, and the change is a patch, ``eco/rtl.patch``, that ``make
-eco-src`` applies to a copy in ``build/eco/src``. ``flow/eco_function.tcl``
-makes the change on the routed database with spare cells alone, so that
-every cell of release 1.1 keeps its master and place and only M1 to M7 and
-their vias change.
+eco-src`` applies to a copy in ``build/eco/src`` with the testbench patches
+``eco/bench.patch`` (the ERROR and ID cases) and ``eco/bench_pick.patch``
+(pick-order cases for two mutants). ``flow/eco_function.tcl`` makes the
+change on the routed database with spare cells alone, so that every cell of
+release 1.1 keeps its master and place and only M1 to M7 and their vias
+change. The change has its own sign-off configuration,
+``signoff/novara_rpl_eco.toml``, with the locked limits, a ``[frozen]``
+table against release 1.1's DEF, the new crossing and the metal-only
+targets. Its reference netlist is a synthesis of the changed RTL (``make
+eco-synth``).
 
 Logic
 ~~~~~
@@ -1207,29 +1213,39 @@ ring reset, in ``clear_pending``. In each copy cycle, the ring cycle in
 which the node takes a status copy and raises ``status_ack`` outside ring
 reset, ``clear_mask`` takes ``clear_pending`` and ``clear_pending`` restarts
 with the bits of a write in that same cycle. ``clear_mask`` has no reset and
-changes only in copy cycles. The core clears in the one core cycle in which
-it first sees the synchronized acknowledge with ``status_request`` still up
-(``clear``), and a new error in that cycle sets its bit. In RTL terms:
+changes only in copy cycles. The core clears in its clear cycle, the one
+core cycle in which it first sees the synchronized acknowledge with
+``status_request`` still up, and a new error in that cycle sets its bit.
+``clear_armed`` is cleared by the core reset and set by the first clear
+cycle after it, so the first copy after a core reset clears nothing. Its
+clears were written before or during the reset, or while reads still
+returned the copy from before it, and the reset has cleared those bits. In
+RTL terms:
 
 .. code-block:: systemverilog
 
+   assign clear = status_request && status_ack_synced && clear_armed;
    errors <= (errors & ~({5{clear}} & clear_mask)) | new_errors;
 
 The mask cannot change while the core reads it, because the next copy
 cycle follows a new request, which the core raises only after it has seen
-the acknowledge fall. The read data of ID gains bit 8, the ID read decode
-gated by a tie cell. Bits 11:9 stay 0 as synthesized.
+the acknowledge fall. The read data of ID gains bit 8. Bits 11:9 stay 0 as
+synthesized.
 
 The change reads these nets of release 1.1, each found at the pin that
-drives it: the request hit, the write bit of ``ring_in_flit[46]``'s port
-buffer, the ERROR and ID read decodes, the QN of the ring reset flop, the
-enable of the status copy's clock gate (copy cycle or reset), the D and QN
-of ``status_ack``, the QN of ``status_request`` and of the acknowledge
-synchronizer in the core, the port buffers of ``ring_in_flit[4:0]``, and
-the D net and next-state gate of each register it changes. Each error
-register's next state is ``~((QN & new_error_n) | reset)``, an AOI21 or an
-AO21 behind an inverter. The change gives its A1 the register's QN or the
-clear instead of QN alone:
+drives it: the request hit, which includes ``ring_in_valid``, the node match
+and the request bit; the write bit of ``ring_in_flit[46]``'s port buffer;
+the ERROR address decode; the ID read decode, which is the AND of the
+request hit, a read, address 0 and the ring out of reset, and feeds
+``ring_out_flit[30]`` in release 1.1; the QN of the ring reset flop, high
+outside reset; the enable of the status copy's clock gate (copy cycle or
+reset); the D and QN of ``status_ack``; the QN of ``status_request`` and of
+the second stage of the acknowledge synchronizer in the core; the core
+reset at the gates before the error register; the port buffers of
+``ring_in_flit[4:0]``; and the D net and next-state gate of each register
+it changes. Each error register's next state is ``~((QN & new_error_n) |
+reset)``, an AOI21 or an AO21 behind an inverter. The change gives its A1
+the register's QN or the clear instead of QN alone:
 
 .. list-table::
    :header-rows: 1
@@ -1245,26 +1261,36 @@ clear instead of QN alone:
      - OAI21(its QN, copy gate enable, NAND2(``clear_write``, data bit i))
    * - D of ``clear_mask[i]``
      - OAI21(its QN, ``clear_copy``, NAND2(``clear_copy``, ``clear_pending[i]``))
-   * - ``clear``
+   * - ``clear_cycle``
      - NOR2(QN of ``status_request``, QN of the acknowledge synchronizer)
+   * - D of ``clear_armed``
+     - AOI21(its QN, INV(``clear_cycle``), core reset)
+   * - ``clear``
+     - NOR2(INV(``clear_cycle``), QN of ``clear_armed``)
    * - A1 of the gate before ``errors[i]``
      - INV(NOR2(QN of ``errors[i]``, NOR2(INV(``clear``), QN of ``clear_mask[i]``)))
    * - D of ``ring_out_flit[8]``
-     - NAND2(INV(old D), NAND2(ID read, TIEHI))
+     - NAND2(INV(old D), NAND2(ID read decode, TIEHI))
+
+The revision term is ORed into the next state of ``ring_out_flit[8]``, whose
+old D already gives a write's data and a passing flit's bit, so it is 1 only
+in the response to a read of this node's ID.
 
 Spare cells
 ~~~~~~~~~~~
 
-The change takes 61 cells of 12 spare groups (94, 95, 104 to 106 and 112 to
-117), all within 50 um of the ring node and the error register in the
-north-west corner. Each bit takes two groups in one column: its pending
-flop in the row at 199 or 213 um and its mask flop, with the gates that
-clear the error bit, in the row at 170 or 184 um beside the error register.
-The spare AOI21 and NOR2 of the five pending groups carry the shared logic,
-as NAND2, NOR2 or inverters with an input on the group's own tie cell. The
-table is the listing that the ECO stage writes (``eco_cells.txt``, run of
-2026-12-24); the longest link is the distance from the cell to the nearest
-other pin of each net that it joins, the longest of these.
+The change takes 65 cells of 11 spare groups (94, 95, 104 to 106 and 112 to
+117), all within 60 um of the ring node and the error register in the
+north-west corner. Each bit takes two groups: its pending flop in the row at
+199 or 213 um and its mask flop, with the gates that clear the error bit, in
+the row at 170 or 184 um beside the error register. The pairs of bits 1, 3
+and 4 stand in one column, and those of bits 0 and 2 cross between the
+columns at 23 and 28 um. The spare AOI21 and NOR2 of the five pending
+groups carry the shared logic, as NAND2, NOR2 or inverters with an input on
+the group's own tie cell, and group 114 holds ``clear_armed``. The table is
+the listing that the ECO stage writes (``eco_cells.txt``). The longest link
+of a cell is the distance from it to the nearest other pin of each net that
+it joins, the longest of these.
 
 .. list-table::
    :header-rows: 1
@@ -1482,14 +1508,34 @@ other pin of each net that it joins, the longest of these.
      - 11.3
    * - ``spare_112_nor2``
      - NOR2
-     - ``clear``, from the QN of ``status_request`` and of the acknowledge synchronizer
+     - ``clear_cycle``, from the QN of ``status_request`` and of the acknowledge synchronizer
      - 12.3, 198.6
      - 41.3
    * - ``spare_117_nor2``
      - INV
-     - ``clear_n``
+     - ``clear_cycle_n``
      - 39.3, 212.9
      - 41.3
+   * - ``spare_114_aoi21``
+     - AOI21
+     - D of ``clear_armed``, with the core reset
+     - 40.2, 198.6
+     - 26.7
+   * - ``spare_114_sdfh``
+     - SDFH
+     - ``clear_armed``
+     - 41.5, 198.6
+     - 55.9
+   * - ``spare_114_nor2``
+     - NOR2
+     - ``clear``, from ``clear_cycle`` and ``clear_armed``
+     - 39.3, 198.6
+     - 0.9
+   * - ``spare_114_inv``
+     - INV
+     - ``clear_n``
+     - 39.6, 198.6
+     - 14.6
    * - ``spare_105_nor2``
      - NOR2
      - ``errors_cleared_0``
@@ -1581,7 +1627,7 @@ other pin of each net that it joins, the longest of these.
      - 13.2, 198.6
      - 41.3
 
-1,001 of the 1,062 spare cells are left, and 106 of the 118 groups are
+997 of the 1,062 spare cells are left, and 107 of the 118 groups are
 untouched (``views/novara_rpl_spares.txt``).
 
 Clock and scan
@@ -1593,51 +1639,64 @@ flops stand 30 to 45 um south of that leaf, so a spare buffer beside them
 (``spare_105_buf``) drives their clock from the same leaf. The leaf then
 drives 13 pins instead of 7. With all ten flops on the leaf, its slew
 reached 43 ps at FF and the hold slack of the ring's handshake flops fell
-from 13.6 to 7.8 ps, so the buffer is used.
+from 13.6 to 7.8 ps, so the buffer is used. ``clear_armed`` hangs on the
+core leaf of the acknowledge synchronizer, 20 um from its group.
 
-The ten flops are stitched into chain 15, the ring chain, after
+The ten ring flops are stitched into chain 15, the ring chain, after
 ``status_ack`` and before ``status_copy[16]``, in the order of groups 116,
 117, 106, 105, 95, 94, 104, 112, 113 and 115. Their scan enable is the net
-that ``status_ack`` uses. Chain 15 grows from 78 to 88 flops, and the 15
-core chains are unchanged.
+that ``status_ack`` uses. Chain 15 grows from 78 to 88 flops.
+``clear_armed`` joins chain 4, one of the core chains a flop shorter than
+the others, between ``u_slot_tracker.response_fill[5]`` and ``[6]``, 40 um
+away: the links nearer its group run between the matrix rows' gated clocks
+or off a shallower leaf, and missed hold on the shift path by more than
+20 ps. Chain 4 then holds 685 flops, like chains 0 to 3, and the other core
+chains keep 684. ``make scan-sim`` on the changed netlist shifts through
+every chain.
 
 Crossing
 ~~~~~~~~
 
-``clear_mask`` is a new crossing from ``ring_clk`` into the error
-register on ``clk``. It is qualified data: the core reads it only in its
-clear cycle, which follows from the acknowledge synchronizer, and the node
-holds it from the copy cycle until the next. The constraint is the existing
-bound between the two clocks (``set_max_delay 1176 -ignore_clock_latency``
-with the hold check cut), so the constraints are unchanged.
+``clear_mask`` is a new crossing from ``ring_clk`` into the error register
+on ``clk``. It is qualified data: the core reads it only in its clear cycle,
+which follows from the acknowledge synchronizer, and the node holds it from
+the copy cycle until the next. Sign-off lists it as a qualified crossing.
+The constraint is the existing bound between the two clocks
+(``set_max_delay 1176 -ignore_clock_latency`` with the hold check cut),
+whose written reason covers every crossing that ends in a synchronizer or
+in logic qualified by one, so the constraints are unchanged.
 
 Timing
 ~~~~~~
 
 Setup and hold of the new paths, by the flow's extracted timing of the
-changed database in mode ``func`` (run of 2026-12-24), in ps:
+changed database, in ps. Mode ``shift`` gives the same hold figures and
+setup slacks larger by the longer period:
 
-==================================================  ========  ========  ========  =======
-path                                                setup SS  hold SS   setup FF  hold FF
-==================================================  ========  ========  ========  =======
-``ring_in_flit[4:0]`` to ``clear_pending``          1,361.0   35.2      1,682.0   11.9
-``clear_pending`` to ``clear_mask`` (scan input)    3,832.7   35.9      3,904.6   14.5
-``clear_mask`` to ``errors``, bound 1,176           859.9     cut       1,031.1   cut
-core clear to ``errors``                            506.2     97.2      810.0     63.1
-==================================================  ========  ========  ========  =======
+====================================================  ========  =======  ========  =======
+path, mode ``func``                                   setup SS  hold SS  setup FF  hold FF
+====================================================  ========  =======  ========  =======
+``ring_in_flit[4:0]`` to ``clear_pending``            1,371.1   34.5     1,686.1   11.5
+``clear_pending`` to ``clear_mask`` (scan input)      3,828.6   37.8     3,903.5   15.0
+``clear_mask`` to ``errors``, bound 1,176             862.3     cut      1,031.9   cut
+core clear to ``errors``                              495.8     148.6    809.5     63.1
+``clear_cycle`` to ``clear_armed``                    581.4     157.9    841.3     63.5
+chain 4 into and out of ``clear_armed``               872.6     91.9     1,017.7   42.9
+====================================================  ========  =======  ========  =======
 
 The whole design, flow timing of the final database, in ps:
 
-=======  ======  ===============  ===============
-mode     corner  release 1.1      release 1.2
-=======  ======  ===============  ===============
-func     SS      setup 40.7,      setup 40.7,
-                 hold 41.6        hold 35.2
-func     FF      setup 263.1,     setup 263.4,
-                 hold 13.6        hold 11.9
-shift    SS      setup 968.7      setup 859.9
-shift    FF      setup 1,081.4    setup 1,031.1
-=======  ======  ===============  ===============
+=======  ======  =====================  =====================
+mode     corner  release 1.1            release 1.2
+=======  ======  =====================  =====================
+func     SS      setup 40.7, hold 41.6  setup 40.7, hold 34.5
+func     FF      setup 263.1,           setup 263.4,
+                 hold 13.6              hold 11.5
+shift    SS      setup 968.7,           setup 862.3,
+                 hold 41.6              hold 34.5
+shift    FF      setup 1,081.4,         setup 1,031.9,
+                 hold 13.6              hold 11.5
+=======  ======  =====================  =====================
 
 The worst hold of release 1.2 at both corners is the new input path from
 ``ring_in_flit[4]`` into ``clear_pending[4]``, whose flop stands next to the
