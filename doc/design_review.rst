@@ -499,6 +499,146 @@ remove them.
        age.
      - pick order, in a case the bench does not make
 
+Review of the release 1.2 change
+--------------------------------
+
+The change of release 1.2 was reviewed against the requirements, the
+interface specification as changed and the plan's section on the change,
+by working each reset in each cycle of a clear's transfer, back-to-back
+clears, a clear and an error in one cycle, a write during BIST and flits for
+other nodes through them. E-1 to E-12 are the faults found. E-3 was also
+found while the bench was written, and it changed the RTL patch
+(``clear_armed``). The others changed the specification or the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - E-1
+     - The specification applied each reset to every register of its
+       domain, so a core reset in the ring's copy cycle would change the
+       status word while the ring node samples it.
+     - moderate
+     - The status word has no reset in the RTL and keeps its value until
+       the next request. The specification now lists the registers kept
+       through a reset (Clocks and resets).
+     - crossings (qualified status word), ``resets``
+     - closed by design
+   * - E-2
+     - The revision term is ORed into the next state of
+       ``ring_out_flit[8]``. If the ID decode were a bare address decode, a
+       read of another node's ID or a write of 0 to this node's ID would
+       leave with bit 8 set.
+     - major
+     - The decode is the AND of the request hit, a read, address 0 and the
+       ring out of reset, as the plan now states, so only this node's ID
+       read response carries the bit.
+     - equiv and rtl on the changed netlist, the ID read of every run, the
+       ``clears`` case for other nodes
+     - closed by design
+   * - E-3
+     - A clear written before a core reset was kept in ``clear_pending``
+       and applied by the first copy after the reset, in core cycle
+       *E* + 25 to *E* + 29, and erased an error recorded at *E* + 22 that
+       no copy had shown. A write during the core reset acted on the
+       register behind it.
+     - moderate
+     - ``clear_armed`` (one spare flop and three gates): the first copy
+       after a core reset clears nothing. The specification's reset table
+       and text follow.
+     - ``resets`` (the ``clears`` cases with a core reset in each phase),
+       ``make eco-bench-bad`` (``clear_not_armed``)
+     - covered by a run
+   * - E-4
+     - A ring reset whose first cycle is the would-be copy cycle takes no
+       copy and drops the clear, but the table said the clear was applied.
+     - moderate
+     - The table's rows now part at the copy cycle: in or before it the
+       clear is dropped, after it the clear is applied.
+     - ``resets`` (a ring reset at each step of the transfer)
+     - covered by a run
+   * - E-5
+     - The specification said the domains meet only through two-flop
+       synchronizers, and that a ring reset clears every register, while
+       ``clear_mask`` crosses as held data and has no reset, and the
+       synchronizers keep their values so that the first copy after a ring
+       reset comes in its first cycle out of reset.
+     - moderate
+     - Clocks and resets now names both kinds of held data and the
+       registers kept through a reset.
+     - crossings (qualified ``clear_mask``), ``resets``
+     - closed by design
+   * - E-6
+     - Outputs took their reset values only from the second cycle in
+       reset, because the reset acts at the edge that ends the first, but
+       the specification said they are 0 in every cycle in reset.
+     - moderate
+     - The specification now gives the outputs of the first cycle in reset.
+       The RTL is unchanged since release 1.0.
+     - ``resets``
+     - closed by design
+   * - E-7
+     - The error-wins rule gave no recording cycle for a missing or wrong
+       payload, and the list bit had no defined cause.
+     - moderate
+     - The specification gives *n* + 1 for both and defines the list bit as
+       an internal check that no input sequence sets in a working unit.
+     - ``resets`` (the error-wins sweep of the ``clears`` cases)
+     - closed by design
+   * - E-8
+     - The plan counted 12 groups with 106 untouched, named a group that the
+       change did not use, and put each bit's two groups in one column,
+       which bits 0 and 2 do not.
+     - minor
+     - The plan now gives the listing's figures (65 cells, 11 groups, 107
+       untouched) and the crossed columns.
+     - the ECO stage's cell listing
+     - closed by design
+   * - E-9
+     - The plan gave no hold figures in mode ``shift``, and the chain hop
+       from a ring-leaf flop to a mask flop on the spare buffer is
+       hold-critical there.
+     - moderate
+     - The plan gives hold in both modes and the chain hops' figures.
+     - slack in both modes at SS, TT and FF
+     - covered by a run
+   * - E-10
+     - The plan named no test patch, sign-off configuration, crossing entry
+       or scan run for the change, which the statement of work asks of an
+       ECO.
+     - moderate
+     - The plan names them (``eco/bench.patch``, ``eco/bench_pick.patch``,
+       ``signoff/novara_rpl_eco.toml``, the qualified crossing, ``make
+       scan-sim`` on the changed netlist).
+     - the release 1.2 sign-off run
+     - closed by design
+   * - E-11
+     - If the request hit did not include ``ring_in_valid``, a bus left
+       holding a write to ERROR would clear its bits again at every copy.
+     - moderate
+     - The hit includes ``ring_in_valid``, as the plan now states.
+     - equiv and rtl on the changed netlist
+     - closed by design
+   * - E-12
+     - The copies were said to be renewed at least every 16 ring cycles,
+       which a core reset of 20 cycles breaks (next copy at *k* + 17).
+     - minor
+     - The specification gives the six-cycle period outside resets.
+     - the bench's model of the ERROR copies, in every run
+     - covered by a run
+
+One weakness stays, stated as a rule: a read may show a cleared bit for up
+to twelve ring cycles after the write (a read from *w* + 13 on always shows
+the clear). Reads that hide cleared bits at once would take about three
+spare cells a bit on the read path. The integration notes give the rule to
+software.
+
 Mutants of release 1.2
 ----------------------
 
