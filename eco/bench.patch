@@ -1,7 +1,8 @@
 diff --git a/tb/rpl_ring_model.sv b/tb/rpl_ring_model.sv
+index d4f8f37..573b7f2 100644
 --- a/tb/rpl_ring_model.sv
 +++ b/tb/rpl_ring_model.sv
-@@ -4,6 +4,7 @@
+@@ -4,6 +4,7 @@ package rpl_ring_pkg;
    localparam int REG_BIST_CTRL = 1;
    localparam int REG_BIST_STATUS = 2;
    localparam int REG_ERROR = 3;
@@ -9,7 +10,7 @@ diff --git a/tb/rpl_ring_model.sv b/tb/rpl_ring_model.sv
  
    // copies of core registers may lag by a handshake
    localparam int COPY_WINDOW = 48;
-@@ -37,6 +38,12 @@
+@@ -37,6 +38,12 @@ package rpl_ring_pkg;
      int        passes;
      bit        trace;
  
@@ -22,7 +23,7 @@ diff --git a/tb/rpl_ring_model.sv b/tb/rpl_ring_model.sv
      function new(int node_id);
        node = node_id;
        slots = 0;
-@@ -48,6 +55,8 @@
+@@ -48,6 +55,8 @@ package rpl_ring_pkg;
        control_maybe = 0;
        answers = 0;
        passes = 0;
@@ -31,7 +32,7 @@ diff --git a/tb/rpl_ring_model.sv b/tb/rpl_ring_model.sv
      endfunction
  
      function void fail(string text);
-@@ -93,6 +102,7 @@
+@@ -93,6 +102,7 @@ package rpl_ring_pkg;
        want_flit = flit;
        want_answer = valid && !flit[47] && flit[45:40] == 6'(node);
        want_tag = tag;
@@ -39,7 +40,7 @@ diff --git a/tb/rpl_ring_model.sv b/tb/rpl_ring_model.sv
        if (want_answer && flit[46] && flit[39:32] == REG_BIST_CTRL && flit[0]) control_maybe = 1;
      endfunction
  
-@@ -131,7 +141,8 @@
+@@ -131,7 +141,8 @@ package rpl_ring_pkg;
              slots = data[23:16];
              if (slots < 12 || slots > 20) fail($sformatf("ID address gives SLOTS %0d", slots));
            end
@@ -49,7 +50,7 @@ diff --git a/tb/rpl_ring_model.sv b/tb/rpl_ring_model.sv
          end
          REG_BIST_CTRL: begin
            if (trace) $display("ring cycle %0d BIST_CTRL reads %h", cycle, data);
-@@ -145,7 +156,10 @@
+@@ -145,7 +156,10 @@ package rpl_ring_pkg;
              fail($sformatf("BIST_STATUS reads %h, expected %h", data, status_now));
          end
          REG_ERROR: begin
@@ -62,9 +63,10 @@ diff --git a/tb/rpl_ring_model.sv b/tb/rpl_ring_model.sv
          end
          default: if (data != 0) fail($sformatf("address %h reads %h", address, data));
 diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
+index 5a0c06f..300adbb 100644
 --- a/tb/tb_novara_rpl.sv
 +++ b/tb/tb_novara_rpl.sv
-@@ -95,6 +95,8 @@
+@@ -95,6 +95,8 @@ module tb_novara_rpl;
  
    bit failed = 0;
    bit trace = 0;
@@ -73,7 +75,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
    string fault = "";
  
    function automatic void bench_fail(string text);
-@@ -123,16 +125,35 @@
+@@ -123,16 +125,35 @@ module tb_novara_rpl;
    endfunction
  
    // clocks, with random phases
@@ -111,7 +113,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
      forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
    end
  
-@@ -156,6 +177,109 @@
+@@ -156,6 +177,144 @@ module tb_novara_rpl;
      ring_edges <= ring_edges + 1;
    end
  
@@ -128,8 +130,17 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
 +  bit [4:0]  error_copy_model = 0;
 +  bit [4:0]  error_due [int];
 +  int        copy_cycle_last = -100;
++  bit        reset_since_copy = 1;
 +  int        clears_applied = 0;
 +  int        clears_error_wins = 0;
++  bit        clear_armed_model = 0;
++  int        clears_unarmed = 0;
++  int        core_reset_last = -100;
++  bit        ring_reset_since_core = 0;
++  int        first_copy_after_reset = -100;
++  int        first_clear_earliest = 1000;
++  int        first_clear_latest = -1;
++  bit        error_write_core_in_reset = 0;
 +  real       core_edge_time = 0;
 +  int        core_edge_ends = 0;
 +  real       ring_edge_time = 0;
@@ -162,6 +173,10 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
 +      status_request_model <= 0;
 +      status_settle <= 0;
 +      errors_model <= 0;
++      clear_armed_model <= 0;
++      core_reset_last = n;
++      ring_reset_since_core = 0;
++      reset_since_copy = 1;
 +    end else begin
 +      if (status_settle < 15) status_settle <= status_settle + 1;
 +      if (status_settle == 15 && !status_request_model && !status_ack_seen[1]) begin
@@ -169,9 +184,23 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
 +        status_word_model <= errors_model;
 +      end else if (status_ack_seen[1])
 +        status_request_model <= 0;
-+      errors_model <= (errors_model & ~(clear ? clear_mask_model : 5'd0)) | fresh;
++      errors_model <= (errors_model & ~(clear && clear_armed_model ? clear_mask_model : 5'd0)) | fresh;
++      if (clear) clear_armed_model <= 1;
 +      if (trace && fresh != 0) $display("core cycle %0d: errors %b recorded", n, fresh);
-+      if (clear) begin
++
++      // the first clear cycle after a core reset clears nothing
++      if (clear && !clear_armed_model) begin
++        if (clear_mask_model != 0) clears_unarmed++;
++        if (trace) $display("core cycle %0d: first clear cycle after the core reset ending in %0d, clear %b not applied", n,
++                            core_reset_last, clear_mask_model);
++        if (!ring_reset_since_core) begin
++          if (n - core_reset_last < first_clear_earliest) first_clear_earliest = n - core_reset_last;
++          if (n - core_reset_last > first_clear_latest) first_clear_latest = n - core_reset_last;
++          if (n - core_reset_last < 25 || n - core_reset_last > 29)
++            bench_fail($sformatf("core cycle %0d: first clear cycle after a core reset is E + %0d, outside E + 25 to E + 29", n,
++                                 n - core_reset_last));
++        end
++      end else if (clear) begin
 +        if (clear_mask_model != 0) clears_applied++;
 +        if ((clear_mask_model & fresh) != 0) clears_error_wins++;
 +        if (trace && clear_mask_model != 0)
@@ -200,9 +229,17 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
 +      status_ack_model <= 0;
 +      clear_pending_model <= 0;
 +      error_copy_model <= 0;
++      ring_reset_since_core = 1;
++      reset_since_copy = 1;
 +    end else begin
 +      status_ack_model <= status_request_seen[1];
++      if (write) error_write_core_in_reset = !core_sample1;
++      if (capture && status_request_model && !clear_armed_model) first_copy_after_reset = r;
 +      if (capture) begin
++        if (!reset_since_copy && r - copy_cycle_last != 6)
++          bench_fail($sformatf("ring cycle %0d: copy %0d ring cycles after the copy of %0d, with no reset between", r,
++                               r - copy_cycle_last, copy_cycle_last));
++        reset_since_copy = !status_request_model;
 +        clear_mask_model <= clear_pending_model;
 +        error_copy_model <= status_word_model;
 +        clear_pending_model <= write ? data : 5'd0;
@@ -221,7 +258,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
    // knobs
    int  alloc_pct = 0;
    int  alloc_per_cycle = 0;
-@@ -188,6 +312,10 @@
+@@ -188,6 +347,10 @@ module tb_novara_rpl;
    bit  load_error_once = 0;
    bit [3:0] wake_load_extra = 0;
    int  ring_noise_pct = 0;
@@ -232,7 +269,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
  
    function automatic void quiet_knobs();
      alloc_pct = 0;
-@@ -382,6 +510,15 @@
+@@ -382,6 +545,15 @@ module tb_novara_rpl;
    int        ring_request_tag [$];
    int        ring_next_tag = 0;
    bit        ring_access_after_reset = 0;
@@ -248,7 +285,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
  
    function automatic int free_entries();
      int count = 0;
-@@ -653,6 +790,7 @@
+@@ -653,6 +825,7 @@ module tb_novara_rpl;
        dc_fill_id[7:4] = 4'(double_fill);
        fill_declared[1] = 1'b1;
        double_fill = -1;
@@ -256,7 +293,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
      end
      for (int j = 0; j < 2 && j < chosen.size(); j++) begin
        int f = chosen[j];
-@@ -674,11 +812,27 @@
+@@ -674,11 +847,27 @@ module tb_novara_rpl;
              dc_fill_valid[j] = 1'b1;
              dc_fill_id[4*j +: 4] = 4'(f);
              fill_declared[j] = 1'b1;
@@ -284,7 +321,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
    endfunction
  
    // checked on the driven ports, apart from the choice above: a fill returns a generation that a response
-@@ -734,7 +888,7 @@
+@@ -734,7 +923,7 @@ module tb_novara_rpl;
      if (options.size() == 0 && chance(merge_pct))
        for (int f = 0; f < 16; f++) if (dc_out[f] && fill_force[f] < 0) options.push_back(f);
      if (options.size() == 0)
@@ -293,7 +330,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
      if (options.size() == 0)
        for (int f = 0; f < 16; f++) if (dc_out[f]) options.push_back(f);
      return options[rand32() % options.size()];
-@@ -759,6 +913,7 @@
+@@ -759,6 +948,7 @@ module tb_novara_rpl;
          if (uop_drop_response.exists(serial)) begin
            uop_drop_response.delete(serial);
            hit = 1;
@@ -301,7 +338,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
          end else begin
            dc_resp_valid[k] = 1'b1;
            dc_resp_hit[k] = hit;
-@@ -1218,6 +1373,7 @@
+@@ -1218,6 +1408,7 @@ module tb_novara_rpl;
      if (load_error_once) begin
        load_error_once = 0;
        wake_load_extra[port] = 1'b1;
@@ -309,7 +346,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
        core_error_now |= 32'h10;
        ring.set_error(core_error_now);
      end
-@@ -1271,7 +1427,8 @@
+@@ -1271,7 +1462,8 @@ module tb_novara_rpl;
      end
      if (kind < 6) return make_flit(1, rand32() % 2, NODE, int'(rand32() % 256), data);
      address = chance(70) ? int'(rand32() % 4) : int'(rand32() % 256);
@@ -319,7 +356,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
      return make_flit(0, 1, NODE, address, data);
    endfunction
  
-@@ -1310,17 +1467,28 @@
+@@ -1310,17 +1502,28 @@ module tb_novara_rpl;
      end
      if (ring_access_after_reset && ring_cycle == ring_exit_cycle) begin
        valid = 1;
@@ -349,7 +386,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
      ring.drive(valid, flit, tag);
      if (ring.errors.size() > 0) bench_fail(ring.errors[0]);
      ring_cycle++;
-@@ -2666,6 +2834,8 @@
+@@ -2666,6 +2869,8 @@ module tb_novara_rpl;
        extra_wake_count = pick_range(1, 8);
        ring_noise_pct = pick_range(10, 90);
        fill_next_pct = pick_range(10, 40);
@@ -358,7 +395,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
  
        // wide wakes over a full queue give long backlogs of pickable entries of many ages
        if (phase % 3 == 1) begin
-@@ -2678,7 +2848,24 @@
+@@ -2678,7 +2883,24 @@ module tb_novara_rpl;
          fill_max = 120;
        end
        cycles(pick_range(400, 700));
@@ -383,7 +420,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
    endtask
  
    task automatic hazard_inherited(bit hit);
-@@ -3207,10 +3394,12 @@
+@@ -3207,10 +3429,12 @@ module tb_novara_rpl;
      int off_start = -1;
      int off_end = -1;
      bit busy_seen = 0;
@@ -396,7 +433,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
  
      // start and watch the run
      quiet_knobs();
-@@ -3232,6 +3421,10 @@
+@@ -3232,6 +3456,10 @@ module tb_novara_rpl;
          bist_window = 1;
        end
        if (off_start >= 0 && bist_end >= 0) off_end = bist_end;
@@ -407,7 +444,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
        if (i % 200 == 100) begin
          ring_read(REG_BIST_STATUS, data);
          if (data[0]) busy_seen = 1;
-@@ -3264,6 +3457,23 @@
+@@ -3264,6 +3492,23 @@ module tb_novara_rpl;
      cycles(1500);
    endtask
  
@@ -431,7 +468,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
    // a BIST start in flight when a reset arrives, at each offset of the handshake
    task automatic bist_handshake(int which, int offset);
      bit [31:0] data;
-@@ -3355,6 +3565,7 @@
+@@ -3355,6 +3600,7 @@ module tb_novara_rpl;
            dc_fill_valid = 2'b01;
            dc_fill_id = 8'h03;
          end
@@ -439,7 +476,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
          want = 32'h1 << kind;
        end
        3: begin
-@@ -3448,6 +3659,317 @@
+@@ -3448,6 +3694,407 @@ module tb_novara_rpl;
      traffic_knobs();
      miss_pct = 40;
      cycles(600);
@@ -586,6 +623,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
 +  endtask
 +
 +  // an error recorded in each core cycle around the clear cycle: before it the clear removes it, from it on it stays
++  // a fill error is recorded two core cycles after its cause, and a payload without a pick one cycle after
 +  task automatic clear_error_wins();
 +    for (int shift = -3; shift <= 3; shift++) begin
 +      bit [31:0] data;
@@ -605,7 +643,32 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
 +                             shift, w, data));
 +      clear_all();
 +    end
++
++    for (int shift = -3; shift <= 3; shift++) begin
++      bit [31:0] data;
++      int w;
++      int clear_at;
++      make_errors(5'h02);
++      phase_writes(1, 5'h02, 1, 0);
++      while (phased_cycle < 0) @(ring_done);
++      w = phased_cycle;
++      clear_at = clear_cycle_of(w + 5);
++      while (cycle < clear_at + shift) @(step_done);
++      #(period_ns / 8.0);
++      iq_payload_valid = 4'b0001;
++      iq_payload_index = 0;
++      expect_error(cycle, 5'h02);
++      phase_wait(w);
++      ring_cycles(24);
++      ring_read(REG_ERROR, data);
++      if (data[1] != (shift >= 0))
++        bench_fail($sformatf("clears: a payload error recorded %0d core cycles after the clear cycle of a write in ring cycle %0d, ERROR reads %h",
++                             shift, w, data));
++      clear_all();
++    end
 +  endtask
++
++  int core_copies_in_reset = 0;
 +
 +  // a reset in each cycle of a clear's transfer: which 0 core, 1 ring, 2 both, at the minimum length of four edges
 +  // the clear of bits 2 and 4 is written in ring cycle w, one after a copy, so it is copied in w + 5
@@ -668,9 +731,9 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
 +    ring_cycles(40);
 +    ring_read(REG_ERROR, data);
 +    case (which)
-+      0: if (data[4] != copied || data[2])
-+        bench_fail($sformatf("clears: a core reset from core cycle %0d, %0d after the clear cycle of a write in ring cycle %0d, ERROR reads %h, expected %h",
-+                             first_in_reset, step, w, data, copied ? 32'h10 : 32'h0));
++      0: if (data[4:0] != 5'h10)
++        bench_fail($sformatf("clears: a core reset from core cycle %0d, %0d after the clear cycle of a write in ring cycle %0d, ERROR reads %h, expected 00000010",
++                             first_in_reset, step, w, data));
 +      1: if (data[2] == copied || data[4])
 +        bench_fail($sformatf("clears: a ring reset from ring cycle %0d, %0d after a write in ring cycle %0d, ERROR reads %h, expected %h",
 +                             first_in_reset, step, w, data, copied ? 32'h0 : 32'h4));
@@ -679,8 +742,68 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
 +                             first_in_reset, step, w, data));
 +    endcase
 +    if (trace) $display("ring cycle %0d: reset %0d step %0d, write in %0d, copy %0d, ERROR %h", ring_cycle, which, step, w, k, data);
++    if (which == 0 && copied) core_copies_in_reset++;
 +    clear_all();
 +    done = 1;
++  endtask
++
++  // a write of 10 in each ring cycle from the fall of a core reset to past the first copy after it, with a load
++  // error recorded after the reset: the first copy clears nothing, and a write from its copy cycle on acts
++  task automatic clear_first_copy();
++    int count [4] = '{default: 0};
++    string where [4] = '{"while the core is in reset", "before the first copy after a core reset",
++                         "in the first copy cycle after a core reset", "after the first copy cycle after a core reset"};
++    for (int delay = 0; delay < 14; delay++) begin
++      bit [31:0] value [$];
++      int at [$];
++      int start;
++      int tag;
++      int w;
++      int k;
++      int kind;
++      load_error_once = 1;
++      @(posedge clk);
++      #(period_ns * 0.5);
++      rst_n = 0;
++      start = ring_cycle;
++      fork
++        begin
++          repeat (8) @(posedge clk);
++          #(period_ns * 0.5);
++          rst_n = 1;
++        end
++        begin
++          while (ring_cycle < start + delay) @(ring_done);
++          tag = ring_next_tag++;
++          ring_request.push_back(make_flit(0, 1, NODE, REG_ERROR, 32'h10));
++          ring_request_tag.push_back(tag);
++          while (!request_cycle.exists(tag)) @(ring_done);
++          w = request_cycle[tag];
++          @(ring_done);
++          kind = error_write_core_in_reset ? 0 : 1;
++        end
++      join
++      error_reads(32, value, at);
++      if (!ring.replies.exists(tag)) bench_fail($sformatf("clears: a write of 10 in ring cycle %0d had no answer", w));
++      ring.replies.delete(tag);
++      if (load_error_once) bench_fail("clears: no load error could be made after the core reset");
++      k = first_copy_after_reset;
++      if (k <= start) bench_fail($sformatf("clears: no copy after the core reset from ring cycle %0d", start));
++      if (w == k) kind = 2;
++      if (w > k) kind = 3;
++      count[kind]++;
++      foreach (value[i])
++        if (at[i] > k && (kind < 2 || at[i] <= w + 7) && value[i] != 32'h10 || kind >= 2 && at[i] >= w + 13 && value[i] != 0)
++          bench_fail($sformatf("clears: a write of 10 in ring cycle %0d %s (first copy in %0d), ERROR reads %h in %0d, expected %h",
++                               w, where[kind], k, value[i], at[i], kind < 2 || at[i] <= w + 7 ? 32'h10 : 32'h0));
++      if (trace) $display("ring cycle %0d: write of 10 in %0d, core reset from %0d, first copy %0d", ring_cycle, w, start, k);
++      clear_all();
++    end
++    if (count[0] == 0 || count[1] == 0 || count[2] == 0 || count[3] == 0)
++      bench_fail($sformatf("clears: writes around a core reset, %0d in it, %0d before, %0d in and %0d after the first copy cycle",
++                           count[0], count[1], count[2], count[3]));
++    $display("clears: writes around a core reset, %0d in it, %0d before, %0d in and %0d after the first copy cycle", count[0], count[1],
++             count[2], count[3]);
 +  endtask
 +
 +  // a write in the first ring cycle out of a ring reset, which is a copy cycle
@@ -748,16 +871,20 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
 +    end
 +    load_error_once = 0;
 +    after_ring_reset_set = 0;
++    if (clear_part("first")) clear_first_copy();
++    load_error_once = 0;
 +    if (clear_part("after")) clear_after_ring_reset();
 +    if (clear_parts == "" && (trials[0] != 24 || trials[1] != 8 || trials[2] != 8))
 +      bench_fail($sformatf("clears: %0d of 24 core, %0d of 8 ring and %0d of 8 double reset cases ran", trials[0], trials[1], trials[2]));
 +    $display("clears: %0d core, %0d ring and %0d double reset cases, %0d clears applied, %0d with an error in the clear cycle",
 +             trials[0], trials[1], trials[2], clears_applied, clears_error_wins);
++    $display("clears: %0d core reset cases with a copy taken after the reset began, %0d clears not applied by a first copy after a core reset, first clear cycle E + %0d to E + %0d",
++             core_copies_in_reset, clears_unarmed, first_clear_earliest, first_clear_latest);
 +    drain(3000);
    endtask
  
    // main
-@@ -3456,7 +3978,9 @@
+@@ -3456,7 +4103,9 @@ module tb_novara_rpl;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
@@ -767,7 +894,7 @@ diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
      rng_state ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
      foreach (test_name[i]) rng_state = rng_state * 31 + 64'(test_name[i]);
      void'(rand32());
-@@ -3506,6 +4030,7 @@
+@@ -3506,6 +4155,7 @@ module tb_novara_rpl;
        "virus": test_virus();
        "bist": test_bist();
        "resets": test_resets();

@@ -1,8 +1,8 @@
 diff --git a/tb/tb_novara_rpl.sv b/tb/tb_novara_rpl.sv
-index c63a9ac..40b03dc 100644
+index 300adbb..05e6c80 100644
 --- a/tb/tb_novara_rpl.sv
 +++ b/tb/tb_novara_rpl.sv
-@@ -2738,6 +2738,67 @@ module tb_novara_rpl;
+@@ -2773,6 +2773,67 @@ module tb_novara_rpl;
      drain(400);
    endtask
  
@@ -70,7 +70,7 @@ index c63a9ac..40b03dc 100644
    // every run ends with the same latency probe and the figures
    task automatic finish_test();
      drain(4000);
-@@ -4020,7 +4081,7 @@ module tb_novara_rpl;
+@@ -4145,7 +4206,7 @@ module tb_novara_rpl;
  
      case (test_name)
        "random": test_random();
