@@ -12,12 +12,14 @@ Behaviour at the ports is defined by the Novara-RPL interface specification.
 These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
-Figures come from the layout of release 1.1, which the flow of commit
-cb0b932 routes in the outline above (DEF sha256 5007adb5), and are renewed
-by the make target or report named with each. Release 1.1 is not yet
-signed off. Releases 1.0 (commit f2ad02e) and 1.0.1 (commit 1dcea7f) have
-the outline of 152.658 by 228.960 um and keep their own notes at those
-commits.
+Figures come from the layout of release 1.2, a metal-only change of
+release 1.1's routed database (DEF sha256 5007adb5, routed by the flow of
+commit cb0b932 in the outline above), and are renewed by the make target or
+report named with each. Release 1.2 has the cells, places, pins and power
+grid of release 1.1. It changes the ERROR and ID registers (see `Register
+ring and BIST`_) and uses 65 spare cells. Releases 1.0 (commit f2ad02e) and
+1.0.1 (commit 1dcea7f) have the outline of 152.658 by 228.960 um and keep
+their own notes at those commits.
 
 Pins
 ----
@@ -357,6 +359,19 @@ every parked micro-op has been transferred, so the issue queue must keep
 taking offers after the request. The register map is in the interface
 specification, section Register ring.
 
+From release 1.2 on, ERROR (0x03) is write-one-to-clear and ID[11:8] holds
+the metal revision, 1 in release 1.2 and 0 in release 1.1, so software can
+tell the two dies apart. A clear reaches the core register through the
+status handshake, a copy every sixth ring cycle. For a write in ring cycle
+*w*, the register is cleared in ring cycle *w* + 2 to *w* + 7, a read up to
+*w* + 7 never shows the clear and a read from *w* + 13 on always does, so an
+error handler reads ERROR back no earlier than thirteen ring cycles after
+its write. An error recorded after the write and before the core's clear is
+cleared with it. Writes between two copies are merged, so no clear is lost.
+The first copy after a core reset clears nothing, and a write while the
+core is in reset clears nothing. The rules and the cycle of every step are
+in the interface specification, section Error clears.
+
 Scan
 ----
 
@@ -384,8 +399,12 @@ must be stitched into a chain or listed as unscanned.
 The groups lie in 15 rows from 11.9 to 212.8 um up, about 14.3 um apart, and
 in columns about 14 um apart from 11.5 to 141.1 um from the west edge, moved
 aside where a macro pair, its channel or an M5 strap stands.
-``views/novara_rpl_spares.txt`` lists every spare cell with its master, place
-and orientation.
+Release 1.2 used 65 cells of groups 94, 95, 104 to 106 and 112 to 117, near
+the ring node and the error register. ``views/novara_rpl_spares.txt`` lists
+the 997 spare cells left with their masters, places and orientations, and
+``views/1.1/novara_rpl_spares.txt`` lists all 1,062 as release 1.1 placed
+them. The cells that release 1.2 used are given in the Novara-RPL design
+plan, section Release 1.2 change.
 
 Power and bumps
 ---------------

@@ -560,15 +560,18 @@ without a load, a response missing in cycle *n*, a fill of an ID that is not
 outstanding and a second fill of one ID.
 
 A core reset clears every bit of the register, and a ring reset drops the
-writes that the ring node has not yet copied. The first copy that the ring
-node takes after a core reset clears nothing, whatever it carries (changed
-in 1.2 against the first edition of this section): its clears were written
-before or during the reset, or while reads still returned the copy from
-before the reset, so they refer to bits that the reset has cleared. A write
-to ERROR while the core domain is in reset is answered on the ring and
-clears nothing. What each reset does to a clear depends on how far the
-clear has gone when the reset begins, the reset beginning with the first
-cycle of its domain in reset:
+writes that the ring node has not yet copied. The first copy of a request
+that the core raises after a core reset clears nothing, whatever it carries
+(changed in 1.2 against the first edition of this section). A copy that the
+ring node still takes of a request raised before the reset is lost, as the
+table below gives. The clears of the first copy after the reset were
+written before or during the reset, or while reads still returned the copy
+from before the reset, so they refer to bits that the reset has cleared. A
+write to ERROR while the core domain is in reset is answered on the ring
+and clears nothing, and a write in the first copy cycle after the reset
+goes to the next copy and acts as usual. What each reset does to a clear
+depends on how far the clear has gone when the reset begins, the reset
+beginning with the first cycle of its domain in reset:
 
 ===========================  ===================  ===================  ===============
 reset begins                 core reset           ring reset           both resets
@@ -591,7 +594,8 @@ edge. The clear is then lost. A clear lost to a core reset only concerns
 bits that the core reset clears anyway. The core raises its first request
 after a reset at the end of core cycle *E* + 16, *E* being its last cycle in
 reset, and the clear cycle of that first copy, in core cycle *E* + 25 to
-*E* + 29, clears nothing. A write in a ring cycle after that first copy
+*E* + 29 while the ring domain runs, clears nothing. A ring reset that lasts
+past *E* delays that copy to the first copy cycle after the ring reset. A write in a ring cycle after that first copy
 cycle acts as usual, so every error recorded after a core reset can be
 cleared by a write made once the copy that shows it can be read. After a
 ring reset alone, the ring node takes its first copy in its first cycle out
