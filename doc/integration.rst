@@ -504,10 +504,12 @@ power and moves with it in proportion.
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed database into
-``build/views``. ``make handoff`` copies the LEF, the Liberty and the SDC
-into ``views/``, where they are committed, and sign-off compares the
-committed copies with a fresh build (check ``rebuilt``). The GDS, netlist
+``make eco-views`` writes every view of release 1.2 from the changed
+database into ``build/eco/views``, and ``make eco-handoff`` copies the LEF,
+the Liberty, the SDC and the spare cell list into ``views/``, where they are
+committed. Release 1.1's views, from ``make views`` and ``make handoff``,
+stay in ``views/1.1``. Sign-off compares each set of committed copies with
+a fresh build (check ``rebuilt``). The GDS, netlist
 and SPEF are not committed, and ``make release-hashes`` prints their SHA-256
 for the release record. Every library and structure date in the GDS is
 1970-01-01 00:00:00, so the same DEF always gives the same GDS.
@@ -540,7 +542,11 @@ constraints of ``func`` without port drivers. It includes:
   and clock-to-output arc, with the source latency at 0;
 - the block's 5% on-chip derates, in its setup and hold arcs only;
 - clock-to-output delays as tables of the load, so that the top's own
-  loads apply.
+  loads apply. From release 1.2 on, each table also holds a point at the
+  output's own wire plus the specification's 5 fF, valued from the block's
+  own change in delay between no load and that load, because the points
+  that the model writer chooses start at the wire and go on in steps of
+  about two, and the delay between them is not linear.
 
 It leaves out:
 
@@ -548,10 +554,11 @@ It leaves out:
   own constraints;
 - any derate on the clock-to-output arcs. The top must set its cell-delay
   derate of 5% early and late, which then applies to those arcs alone, since
-  cell-delay derates do not touch check arcs. ``make view-check`` finds the
-  model within 1.1 ps of the flat block that way, and optimistic by more
-  than 0.5 ps on one arc of 300 (``scan_out[7]`` at SS, 0.6 ps), and 5% optimistic on
-  every output without it (Novara-RPL run record, Liberty model against the
+  cell-delay derates do not touch check arcs. ``make eco-view-check`` finds
+  release 1.2's model within 1.1 ps of the flat block that way, with no arc
+  of 300 optimistic by more than 0.5 ps (release 1.1's model was 0.6 ps
+  optimistic on ``scan_out[7]`` at SS), and 5% optimistic on every output
+  without it (Novara-RPL run record, Liberty model against the
   routed block);
 - the drivers of the inputs and the loads of the outputs, which come from
   the top's netlist;
