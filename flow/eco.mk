@@ -121,11 +121,16 @@ eco-bench: eco-src
 # Sign-off of release 1.2 from a clean checkout: release 1.1's layout and views, the change on its database
 # and the new views, then the sign-off command on both configurations and the project's own checks on the
 # changed layout, the other bump phase among them. The runs follow one another, since each takes most of the
-# machine's memory, and a failed one still leaves the others to run.
+# machine's memory, and a failed one still leaves the others to run. SIGNOFF_BASE=0 leaves release 1.1's
+# configuration out, for a run of the change alone.
+SIGNOFF_BASE ?= 1
+
 signoff: $(ROUTE_DIR)/novara_rpl.gds $(VIEW_FILES) $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
 	$(MAKE) --no-print-directory eco-synth eco-views
 	status=0; \
-	signoff run signoff/novara_rpl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	if [ "$(SIGNOFF_BASE)" = 1 ]; then \
+	  signoff run signoff/novara_rpl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	fi; \
 	signoff run signoff/novara_rpl_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory ir-phase BUMP_DEF=$(ECO_ROUTE_DIR)/novara_rpl.def IR_PHASE_CONFIG=signoff/novara_rpl_eco_vss_centre.toml \
