@@ -126,6 +126,17 @@ spread above::
 ``make eco-view-check`` found release 1.2's model within 1.1 ps of the flat
 block, with no arc of 300 optimistic by more than 0.5 ps at SS or FF.
 
+``make eco-equivalence`` ran the equivalence checker on the changed netlist
+against the changed RTL for 15 minutes at two threads and ended with no
+answer (exit 2)::
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+It paired no register with the eleven new flops, which keep their spare
+cell names, and looked only at points near its first open one. Sign-off's
+``equiv`` (against ``make eco-synth``) and ``rtl`` checks passed on the same
+netlist. The item stands on the pending list.
+
 Not run
 -------
 
