@@ -28,6 +28,7 @@ novara_rpl_eco,bench_thread_reissue_per_cycle,2
 novara_rpl_eco,cell_area_um2,13669.5
 novara_rpl_eco,core_area_um2,33650.2
 novara_rpl_eco,die_area_um2,33650.2
+novara_rpl_eco,die_aspect_ratio,1.49964
 novara_rpl_eco,excepted_endpoints,124
 novara_rpl_eco,exceptions,14
 novara_rpl_eco,hold_slack_ns,0.009378
