@@ -70,11 +70,37 @@ def without_physical_cells(text):
     return cell.subn("", text)
 
 
+def with_spare_flops_named(text):
+    """The netlist with each spare flop that a change put into the function named after the register it holds.
+
+    The change names the data net of such a flop u_UNIT.NAME_next or u_UNIT.NAME_next_N, so the flop becomes
+    u_UNIT.NAME or u_UNIT.NAME[N], as synthesis would have named it; the checker then pairs it with that register.
+    """
+    flop = re.compile(r"(SDFHx1_ASAP7_75t_[RLS]+)\s+(spare_\d+_sdfh)\s*\((.*?)\);", re.S)
+    named = []
+
+    def rename(match):
+        data = re.search(r"\.D\(\\?(\S+?)\s*\)", match[3])
+        if not data:
+            return match[0]
+        register = re.fullmatch(r"(u_\w+)\.(\w+)_next(?:_(\d+))?", data[1])
+        if not register:
+            return match[0]
+        name = f"{register[1]}.{register[2]}" + (f"[{register[3]}]" if register[3] else "")
+        named.append(f"{match[2]} as {name}")
+        return f"{match[1]} \\{name}$_DFF_P_  ({match[3]});"
+
+    return flop.sub(rename, text), named
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--stages", help="the -stages folder of the synthesis run")
+    parser.add_argument("--stages", action="append", default=[],
+                        help="the -stages folder of a synthesis run that the netlist comes from; may be given again")
+    parser.add_argument("--spare-flops", action="store_true",
+                        help="name the spare flops that a change put into the function after their registers")
     parser.add_argument("--slots", default=os.environ.get("SLOTS", ""), help="a trial SLOTS, as given to synthesis")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -108,11 +134,17 @@ def main():
     text, physical = without_physical_cells(netlist.read_text())
     if physical:
         print(f"{physical} tap, fill and decap cells left out of the copy")
+    if args.spare_flops:
+        text, named = with_spare_flops_named(text)
+        if not named:
+            sys.exit("--spare-flops: no spare flop has a data net named u_UNIT.NAME_next[_N]")
+        print(f"{len(named)} spare flops named after their registers: {', '.join(named)}")
     (inputs / "net.v").write_text(without_scan_out(text))
     hints = []
-    if args.stages:
-        shutil.copytree(os.path.realpath(args.stages), inputs / "stages")
-        hints = ["in/stages"]
+    for index, stages in enumerate(args.stages):
+        folder = "stages" if index == 0 else f"stages{index + 1}"
+        shutil.copytree(os.path.realpath(stages), inputs / folder)
+        hints.append(f"in/{folder}")
 
     job = JOB.format(top=TOP, libraries=quoted(cells + macros), clocks=quoted(CLOCKS), hints=quoted(hints),
                      threads=args.threads, wall=args.wall)
