@@ -53,12 +53,27 @@ eco-gds: $(ECO_ROUTE_DIR)/novara_rpl.gds
 
 .PHONY: eco-route eco-gds
 
-# the changed layout's netlist against the changed RTL
-eco-equivalence: eco-src
-	$(EQUIV) --design eco/design.json --netlist $(ECO_ROUTE_DIR)/novara_rpl.v --stages $(ECO_DIR)/synth/stages \
-	  --work $(ECO_DIR)/eqcheck
+# the changed layout's netlist against the changed RTL. The netlist comes from release 1.1's synthesis and the
+# change, so the proof is guided by both syntheses' stages, and the eleven spare flops of the change are named
+# after the registers that they hold.
+ECO_EQUIV = $(EQUIV) --design eco/design.json --stages $(ECO_DIR)/synth/stages --stages $(SYNTH_DIR)/stages --spare-flops
 
-.PHONY: eco-equivalence
+eco-equivalence: eco-src
+	$(ECO_EQUIV) --netlist $(ECO_ROUTE_DIR)/novara_rpl.v --work $(ECO_DIR)/equivalence
+
+# the same proof must find a difference (exit 1) where the revision gate's tie inputs are swapped, so that
+# ID[8] reads 1 for every flit
+ECO_EQUIV_BAD := $(ECO_DIR)/equivalence_bad
+eco-equivalence-bad: eco-src
+	python3 scripts/netlist_swap.py $(ECO_ROUTE_DIR)/novara_rpl.v $(ECO_EQUIV_BAD)/novara_rpl.v \
+	  spare_117_aoi21:A2 spare_117_aoi21:B
+	$(ECO_EQUIV) --netlist $(ECO_EQUIV_BAD)/novara_rpl.v --work $(ECO_EQUIV_BAD)/work > $(ECO_EQUIV_BAD)/run.log 2>&1; \
+	status=$$?; tail -3 $(ECO_EQUIV_BAD)/run.log; \
+	if [ $$status -eq 1 ] && grep -q "against the RTL: NOT equivalent (exit 1)" $(ECO_EQUIV_BAD)/run.log; then \
+	  echo "eco-equivalence-bad: the stuck revision gate was found"; \
+	else echo "eco-equivalence-bad: exit $$status, where a difference was due"; exit 1; fi
+
+.PHONY: eco-equivalence eco-equivalence-bad
 
 # hand-off views of release 1.2, made by the view rules of the frozen flow on the changed database
 ECO_VIEWS_DIR := $(ECO_DIR)/views

@@ -41,7 +41,7 @@ $(SYNTH_DIR)/views/%.lib: signoff/macros.py
 NETLIST ?= $(SYNTH_DIR)/novara_rpl.v
 
 equivalence: $(NETLIST) $(SYNTH_DIR)/novara_rpl.v
-	$(EQUIV) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages --work $(SYNTH_DIR)/eqcheck/$(basename $(notdir $(NETLIST)))
+	$(EQUIV) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages --work $(SYNTH_DIR)/equivalence/$(basename $(notdir $(NETLIST)))
 
 # one module of the RTL against the same module of an earlier release, by default the picker against 1.0.1
 RELEASE_TOP ?= rpl_cancel_picker
