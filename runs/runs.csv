@@ -36,3 +36,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24-release-1.1,52fd282,signoff,50.1,0,12.9,,0,13670
 2026-12-25-eco-1.2,fec3a31,signoff,50.0,0,9.4,,0,13670
 2026-12-25-release-1.2,fec3a31,signoff,50.0,0,9.4,,0,13670
+2026-12-25-release-1.2-signoff,7ce564b,signoff,50.0,0,9.4,,0,13670
