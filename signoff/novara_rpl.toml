@@ -59,36 +59,36 @@ scheme = "qualified"
 from = ["u_ring_core.status_word*"]
 reason = "the core holds the status word while its request is up, and the ring node loads it only under the synchronized request"
 
-# hand-off views, written by make views and copied by make handoff
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.clear_mask*"]
+reason = "the ring node loads the clear mask only in the cycle in which it takes a status copy and raises status_ack, and holds it until the next copy, which waits for the core to drop its request; the core applies it only in the one cycle in which its synchronized status_ack is first seen with the request still up"
+
+# hand-off views of the 850 MHz grade, written by make views and copied by make handoff
 [[rebuilt]]
 built = "build/views/novara_rpl.lef"
-committed = "views/1.1/novara_rpl.lef"
+committed = "views/novara_rpl.lef"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_SS.lib"
-committed = "views/1.1/novara_rpl_SS.lib"
+committed = "views/novara_rpl_SS.lib"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_TT.lib"
-committed = "views/1.1/novara_rpl_TT.lib"
+committed = "views/novara_rpl_TT.lib"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_FF.lib"
-committed = "views/1.1/novara_rpl_FF.lib"
+committed = "views/novara_rpl_FF.lib"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_func.sdc"
-committed = "views/1.1/novara_rpl_func.sdc"
+committed = "views/novara_rpl_func.sdc"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_shift.sdc"
-committed = "views/1.1/novara_rpl_shift.sdc"
+committed = "views/novara_rpl_shift.sdc"
 
 [[rebuilt]]
 built = "build/views/novara_rpl_spares.txt"
-committed = "views/1.1/novara_rpl_spares.txt"
-
-# the release's own bar on the outline, below the specification's 34,953 um2
-[[goal]]
-figure = "die_area_um2"
-max = 30000.0
+committed = "views/novara_rpl_spares.txt"

@@ -40,7 +40,7 @@ if {$trial ne "merge"} {
 set_design_rules -same_polarity
 
 if {$trial ne "free"} {
-    read_sdc -read_dir /opt/signoff constraints/func.sdc
+    read_sdc -read_dir /opt/signoff $env(FLOW_SDC)
 }
 
 # instantiated clock gates stay, also one whose enable turns out constant

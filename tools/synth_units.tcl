@@ -21,7 +21,7 @@ set_keep_hierarchy -all
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $env(FLOW_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 file mkdir $out_dir

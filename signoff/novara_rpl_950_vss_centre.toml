@@ -1,12 +1,12 @@
-# release 1.2: IR drop with the bump array in the other phase, VSS at the centre; novara_rpl_eco.toml stays the signed configuration
+# IR drop study with the bump array in the other phase, VSS at the centre; at the 950 MHz grade's virus power
 # the sources are written by make ir-phase into the build folder, from the layout under study
-include = ["signoff/novara_rpl.limits.toml", "build/ir_phase/power_sources_vss_centre.toml"]
-design = "eco/design.json"
+include = ["signoff/novara_rpl_950.limits.toml", "build/ir_phase/power_sources_vss_centre.toml"]
+design = "designs/novara_rpl_950.json"
 patience = 6
 
 [vars]
-layout = "build/eco/route"
-netlist = "build/eco/synth"
+layout = "build/route"
+netlist = "build/synth"
 
 [files]
 synth = "$netlist/novara_rpl.v"
@@ -15,11 +15,11 @@ gds = "$layout/novara_rpl.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_950.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_950.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"

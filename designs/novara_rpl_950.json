@@ -1,29 +1,29 @@
 {
   "top": "novara_rpl",
   "files": [
-    "build/eco/src/rtl/rpl_sync.sv",
-    "build/eco/src/rtl/rpl_reset_sync.sv",
-    "build/eco/src/rtl/rpl_clock_gate.sv",
-    "build/eco/src/rtl/rpl_payload_ram.sv",
-    "build/eco/src/rtl/rpl_link_ram.sv",
-    "build/eco/src/rtl/rpl_slot_tracker.sv",
-    "build/eco/src/rtl/rpl_matrix.sv",
-    "build/eco/src/rtl/rpl_cancel_picker.sv",
-    "build/eco/src/rtl/rpl_list_bank.sv",
-    "build/eco/src/rtl/rpl_list_walker.sv",
-    "build/eco/src/rtl/rpl_list_manager.sv",
-    "build/eco/src/rtl/rpl_reissue.sv",
-    "build/eco/src/rtl/rpl_mbist.sv",
-    "build/eco/src/rtl/rpl_ring_core.sv",
-    "build/eco/src/rtl/rpl_ring_node.sv",
-    "build/eco/src/rtl/novara_rpl.sv"
+    "rtl/rpl_sync.sv",
+    "rtl/rpl_reset_sync.sv",
+    "rtl/rpl_clock_gate.sv",
+    "rtl/rpl_payload_ram.sv",
+    "rtl/rpl_link_ram.sv",
+    "rtl/rpl_slot_tracker.sv",
+    "rtl/rpl_matrix.sv",
+    "rtl/rpl_cancel_picker.sv",
+    "rtl/rpl_list_bank.sv",
+    "rtl/rpl_list_walker.sv",
+    "rtl/rpl_list_manager.sv",
+    "rtl/rpl_reissue.sv",
+    "rtl/rpl_mbist.sv",
+    "rtl/rpl_ring_core.sv",
+    "rtl/rpl_ring_node.sv",
+    "rtl/novara_rpl.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.052,
+      "target_ns": 1.052
     },
     {
       "port": "ring_clk",
@@ -48,9 +48,9 @@
     "files": [
       "tb/models/fakeram7_128x64.sv",
       "tb/models/fakeram7_256x32.sv",
-      "build/eco/src/tb/rpl_ref_model.sv",
-      "build/eco/src/tb/rpl_ring_model.sv",
-      "build/eco/src/tb/tb_novara_rpl.sv"
+      "tb/rpl_ref_model.sv",
+      "tb/rpl_ring_model.sv",
+      "tb/tb_novara_rpl.sv"
     ],
     "inc": [],
     "data": [],
@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/src/tb/rpl_ref_model.sv",
+  "model": "tb/rpl_ref_model.sv",
   "macros": [
     "fakeram7_128x64",
     "fakeram7_256x32"
@@ -80,7 +80,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_950.sdc"
     ]
   },
   "goal": {

@@ -1,125 +1,0 @@
-# release 1.2: the functional change made with spare cells on the routed database of release 1.1
-include = ["signoff/novara_rpl.limits.toml", "signoff/power_sources.toml"]
-design = "eco/design.json"
-
-# the constraint audit times each of the 1,800 ports in turn, which took over an hour at the slow corner
-patience = 6
-
-[vars]
-layout = "build/eco/route"
-netlist = "build/eco/synth"
-
-[files]
-synth = "$netlist/novara_rpl.v"
-def = "$layout/novara_rpl.def"
-gds = "$layout/novara_rpl.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# the kit ships one typical view of each SRAM, read here without its power groups so that only the stated macro power counts
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-lib = { typical = "build/synth/views/fakeram7_128x64.lib" }
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
-lib = { typical = "build/synth/views/fakeram7_256x32.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops and stitched into 16 chains after placement, and the RTL ties scan_out low until then"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-reason = "both reset pins are asynchronous, and each enters its own domain only through a two-flop reset synchronizer (u_core_reset, u_ring_reset)"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.start_request*", "u_ring_node.status_ack*"]
-reason = "ring to core handshake bits, each through a two-flop rpl_sync on the core clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_core.start_ack*", "u_ring_core.status_request*"]
-reason = "core to ring handshake bits, each through a two-flop rpl_sync on the ring clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_core.status_word*"]
-reason = "the core holds the status word while its request is up, and the ring node loads it only under the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.clear_mask_n_*"]
-reason = "the ring node loads the clear mask only in the cycle in which it takes a status copy and raises status_ack, and holds it until the next copy, which waits for the core to drop its request; the core applies it only in the one cycle in which its synchronized status_ack is first seen with the request still up"
-
-# hand-off views of release 1.2, written by make eco-views and copied by make eco-handoff
-[[rebuilt]]
-built = "build/eco/views/novara_rpl.lef"
-committed = "views/novara_rpl.lef"
-
-[[rebuilt]]
-built = "build/eco/views/novara_rpl_SS.lib"
-committed = "views/novara_rpl_SS.lib"
-
-[[rebuilt]]
-built = "build/eco/views/novara_rpl_TT.lib"
-committed = "views/novara_rpl_TT.lib"
-
-[[rebuilt]]
-built = "build/eco/views/novara_rpl_FF.lib"
-committed = "views/novara_rpl_FF.lib"
-
-[[rebuilt]]
-built = "build/eco/views/novara_rpl_func.sdc"
-committed = "views/novara_rpl_func.sdc"
-
-[[rebuilt]]
-built = "build/eco/views/novara_rpl_shift.sdc"
-committed = "views/novara_rpl_shift.sdc"
-
-[[rebuilt]]
-built = "build/eco/views/novara_rpl_spares.txt"
-committed = "views/novara_rpl_spares.txt"
-
-# A metal-only change: every cell of release 1.1 stays where it is, and M1 to M7 with the vias between them are
-# drawn again where the touched nets run. The grid's layers above M7 stay as they are.
-[frozen]
-start = "build/route/novara_rpl.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_94_sdfh", "spare_95_sdfh", "spare_104_sdfh", "spare_105_sdfh", "spare_106_sdfh", "spare_112_sdfh", "spare_114_sdfh",
-  "spare_113_sdfh", "spare_115_sdfh", "spare_116_sdfh", "spare_117_sdfh", "spare_105_buf"]
-reason = "the ten spare flops that hold clear_pending and clear_mask join the ring clock, the five mask flops through the spare buffer spare_105_buf beside them, and the flop that holds clear_armed joins a leaf of the core clock, so the trees gain these sinks and one buffer; no cell of release 1.1 moves and no base layer changes"
-
-# targets of the change
-[[goal]]
-figure = "die_area_um2"
-max = 33650.3
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
