@@ -50,13 +50,14 @@ Ports
 
 All ports of the issue queue (``iq_``) are on the west edge, those of the
 data cache (``dc_``) on the south edge, and the ring, scan and reset ports on
-the north edge. Port budgets are given in the integration notes
-(Novara-RPL integration notes, Port budgets).
+the north edge. The budgets of each speed grade are given in `Speed grades`_,
+and the integration notes give each port's budget and what remains of the
+cycle inside the block (Novara-RPL integration notes, Port budgets).
 
 =====================  ===  =====  =========================================
 port                   dir  width  meaning
 =====================  ===  =====  =========================================
-clk                    in   1      core clock, 850 MHz
+clk                    in   1      core clock, 850 or 950 MHz by grade
 rst_n                  in   1      core reset, active low, asynchronous
 ring_clk               in   1      ring clock, 250 MHz, asynchronous to clk
 ring_rst_n             in   1      ring reset, active low, asynchronous
@@ -136,6 +137,38 @@ request that the core has not yet taken. The core domain is not affected. A
 BIST start request that the core has taken but not yet acknowledged to the
 ring when the core reset begins may be executed once more after the core
 leaves reset.
+
+Speed grades
+------------
+
+The unit is built in two speed grades from one layout. They have the same
+function, cycle latencies, modes, ring timing and scan shift, and differ only in
+the period of ``clk`` in mode ``func``. A core-clock port budget is the
+part of the cycle taken outside the block, counted from the mean clock
+arrival at the block's registers. In the 950 MHz grade each budget keeps the
+share of the period that it has at 850 MHz, rounded up to 0.1% and then to
+the next picosecond.
+
+=================================================  ========  ========  =====
+ports                                              850 MHz   950 MHz   share
+=================================================  ========  ========  =====
+core clock period                                  1176 ps   1052 ps
+``iq_wake_*`` (wake vectors and indices), in        470 ps    421 ps   40.0%
+``iq_payload_*`` and other ``iq_`` inputs, in       530 ps    475 ps   45.1%
+``iq_cancel_*``, out                                530 ps    475 ps   45.1%
+``iq_reissue_*`` and other ``iq_`` outputs, out     590 ps    529 ps   50.2%
+``dc_*``, in                                        640 ps    574 ps   54.5%
+``scan_in``, ``scan_out`` of chains 0 to 14         588 ps    526 ps   50.0%
+``ring_*`` and chain 15, on ``ring_clk``           2000 ps   2000 ps
+crossings between the clocks, and the resets       1176 ps   1052 ps
+=================================================  ========  ========  =====
+
+The scan budgets in the table are those of mode ``func``. In mode
+``shift`` both clocks run at 100 MHz in both grades, and every port has half
+the shift period. Minimum input and output delays are 0 in both grades. The
+bounds of `Error clears`_ that are counted in ring cycles hold in both
+grades, and the figures in core cycles and nanoseconds are given there for
+each grade.
 
 Load grants and slots
 ---------------------
@@ -493,8 +526,8 @@ bit written as 1 and leaves the others. Its response carries the written
 data, as for every write. A write to ERROR for another node, and a response
 flit, pass unchanged and clear nothing. A clear reaches the core register
 through the status handshake that renews the copies, so its timing follows
-from that handshake and from the clock periods (core 1.176 ns, ring
-4.0 ns).
+from that handshake and from the clock periods (core 1.176 ns, or 1.052 ns
+in the 950 MHz grade, and ring 4.0 ns).
 
 The core loads a new status word and raises its request at the end of the
 same core cycle. The ring node sees the request through a two-flop
@@ -504,12 +537,12 @@ the request with its acknowledge low, the copy cycle, it takes the word into
 its copies, takes the clears written so far, and raises its acknowledge at
 the end of the cycle. The core sees the acknowledge through a two-flop
 synchronizer in the same way, so the core cycle in which it first sees it,
-the clear cycle, begins one to two core periods (1.176 to 2.352 ns) after
+the clear cycle, begins one to two core periods (1.176 to 2.352 ns, or 1.052 to 2.104 ns) after
 the ring edge that ends the copy cycle. At the end of the clear cycle the
 core applies the clear and drops its request. The core leaves the request
 low until it sees the acknowledge low again, and then loads the next word.
 Each response of the core to a change of the acknowledge is made within
-three core periods (3.528 ns), which is less than one ring period, so it is
+three core periods (3.528 ns, or 3.156 ns), which is less than one ring period, so it is
 made within the ring cycle in which the acknowledge changed. This fixes the
 cycle of every step for a copy in ring cycle *k*:
 
@@ -594,7 +627,8 @@ edge. The clear is then lost. A clear lost to a core reset only concerns
 bits that the core reset clears anyway. The core raises its first request
 after a reset at the end of core cycle *E* + 16, *E* being its last cycle in
 reset, and the clear cycle of that first copy, in core cycle *E* + 25 to
-*E* + 29 while the ring domain runs, clears nothing. A ring reset that lasts
+*E* + 29 (*E* + 26 to *E* + 30 in the 950 MHz grade) while the ring domain
+runs, clears nothing. A ring reset that lasts
 past *E* delays that copy to the first copy cycle after the ring reset. A write in a ring cycle after that first copy
 cycle acts as usual, so every error recorded after a core reset can be
 cleared by a write made once the copy that shows it can be read. After a
@@ -610,8 +644,9 @@ ring node keeps the copied clear until its next copy cycle. The stated
 minimum reset lengths are enough for clears. The ring node's acknowledge of
 a request that a core reset dropped ends at most three ring cycles
 (12.0 ns) after the request falls, and the core sees it low at most
-14.4 ns after the fall. The core's first request after a reset of four
-cycles is decided 18 core periods (21.2 ns) after the fall, so it can never
+14.4 ns after the fall (14.1 ns in the 950 MHz grade). The core's first
+request after a reset of four cycles is decided 18 core periods (21.2 ns, or
+18.9 ns) after the fall, so it can never
 meet an old acknowledge. A ring reset of four cycles lets the core raise its
 request and the ring node see it before the reset ends.
 

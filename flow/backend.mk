@@ -5,7 +5,7 @@ SIGNOFF_OUT ?= build/signoff_full
 # a whole sign-off run of this layout took over 44 GB at 8 jobs, and about 35 GB at 4
 SIGNOFF_FULL_JOBS ?= 4
 BACKEND_CORES ?= 8
-BACKEND_MODES := constraints/func.sdc constraints/shift.sdc
+BACKEND_MODES := $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 
 # The platform bars every cell under unit drive, the delay cells HB1xp67 to HB4xp67 among them, and sets the
 # list after the design's settings, so only the command line changes it. From the tree on the delay cells are
@@ -32,7 +32,7 @@ CTS_RESULTS = $(CTS_DIR)/orfs/results/asap7/novara_rpl/base
 ROUTE_RESULTS = $(ROUTE_DIR)/orfs/results/asap7/novara_rpl/base
 ROUTE_LOGS = $(ROUTE_DIR)/orfs/logs/asap7/novara_rpl/base
 
-CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/route_report.tcl flow/port_buffers.tcl
+CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/route_report.tcl flow/port_buffers.tcl
 ROUTE_SCRIPTS := flow/route_global.tcl flow/route_detail.tcl flow/route_fill.tcl $(ROUTE_CLOCK_HOOK)
 ECO_SCRIPTS := flow/eco_fix.tcl flow/port_buffers.tcl
 
@@ -132,8 +132,8 @@ gds: $(ROUTE_DIR)/novara_rpl.gds
 # The timing views are written from constraints without port drivers, since the top drives the ports itself,
 # and in a session for each corner, since a session with several corners gives the fast view slow arcs.
 VIEW_CORNERS := SS TT FF
-VIEW_MODES := func shift
-HANDOFF_DIR := views/1.1
+VIEW_MODES := func shift func_950 shift_950
+HANDOFF_DIR := views
 HANDOFF_NAMES := novara_rpl.lef $(foreach corner,$(VIEW_CORNERS),novara_rpl_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),novara_rpl_$(mode).sdc) novara_rpl_spares.txt
 VIEW_FILES := $(VIEWS_DIR)/novara_rpl.gds $(VIEWS_DIR)/novara_rpl.v \
@@ -236,12 +236,21 @@ $(VIEWS_DIR)/pins.txt: $(ROUTE_DIR)/novara_rpl.def scripts/pin_table.py
 pin-table: $(VIEWS_DIR)/pins.txt
 	cat $<
 
-# sign-off of release 1.1 from a clean checkout: the layout through GDS and the views, then the sign-off
-# command. make signoff (flow/eco.mk) runs it with the change of release 1.2 and the project's own checks.
-# SIGNOFF_FLAGS=--release gives the release run.
+# Sign-off from a clean checkout: the layout through GDS and the views, the sign-off command on the 850 MHz
+# and the 950 MHz configuration of the same database, then the project's own checks and the other bump phase at
+# the 950 MHz grade's power. The runs follow one another, since each takes most of the machine's memory, and a
+# failed one still leaves the others to run. SIGNOFF_FLAGS=--release gives the release run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT_950 ?= build/signoff_950
 
-signoff-base: $(ROUTE_DIR)/novara_rpl.gds $(VIEW_FILES) $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
-	signoff run signoff/novara_rpl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)
+signoff: $(ROUTE_DIR)/novara_rpl.gds $(VIEW_FILES) $(SYNTH_DIR)/views/fakeram7_128x64.lib $(SYNTH_DIR)/views/fakeram7_256x32.lib
+	status=0; \
+	signoff run signoff/novara_rpl_950.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT_950) || status=1; \
+	signoff run signoff/novara_rpl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks SIGNOFF_OUT=$(SIGNOFF_OUT_950) || { status=1; echo "FAIL checks"; }; \
+	$(MAKE) --no-print-directory hold-cells || { status=1; echo "FAIL hold-cells"; }; \
+	$(MAKE) --no-print-directory ir-phase IR_PHASE_CONFIG=signoff/novara_rpl_950_vss_centre.toml \
+	  IR_PHASE_OUT=build/signoff_950_ir_vss_centre || { status=1; echo "FAIL ir-phase"; }; \
+	exit $$status
 
-.PHONY: cts route gds views handoff release-hashes view-check sram-slack pin-table signoff-base
+.PHONY: cts route gds views handoff release-hashes view-check sram-slack pin-table signoff

@@ -8,7 +8,7 @@ CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 # the final layout by default; a placed or tree-only one can be named on the command line
 CHECK_DEF ?= $(ROUTE_DIR)/novara_rpl.def
 CHECK_NETLIST ?= $(ROUTE_DIR)/novara_rpl.v
-SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.json
+SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.json
 SKEW_DEF ?= $(CHECK_DEF)
 SKEW_SDC ?= constraints/func.sdc
 SIGNOFF_OUT ?= build/signoff_full

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_NETLIST ?= build/synth/novara_rpl.v
 LAYOUT_SDC ?= build/synth/novara_rpl.sdc
-LAYOUT_MODES ?= $(LAYOUT_SDC) $(wildcard constraints/shift.sdc)
+LAYOUT_MODES ?= $(LAYOUT_SDC) $(FLOW_SHIFT_SDC)
 
 FLOORPLAN_DIR ?= build/floorplan
 PLACE_DIR ?= build/place

@@ -1,4 +1,9 @@
 SYNTH_DIR ?= build/synth
+
+# the layout is built for the 950 MHz grade, and the 850 MHz part is signed off on the same database
+FLOW_SDC ?= constraints/func_950.sdc
+FLOW_SHIFT_SDC ?= constraints/shift_950.sdc
+export FLOW_SDC
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # SLOTS is taken from the RTL unless given here, for a trial size
@@ -11,13 +16,13 @@ export SYNTH_TRIAL
 
 synth: $(SYNTH_DIR)/novara_rpl.v $(SYNTH_DIR)/novara_rpl.sdc sram-views
 
-$(SYNTH_DIR)/novara_rpl.v: $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl
+$(SYNTH_DIR)/novara_rpl.v: $(RTL_FILES) design.json $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(SYNTH_DIR) $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/vt.txt
 
-$(SYNTH_DIR)/novara_rpl.sdc: constraints/func.sdc
+$(SYNTH_DIR)/novara_rpl.sdc: $(FLOW_SDC)
 	mkdir -p $(SYNTH_DIR)
 	cp $< $@
 
@@ -26,7 +31,7 @@ UNITS_DIR := build/synth_units
 
 synth-units: $(UNITS_DIR)/units.txt
 
-$(UNITS_DIR)/units.txt: $(RTL_FILES) design.json constraints/func.sdc tools/synth_units.tcl
+$(UNITS_DIR)/units.txt: $(RTL_FILES) design.json $(FLOW_SDC) tools/synth_units.tcl
 	mkdir -p $(UNITS_DIR)
 	$(SYNTH_UNITS) $(UNITS_DIR) $(SYNTH_THREADS) $(RTL_FILES) > $(UNITS_DIR)/synth.log 2>&1 || { tail -30 $(UNITS_DIR)/synth.log; exit 1; }
 	cat $@

@@ -124,6 +124,7 @@ module novara_rpl #(
   logic               status_request;
   logic [19:0]        status_word;
   logic               status_ack;
+  logic [4:0]         clear_mask;
 
   // chains are stitched in the layout
   assign scan_out = '0;
@@ -501,7 +502,8 @@ module novara_rpl #(
     .error_grant(error_grant),
     .status_request(status_request),
     .status_word(status_word),
-    .status_ack(status_ack)
+    .status_ack(status_ack),
+    .clear_mask(clear_mask)
   );
 
   rpl_ring_node #(
@@ -519,7 +521,8 @@ module novara_rpl #(
     .start_ack(start_ack),
     .status_request(status_request),
     .status_word(status_word),
-    .status_ack(status_ack)
+    .status_ack(status_ack),
+    .clear_mask(clear_mask)
   );
 
 endmodule

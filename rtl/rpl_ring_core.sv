@@ -15,7 +15,8 @@ module rpl_ring_core (
   input  logic        error_grant,
   output logic        status_request,
   output logic [19:0] status_word,
-  input  logic        status_ack
+  input  logic        status_ack,
+  input  logic [4:0]  clear_mask
 );
 
   logic       start_request_synced;
@@ -24,6 +25,8 @@ module rpl_ring_core (
   logic [3:0] settle_count;
   logic       settled;
   logic       load;
+  logic       clear;
+  logic       clear_armed;
 
   // crossings from the ring
   rpl_sync #(
@@ -55,12 +58,26 @@ module rpl_ring_core (
     end
   end
 
-  // sticky errors
+  // sticky errors, cleared by ring writes
+  // the ring node holds clear_mask from the status copy that it acknowledges until its next copy, so the mask is
+  // steady in the one cycle in which the acknowledge is first seen with the request still up
+  assign clear = status_request && status_ack_synced && clear_armed;
+
+  // The first copy after a core reset carries clears written before the reset, or while only the copy from
+  // before it could be read, so it clears nothing: the reset has cleared those bits, and later errors stay.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_armed <= 1'b0;
+    end else if (status_request && status_ack_synced) begin
+      clear_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       errors <= '0;
     end else begin
-      errors <= errors | {error_grant, error_list, error_fill, error_payload, error_response};
+      errors <= (errors & ~({5{clear}} & clear_mask)) | {error_grant, error_list, error_fill, error_payload, error_response};
     end
   end
 

@@ -13,7 +13,8 @@ module rpl_ring_node #(
   input  logic        start_ack,
   input  logic        status_request,
   input  logic [19:0] status_word,
-  output logic        status_ack
+  output logic        status_ack,
+  output logic [4:0]  clear_mask
 );
 
   localparam logic [7:0] ID = 8'h00;
@@ -21,6 +22,7 @@ module rpl_ring_node #(
   localparam logic [7:0] BIST_STATUS = 8'h02;
   localparam logic [7:0] ERROR = 8'h03;
   localparam logic [7:0] SLOT_COUNT = 8'(SLOTS);
+  localparam logic [3:0] REVISION = 4'd1;
 
   logic        start_ack_synced;
   logic        status_request_synced;
@@ -37,7 +39,9 @@ module rpl_ring_node #(
   logic [7:0]  flit_register;
   logic [31:0] flit_data;
   logic        start_write;
+  logic        clear_write;
   logic [31:0] read_data;
+  logic [4:0]  clear_pending;
 
   // crossings from the core
   rpl_sync #(
@@ -62,6 +66,7 @@ module rpl_ring_node #(
   assign flit_register = ring_in_flit[39:32];
   assign flit_data = ring_in_flit[31:0];
   assign start_write = request_hit && flit_write && flit_register == BIST_CTRL && flit_data[0];
+  assign clear_write = request_hit && flit_write && flit_register == ERROR;
 
   // start handshake
   // a write while the last request is still closing waits in start_pending until the core drops its acknowledge
@@ -114,10 +119,29 @@ module rpl_ring_node #(
     end
   end
 
+  // error clears
+  // writes gather here until the next status copy, and a write in the cycle of a copy goes to the copy after
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_pending <= '0;
+    end else if (capture) begin
+      clear_pending <= clear_write ? flit_data[4:0] : '0;
+    end else if (clear_write) begin
+      clear_pending <= clear_pending | flit_data[4:0];
+    end
+  end
+
+  // held without reset, because the core may still be applying it when a ring reset begins
+  always_ff @(posedge clk) begin
+    if (capture && !rst) begin
+      clear_mask <= clear_pending;
+    end
+  end
+
   // register read
   always_comb begin
     case (flit_register)
-      ID: read_data = {8'h52, SLOT_COUNT, 10'd0, NODE_ID};
+      ID: read_data = {8'h52, SLOT_COUNT, 4'd0, REVISION, 2'd0, NODE_ID};
       BIST_CTRL: read_data = {31'd0, start_shown};
       BIST_STATUS: read_data = {4'd0, status_copy[14:3], 13'd0, status_copy[2:0]};
       ERROR: read_data = {27'd0, status_copy[19:15]};

@@ -1,28 +1,27 @@
 #!/usr/bin/env bash
-# runs the release 1.2 bench on broken copies of the changed RTL, as tests/cases/eco_bench_bad.txt lists them
+# runs the bench on broken copies of the RTL, as tests/cases/rtl_bad.txt lists them
 set -u
 
 cases=$1
 build=$2
 sim=${SIM_BENCH:?SIM_BENCH is not set}
-source=build/eco/src
-[ -f $source/applied.txt ] || { echo "no $source: run make eco-src first"; exit 1; }
+source=.
 rm -rf "$build"
 mkdir -p "$build" || exit 1
 
-# file list of a copy of the changed RTL
+# file list of a copy of the RTL
 file_list() {
   python3 - "$1" <<'PY'
 import json, sys
-design = json.load(open("eco/design.json"))
+design = json.load(open("design.json"))
 rtl = sys.argv[1]
 print("tb/models/ICGx1_ASAP7_75t_R.sv")
-print("\n".join(f.replace("build/eco/src/rtl/", rtl + "/") for f in design["files"]))
+print("\n".join(f.replace("rtl/", rtl + "/", 1) for f in design["files"]))
 print("\n".join(design["bench"]["files"]))
 PY
 }
 
-period=$(python3 -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])') || exit 1
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 1
 file_list $source/rtl > "$build/files.f" || exit 1
 
 run() {
@@ -66,7 +65,7 @@ while IFS= read -r line; do
   if [ ! -d $copy ]; then
     mkdir -p $copy
     cp -r $source/rtl $copy/
-    patch -s -p1 -d $copy < tests/cases/eco_bad/$variant.patch || { echo "FAIL  $variant: tests/cases/eco_bad/$variant.patch does not apply"; failed=$((failed + 1)); continue; }
+    patch -s -p1 -d $copy < tests/cases/rtl_bad/$variant.patch || { echo "FAIL  $variant: tests/cases/rtl_bad/$variant.patch does not apply"; failed=$((failed + 1)); continue; }
     file_list $copy/rtl > $copy/files.f || exit 1
   fi
   log=$build/case_$number.log
