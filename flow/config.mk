@@ -29,10 +29,11 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 # floorplan
 export FLOORPLAN_UTILIZATION = 48
 export FLOORPLAN_ASPECT = 1.5
-# The outline is frozen with the RTL and later netlists report their utilization in it. The die steps by
-# 2.16 um in height, and of the two outlines next to 48% the smaller (48.89% with taps and spare cells) is kept.
-# An empty FLOORPLAN_OUTLINE sizes the die from the netlist at FLOORPLAN_UTILIZATION and FLOORPLAN_ASPECT.
-export FLOORPLAN_OUTLINE = 149.796 224.64
+# The outline is derived from the 950 MHz grade's netlist and frozen with it, and later netlists report their
+# utilization in it. The die steps by 2.16 um in height, and the outline next to 48% is kept (47.57% with taps
+# and spare cells). An empty FLOORPLAN_OUTLINE sizes the die from the netlist at FLOORPLAN_UTILIZATION and
+# FLOORPLAN_ASPECT.
+export FLOORPLAN_OUTLINE = 151.2 226.8
 export HOLD_BUFFERS_PER_INPUT = 5
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file dirname [info script]]/scan_order.tcl
 
 puts "before repair"
 report_wns -digits 1
