@@ -237,10 +237,10 @@ foreach clock {core_clk ring_clk} {
       lappend lines [format "%s: report_clock_skew -%s %.1f ps" $clock $check [dict get $skew_by_clock $clock $check]]
     }
   }
+  if { $spread > $skew_limit } {
+    fail [format "%s skew %.1f ps at %s, target %.0f ps" $clock $spread $corner $skew_limit]
+  }
   if { $corner == "SS" } {
-    if { $spread > $skew_limit } {
-      fail [format "%s skew %.1f ps, target %.0f ps" $clock $spread $skew_limit]
-    }
     if { $high > $insertion_limit } {
       fail [format "%s insertion %.1f ps, target %.0f ps" $clock $high $insertion_limit]
     }
