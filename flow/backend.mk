@@ -146,7 +146,8 @@ $(VIEWS_DIR)/views.sdc: constraints/func.sdc
 	mkdir -p $(VIEWS_DIR)
 	grep -v "^set_driving_cell" $< > $@
 
-VIEW_OPERATING_LOADS ?= 0
+# each output's delay table holds a point at its own wire plus the specified 5 fF
+VIEW_OPERATING_LOADS ?= 1
 
 $(VIEWS_DIR)/novara_rpl_%.lib $(VIEWS_DIR)/novara_rpl_%.spef: $(ROUTE_DIR)/novara_rpl.def $(VIEWS_DIR)/views.sdc flow/views_model.tcl flow/views_loads.tcl
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_model.tcl RUN_LOG_NAME_STEM=views_$* NUM_CORES=2 \
