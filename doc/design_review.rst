@@ -639,6 +639,104 @@ the clear). Reads that hide cleared bits at once would take about three
 spare cells a bit on the read path. The integration notes give the rule to
 software.
 
+Review of the 950 MHz grade
+---------------------------
+
+The plan's section on the 950 MHz grade was reviewed against the
+requirements and the interface specification alone, by working the one-cycle
+wake path at SS with OCV, each port class at its new budget, hold at FF
+after the tree, IR drop and the SLVT share at the higher power, the outline
+rule and the picker change of layout L1 in numbers. G-1 to G-8 are the
+faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - G-1
+     - With the picker's row masks (554 um2 more cells) the outline
+       derived at 48% is 34,952.6 um2 (48.28%), the locked maximum, so any
+       further growth breaks the outline rule.
+     - serious
+     - The row masks gained 6.1 ps and were taken back. The outline of the
+       grade's netlist without them is 34,292.2 um2 at 47.57%.
+     - goals (die area), ``make check-util``
+     - closed by design
+   * - G-2
+     - The specification said every bound of the error clears holds in
+       both grades, but the first clear cycle after a core reset falls in
+       core cycles E + 26 to E + 30 at 1.052 ns, against E + 25 to E + 29
+       at 1.176 ns, and the figures in ns were those of 850 MHz.
+     - moderate
+     - The specification gives the window and every figure in ns for
+       each grade (Error clears). The locked testbench still checks the
+       850 MHz window, and its run ``resets`` at 1.052 ns saw E + 30; the
+       item stands on the pending list.
+     - ``resets`` at 1.176 ns; at 1.052 ns open
+     - open
+   * - G-3
+     - The budget table charged 25 ps of clock derate to 370 ps of
+       unshared clock, which is neither 5% of it (18.5 ps) nor of two
+       branches (37 ps).
+     - moderate
+     - The table states its basis, 5% of about 250 ps of unshared clock on
+       each of two branches.
+     - plan text
+     - closed by design
+   * - G-4
+     - The one-cycle wake path's +54.9 ps came from release 1.2's layout,
+       not from the layout that is signed off.
+     - moderate
+     - ``make grade-paths`` reports the path on every layout. On L2 it
+       keeps +130.2 ps to ``cancel_n`` and +90.0 ps from the slot
+       tracker's miss slots at 1.052 ns (flow extraction).
+     - ``make grade-paths``, sign-off slack
+     - covered by a run
+   * - G-5
+     - The table of failing classes summed to 390 endpoints against the
+       363 stated, because it mixed units and classes.
+     - minor
+     - The table lists units only and sums to 363.
+     - plan text
+     - closed by design
+   * - G-6
+     - Read literally, the row-mask rule of L1 let rows of an empty
+       thread count as oldest and let ages below the row's own block the
+       next age.
+     - minor
+     - The RTL gates each row with its candidate bit and masks with the
+       row's older ages only, and was proved equal to release 1.2's picker.
+       L1 was not kept.
+     - ``make equivalence-release RELEASE_COMMIT=7ce564b``
+     - closed by design
+   * - G-7
+     - Scaling the drop by the total power understates it, since the worst
+       drop sits in the matrix and follows cell current (factor 1.118, to
+       2.55% and 2.20% at 1.25 times virus power).
+     - minor
+     - The plan quotes the cell-current scaling as the bound, and the drop
+       is measured on the final layout at the grade's power in both bump
+       phases. The macros keep their stated power at both grades, as the
+       limits give it.
+     - ir, ``make check-ir``, ``make ir-phase``
+     - covered by a run
+   * - G-8
+     - The scan ports' budget changes with the grade although scan shift
+       is the same, and the ``dc_`` row said in and out where every
+       ``dc_`` port is an input.
+     - minor
+     - The table says its scan budgets are those of mode ``func`` (half
+       the core period), states that shift gives every port half of 10 ns
+       in both grades, and lists ``dc_`` as inputs.
+     - sdc in both modes
+     - closed by design
+
 Mutants of release 1.2
 ----------------------
 

@@ -3,8 +3,9 @@ Novara-RPL integration notes
 
 Novara-RPL is hardened once and placed in each core beside the issue queue.
 Its west edge faces the issue queue, its south edge the data cache and its
-north edge the register ring. The outline is 149.796 by 224.64 um, with the
-west edge 1.4996 times the north edge, and is fixed at RTL freeze. Signals
+north edge the register ring. The outline is 151.2 by 226.8 um, with the
+west edge 1.5 times the north edge, and is fixed with the netlist of the
+950 MHz grade. One layout serves both speed grades. Signals
 inside the block use M1 to M7, and M8 and M9 carry only its power straps.
 The chip routes no signal over the block.
 
@@ -12,13 +13,10 @@ Behaviour at the ports is defined by the Novara-RPL interface specification.
 These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
-Figures come from the layout of release 1.2, a metal-only change of
-release 1.1's routed database (DEF sha256 5007adb5, routed by the flow of
-commit cb0b932 in the outline above), and are renewed by the make target or
-report named with each. Release 1.2 has the cells, places, pins and power
-grid of release 1.1. It changes the ERROR and ID registers (see `Register
-ring and BIST`_) and uses 65 spare cells. Releases 1.0 (commit f2ad02e) and
-1.0.1 (commit 1dcea7f) have the outline of 152.658 by 228.960 um and keep
+Figures come from the layout of release 1.3 built by commit d8c73a8 (run
+record Layout of the 950 MHz grade) and are renewed by the make target or
+report named with each. Release 1.3 is not signed off yet. Releases 1.0
+(commit f2ad02e), 1.0.1 (1dcea7f), 1.1 (52fd282) and 1.2 (7ce564b) keep
 their own notes at those commits.
 
 Pins
@@ -40,18 +38,18 @@ edge, layer, bit count and span along the edge from the routed DEF.
    * - west
      - ``iq_payload_data``, ``iq_reissue_payload``
      - M4, M6
-     - 0.6 to 224.1 um
+     - 0.6 to 226.3 um
    * - west
      - ``iq_wake_vector``, ``iq_entry_thread``, ``iq_cancel_vector``,
        ``iq_payload_valid``, ``iq_payload_index``, ``iq_reissue_valid``,
        ``iq_reissue_thread``, ``iq_reissue_ready``, ``iq_reissue_retry``
      - M4, M6
-     - 39.8 to 185.4 um
+     - 39.8 to 187.2 um
    * - west
      - ``clk``, ``iq_wake_valid``, ``iq_wake_index``, ``iq_wake_load``,
        ``iq_load_grant``, ``iq_pick_valid``, ``iq_pick_index``
      - M4, M6
-     - 106.4 to 118.3 um (``clk`` at 112.38 um, M4)
+     - 107.3 to 119.5 um (``clk`` at 113.44 um, M4)
    * - north
      - ``rst_n``, ``ring_rst_n``, ``ring_clk``
      - M5
@@ -60,16 +58,16 @@ edge, layer, bit count and span along the edge from the routed DEF.
      - ``ring_in_valid``, ``ring_in_flit``, ``ring_out_valid``,
        ``ring_out_flit``
      - M5, M7
-     - 2.2 to 35.5 um
+     - 2.3 to 36.6 um
    * - north
      - ``scan_en``, ``scan_in``, ``scan_out``
      - M5, M7
-     - 35.9 to 46.8 um
+     - 37.0 to 48.3 um
    * - south
      - ``dc_resp_valid``, ``dc_resp_hit``, ``dc_resp_fill_id``,
        ``dc_fill_valid``, ``dc_fill_id``
      - M5, M7
-     - 1.6 to 46.2 um
+     - 1.6 to 47.7 um
 
 ``iq_reissue_retry[1:0]`` sits on M6 beside ``iq_reissue_ready``. The supply pins are ``VDD`` and ``VSS``, with their
 straps on M9 (1.4 um wide, 10 um apart) as the contacts for the bumps
@@ -171,8 +169,19 @@ is assumed to be driven by ``BUFx4_ASAP7_75t_R``, and each output drives
 In mode ``shift`` all ports get half the shift period, 5.0 ns. The budgets
 assume the clock uncertainty of the block's sign-off (35 ps for setup, 8 ps
 for hold), which the top must not exceed at the block's ports. The resets
-and the crossings are bounded to one core period (1.176 ns) without a hold
-check.
+and the crossings are bounded to one core period (1.176 ns, or 1.052 ns in
+the 950 MHz grade) without a hold check.
+
+The 950 MHz grade keeps each budget's share of the period, which gives 421
+ps for the wake inputs, 475 ps for the payloads in and the cancel vector out,
+529 ps for the reissue outputs and the other ``iq_`` outputs, 574 ps for the
+data cache and 526 ps for the scan ports of chains 0 to 14 in ``func``
+(Novara-RPL interface specification, Speed grades). Both grades are the same
+layout. The top times a block of the 850 MHz grade with
+``views/novara_rpl_func.sdc`` and ``views/novara_rpl_shift.sdc``, and a
+block of the 950 MHz grade with ``views/novara_rpl_func_950.sdc`` and
+``views/novara_rpl_shift_950.sdc``. The LEF, Liberty, netlist, SPEF and GDS
+serve both.
 
 Clocks
 ------
@@ -187,7 +196,7 @@ Clocks
      - ``shift``
    * - ``clk``
      - middle of the west edge
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz) or 1.052 ns (950 MHz)
      - 10 ns (100 MHz)
    * - ``ring_clk``
      - west end of the north edge
@@ -200,60 +209,44 @@ registers, from the clock pin, on the extracted layout without derates.
 
 .. list-table:: Insertion delay and skew
    :header-rows: 1
-   :widths: 16 10 26 16 16 16
+   :widths: 16 10 30 16 16
 
    * - clock
      - corner
      - registers and SRAMs
-     - mean
+     - mean of the registers
      - skew
-     - source
    * - ``core_clk``
      - SS
-     - 338.3 to 365.1 ps
-     - 339.4 ps
-     - 26.8 ps
-     - ``make check-skew``
-   * - ``core_clk``
-     - TT
-     -
-     - 237.0 ps
-     -
-     - sign-off
+     - 297.2 to 321.4 ps
+     - 308.3 ps
+     - 24.2 ps
    * - ``core_clk``
      - FF
-     - 173.2 to 196.6 ps
-     - 179.0 ps
-     - 23.5 ps
-     - ``make check-skew``
+     - 152.6 to 184.8 ps
+     - 171.1 ps
+     - 32.2 ps
    * - ``ring_clk``
      - SS
-     - 131.3 to 133.9 ps
-     - 127.7 ps
-     - 2.6 ps
-     - ``make check-skew``
-   * - ``ring_clk``
-     - TT
-     -
-     - 87.4 ps
-     -
-     - sign-off
+     - 129.8 to 134.0 ps
+     - 132.7 ps
+     - 4.2 ps
    * - ``ring_clk``
      - FF
-     - 66.2 to 68.1 ps
-     - 65.1 ps
-     - 1.9 ps
-     - ``make check-skew``
+     - 66.1 to 69.5 ps
+     - 68.1 ps
+     - 3.4 ps
 
-The SRAM clock pins are sinks of the register tree like the flops, and at
-SS they lie from 347.0 to 365.1 ps, within the 30 ps aim over every sink.
+The figures come from ``make check-skew`` on the extracted layout without
+derates. The SRAM clock pins are sinks of the register tree like the flops,
+and lie from 306.7 to 314.7 ps at SS. The core tree's 32.2 ps at FF is 2.2
+ps over the plan's aim, and the item stands on the pending list.
 
-The mean is the figure ``clock_arrival_CLOCK_func_CORNER_ns`` of the
-sign-off report, taken over the flops alone with the derates of sign-off,
-so it need not fall inside the range of the skew check. The port budgets
-count from it, so the neighbour's registers must be clocked that much after
-the block's clock pin. Sign-off holds the registers on port paths close to the
-mean at every corner (port skew 16.7 ps).
+The port budgets count from the mean clock arrival at the registers with
+sign-off's derates (figure ``clock_arrival_CLOCK_func_CORNER_ns`` of the
+sign-off report), so the neighbour's registers must be clocked that much
+after the block's clock pin. Sign-off holds the registers on port paths
+close to that mean at every corner.
 
 Resets
 ------
@@ -360,7 +353,7 @@ taking offers after the request. The register map is in the interface
 specification, section Register ring.
 
 From release 1.2 on, ERROR (0x03) is write-one-to-clear and ID[11:8] holds
-the metal revision, 1 in release 1.2 and 0 in release 1.1, so software can
+the metal revision, 1 in releases 1.2 and 1.3 and 0 in release 1.1, so software can
 tell the two dies apart. A clear reaches the core register through the
 status handshake, a copy every sixth ring cycle. For a write in ring cycle
 *w*, the register is cleared in ring cycle *w* + 2 to *w* + 7, a read up to
@@ -399,12 +392,8 @@ must be stitched into a chain or listed as unscanned.
 The groups lie in 15 rows from 11.9 to 212.8 um up, about 14.3 um apart, and
 in columns about 14 um apart from 11.5 to 141.1 um from the west edge, moved
 aside where a macro pair, its channel or an M5 strap stands.
-Release 1.2 used 65 cells of groups 94, 95, 104 to 106 and 112 to 117, near
-the ring node and the error register. ``views/novara_rpl_spares.txt`` lists
-the 997 spare cells left with their masters, places and orientations, and
-``views/1.1/novara_rpl_spares.txt`` lists all 1,062 as release 1.1 placed
-them. The cells that release 1.2 used are given in the Novara-RPL design
-plan, section Release 1.2 change.
+``views/novara_rpl_spares.txt`` lists all 1,062 spare cells of the layout
+with their masters, places and orientations. None is used.
 
 Power and bumps
 ---------------
@@ -504,12 +493,11 @@ power and moves with it in proportion.
 Hand-off views
 --------------
 
-``make eco-views`` writes every view of release 1.2 from the changed
-database into ``build/eco/views``, and ``make eco-handoff`` copies the LEF,
-the Liberty, the SDC and the spare cell list into ``views/``, where they are
-committed. Release 1.1's views, from ``make views`` and ``make handoff``,
-stay in ``views/1.1``. Sign-off compares each set of committed copies with
-a fresh build (check ``rebuilt``). The GDS, netlist
+``make views`` writes every view from the routed database into
+``build/views``, and ``make handoff`` copies the LEF, the Liberty, the SDCs
+of both grades and the spare cell list into ``views/``, where they are
+committed. Sign-off compares the committed copies with a fresh build (check
+``rebuilt``). The GDS, netlist
 and SPEF are not committed, and ``make release-hashes`` prints their SHA-256
 for the release record. Every library and structure date in the GDS is
 1970-01-01 00:00:00, so the same DEF always gives the same GDS.
@@ -532,8 +520,11 @@ for the release record. Every library and structure date in the GDS is
      - parasitics, the same at each corner since the kit has one set of
        extraction rules
    * - ``novara_rpl_func.sdc``, ``novara_rpl_shift.sdc``
-     - the block's constraints of each mode, with the mean clock arrival
-       resolved to one register clock pin chosen over all three corners
+     - the block's constraints of each mode at 850 MHz, with the mean clock
+       arrival resolved to one register clock pin chosen over all three
+       corners
+   * - ``novara_rpl_func_950.sdc``, ``novara_rpl_shift_950.sdc``
+     - the same for the 950 MHz grade
 
 Each Liberty view is written in a session of its own corner, from the
 constraints of ``func`` without port drivers. It includes:
@@ -554,12 +545,10 @@ It leaves out:
   own constraints;
 - any derate on the clock-to-output arcs. The top must set its cell-delay
   derate of 5% early and late, which then applies to those arcs alone, since
-  cell-delay derates do not touch check arcs. ``make eco-view-check`` finds
-  release 1.2's model within 1.1 ps of the flat block that way, with no arc
-  of 300 optimistic by more than 0.5 ps (release 1.1's model was 0.6 ps
-  optimistic on ``scan_out[7]`` at SS), and 5% optimistic on every output
-  without it (Novara-RPL run record, Liberty model against the
-  routed block);
+  cell-delay derates do not touch check arcs. ``make view-check`` compares
+  the model with the flat block that way at SS and FF, and allows no arc of
+  300 to be optimistic by more than 0.5 ps (Novara-RPL run record, Liberty
+  model against the routed block);
 - the drivers of the inputs and the loads of the outputs, which come from
   the top's netlist;
 - the paths of exceptions with ``-through`` or ``-to``, and the shift mode,

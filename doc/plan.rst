@@ -904,6 +904,9 @@ um2). Release 1.1 recovers 6.0% of the standard cells and freezes the outline
 at 149.796 by 224.64 um (33,650.2 um2, west edge 1.4996 times the north
 edge), which the floorplan fills to 48.89% with the spare cells (see
 `Outline of release 1.1`_).
+Release 1.3 derives the outline again from the 950 MHz grade's netlist:
+151.2 by 226.8 um (34,292.2 um2), 47.57% with the spare cells (see `950 MHz
+grade`_).
 
 Macros
 ~~~~~~
@@ -1184,10 +1187,18 @@ Full scan uses SDFH flops, which have only a QN output, so the data invert
 at each flop along a chain. There are 16 chains, 15 in ``core_clk`` balanced
 to within one flop and one in ``ring_clk``, stitched by location after global
 placement. No chain ends on the first stage of a synchronizer. ``scan_en``
-gets a separate buffer tree. Chain lengths are recorded at stitching.
+gets a separate buffer tree. After the tree each chain keeps its flops but
+is ordered again, leaf group by leaf group along a path over the leaves'
+centres and by place within a leaf, so that most shift paths join flops of
+one clock leaf and need no hold cell. The chain record is written by that
+step.
 
 Release 1.2 change
 ------------------
+
+This section records how release 1.2 was made. From release 1.3 on the
+change is part of ``rtl/`` and ``tb/``, and the layout is built anew from
+them (see `950 MHz grade`_).
 
 Release 1.2 is a metal-only change to the routed database of release 1.1.
 ERROR becomes write-one-to-clear and ID[11:8] reads the metal revision, 1
@@ -1701,6 +1712,129 @@ shift    FF      setup 1,081.4,         setup 1,031.9,
 The worst hold of release 1.2 at both corners is the new input path from
 ``ring_in_flit[4]`` into ``clear_pending[4]``, whose flop stands next to the
 port buffer. The lower shift setup is the new crossing in shift mode.
+
+950 MHz grade
+-------------
+
+The 950 MHz grade runs ``clk`` at 1.052 ns in ``func`` with the same
+function, cycle latencies, modes, scan, BIST, layers, IR limit and outline
+rule as the 850 MHz part. Its port budgets keep their share of the period
+(Novara-RPL interface specification, Speed grades). One routed database
+serves both grades, so the flow targets 1.052 ns and meets the 850 MHz
+constraints with the difference in hand. The flow reads
+``constraints/func_950.sdc`` and ``constraints/shift_950.sdc``, and the 850
+MHz part keeps ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+
+Budget of a core-clock path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path at SS has the period less the setup
+uncertainty and the skew between its two registers. The 5% late derate
+applies to the launch clock and the data, and the 5% early derate to the
+capture clock. The common part of the two clock paths is credited back, so
+the clock derates cost 5% of the unshared part of each branch, about 250 ps
+of the 370 ps of insertion.
+
+==========================================  ===============  ===============
+item                                        850 MHz          950 MHz
+==========================================  ===============  ===============
+period                                      1,176 ps         1,052 ps
+setup uncertainty                           35 ps            35 ps
+skew aim over every sink                    30 ps            30 ps
+clock derates, two unshared branches        about 25 ps      about 25 ps
+left for clock to Q, logic, wire, setup     about 1,086 ps   about 962 ps
+same before the 5% late derate of the data  about 1,034 ps   about 916 ps
+==========================================  ===============  ===============
+
+Every register-to-register path loses the whole 124 ps of period. A port
+path loses only the part of the period that stays inside the block, 58 to
+75 ps.
+
+Release 1.2 at 1.052 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed layout, timed at SS with the grade's constraints and
+the flow's extraction, misses setup by 83.3 ps on 363 endpoints (``make
+grade-paths``, run record Release 1.2 timed at the 950 MHz grade).
+
+=============================================  =====  ==========
+unit of the endpoint                           count  worst (ps)
+=============================================  =====  ==========
+cancel picker                                  159    -83.3
+matrix                                         121    -28.4
+list manager, walkers and banks                39     -19.1
+reissue path                                   5      -57.9
+BIST                                           1      -13.8
+payload and link macros                        38     -66.1
+=============================================  =====  ==========
+
+The picker's paths, 159 endpoints at ``pick_index`` and ``pick_clear``,
+carry 905 to 925 ps of cells in 30 to 35 levels. They start at the matrix's
+age and pickable registers and the picker's thread registers, gather the
+ages present in each thread over 128 rows, find the oldest and next ages by
+a prefix count, encode them, compare each row's age with both, count the
+selected rows below each row and encode the pick. The capture registers sit
+behind the picker's clock gate and are clocked 20 to 27 ps before the
+launching registers. The matrix's failures are the W1 update of
+``pickable_n`` and ``event_n`` (75 endpoints, -28.4 ps) and the W0 gather
+from the wake indices at their 421 ps budget (30 endpoints, -21.6 ps). The
+SRAM paths fail from the banks into the payload macros' write data (-66.1
+ps, one hold cell of 155 ps on the path) and from the link macros through
+the stamp adders into the reissue lanes (-57.9 ps).
+
+The one-cycle path from the registered wake vectors and indices to the
+cancel register keeps +54.9 ps at 1.052 ns in the same layout (689 ps of
+cells in 13 levels and 62 ps of wire), so it stays one cycle. Its slack in
+the new layout is reported by ``make grade-paths`` at both grades.
+
+Attempts
+~~~~~~~~
+
+Synthesis and repair at 1.052 ns (layout L0). With the grade's constraints
+in synthesis and in every repair, and the RTL of release 1.2 unchanged, the
+layout reached -33.3 ps at global routing and +7.0 ps after the last repair
+on the routed database (run record Layout of the 950 MHz grade). Synthesis
+maps every path for the shorter period, and repair has the period to aim
+at. The picker stayed the worst path.
+
+Picker ages by row masks (layout L1). Each row decoded the ages older than
+its own from its registered age. A row was of the oldest age when none of
+those ages was present in its thread, and of the next age when one of them
+was present but none of the ages present behind an older one. That takes
+the encoding of the two ages and the compare of every row off the path.
+The picker was proved equal to release 1.2's (``make equivalence-release
+RELEASE_COMMIT=7ce564b``). Synthesis gave 554 um2 more cells, the outline
+derived at 48% grew to 34,952.6 um2, the locked maximum, and the final slack
+rose by only 6.1 ps (+13.1 ps), because the matrix's gated branches clocked
+the launching age registers 31 ps later than the picker. The row masks were
+therefore not kept.
+
+Clock tree and scan order (layout L2). Each chain is ordered again after
+the tree by clock leaf and then by place (see `Clock tree and scan`_), so
+that a shift path between two flops of one leaf needs no hold cell. On L0's
+netlist and placement the final layout then held 4,046 hold cells against
+release 1.1's 6,737, 569 of them on scan paths against 3,426, and closed at
++5.5 ps of setup at SS and +16.4 ps of hold at FF by the flow's timing. L2
+is the layout of both grades. The ring node's clear-mask registers now hang
+on the ring's own tree, which spreads 4.2 ps at SS.
+
+Outline. The outline is derived from the grade's netlist at 48%, with the
+west edge 1.5 times the north edge, in steps of the placement grid (see
+`Outline`_): 151.2 by 226.8 um (34,292.2 um2, 47.57% with taps and spare
+cells), within the 34,953 um2 fixed at the RTL freeze of the 850 MHz part.
+
+Threshold voltage. Repair may use SLVT cells up to the limit of 28% of
+cells. The final layout of L2 holds 20.58% (``make check-slvt``), against
+17.74% in release 1.2.
+
+Power and IR drop. The macros count their stated power at both grades, as
+the limits give it. Release 1.2 drew 38.98 mW at the 850 MHz virus run, of
+which 22.4 mW are the macros. At 1.052 ns the cells' 16.6 mW scale by
+1.118, to about 41 mW in all. The worst drop sits in the matrix and is fed
+mostly by cell current, so release 1.2's drops at 1.25 times virus power
+(VDD 2.28%, VSS 1.97% in the other bump phase) scale by at most 1.118, to
+2.55% and 2.20%, within the 3% limit. Both bump phases are measured on the
+final layout at the grade's power.
 
 Verification
 ------------

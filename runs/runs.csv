@@ -37,3 +37,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-25-eco-1.2,fec3a31,signoff,50.0,0,9.4,,0,13670
 2026-12-25-release-1.2,fec3a31,signoff,50.0,0,9.4,,0,13670
 2026-12-25-release-1.2-signoff,7ce564b,signoff,50.0,0,9.4,,0,13670
+2026-12-25-layout-950-L0,6092f8a-dirty,final,7.0,0,13.9,260,0,
+2026-12-25-layout-950-L1,6092f8a-dirty,final,13.1,0,14.3,1087,0,
+2026-12-25-layout-950-L2,d8c73a8,final,5.5,0,16.4,277,0,13756

@@ -19,23 +19,3 @@ novara_rpl,setup_slack_ns,0.050081
 novara_rpl,synth_cells,80914
 novara_rpl,timed_endpoints,44586
 novara_rpl,wire_length_um,1.16434e+06
-novara_rpl_eco,bench_cycles,3473
-novara_rpl_eco,bench_fill_to_reissue_cycles,4
-novara_rpl_eco,bench_miss_to_cancel_cycles,3
-novara_rpl_eco,bench_pick_per_cycle,4
-novara_rpl_eco,bench_reissue_per_cycle,2
-novara_rpl_eco,bench_thread_reissue_per_cycle,2
-novara_rpl_eco,cell_area_um2,13669.5
-novara_rpl_eco,core_area_um2,33650.2
-novara_rpl_eco,die_area_um2,33650.2
-novara_rpl_eco,die_aspect_ratio,1.49964
-novara_rpl_eco,excepted_endpoints,124
-novara_rpl_eco,exceptions,14
-novara_rpl_eco,hold_slack_ns,0.009378
-novara_rpl_eco,max_delays_ns,1.176
-novara_rpl_eco,period_ns,1.176
-novara_rpl_eco,power_mw,38.977
-novara_rpl_eco,setup_slack_ns,0.050016
-novara_rpl_eco,synth_cells,81633
-novara_rpl_eco,timed_endpoints,43958
-novara_rpl_eco,wire_length_um,1.16591e+06

@@ -1,231 +1,231 @@
-# from build/route/novara_rpl.def by flow/bumps.py: 7 VDD and 8 VSS bumps on a 50 um array centred on the 149.796 x 224.64 um die, VDD at the centre
+# from build/route/novara_rpl.def by flow/bumps.py: 7 VDD and 8 VSS bumps on a 50 um array centred on the 151.2 x 226.8 um die, VDD at the centre
 [power.sources]
 VDD = [
-  ["M9", 31.000, 52.320],
-  ["M9", 31.000, 57.320],
-  ["M9", 31.000, 62.320],
-  ["M9", 31.000, 67.320],
-  ["M9", 31.000, 72.320],
-  ["M9", 21.000, 52.320],
-  ["M9", 21.000, 57.320],
-  ["M9", 21.000, 62.320],
-  ["M9", 21.000, 67.320],
-  ["M9", 21.000, 72.320],
-  ["M9", 16.000, 52.320],
-  ["M9", 16.000, 57.320],
-  ["M9", 16.000, 62.320],
-  ["M9", 16.000, 67.320],
-  ["M9", 16.000, 72.320],
-  ["M9", 26.000, 52.320],
-  ["M9", 26.000, 57.320],
-  ["M9", 26.000, 62.320],
-  ["M9", 26.000, 67.320],
-  ["M9", 26.000, 72.320],
-  ["M9", 31.000, 152.320],
-  ["M9", 31.000, 157.320],
-  ["M9", 31.000, 162.320],
-  ["M9", 31.000, 167.320],
-  ["M9", 31.000, 172.320],
-  ["M9", 21.000, 152.320],
-  ["M9", 21.000, 157.320],
-  ["M9", 21.000, 162.320],
-  ["M9", 21.000, 167.320],
-  ["M9", 21.000, 172.320],
-  ["M9", 16.000, 152.320],
-  ["M9", 16.000, 157.320],
-  ["M9", 16.000, 162.320],
-  ["M9", 16.000, 167.320],
-  ["M9", 16.000, 172.320],
-  ["M9", 26.000, 152.320],
-  ["M9", 26.000, 157.320],
-  ["M9", 26.000, 162.320],
-  ["M9", 26.000, 167.320],
-  ["M9", 26.000, 172.320],
-  ["M9", 81.000, 2.320],
-  ["M9", 81.000, 7.320],
-  ["M9", 81.000, 12.320],
-  ["M9", 81.000, 17.320],
-  ["M9", 81.000, 22.320],
-  ["M9", 71.000, 2.320],
-  ["M9", 71.000, 7.320],
-  ["M9", 71.000, 12.320],
-  ["M9", 71.000, 17.320],
-  ["M9", 71.000, 22.320],
-  ["M9", 66.000, 2.320],
-  ["M9", 66.000, 7.320],
-  ["M9", 66.000, 12.320],
-  ["M9", 66.000, 17.320],
-  ["M9", 66.000, 22.320],
-  ["M9", 81.000, 102.320],
-  ["M9", 81.000, 107.320],
-  ["M9", 81.000, 112.320],
-  ["M9", 81.000, 117.320],
-  ["M9", 81.000, 122.320],
-  ["M9", 71.000, 102.320],
-  ["M9", 71.000, 107.320],
-  ["M9", 71.000, 112.320],
-  ["M9", 71.000, 117.320],
-  ["M9", 71.000, 122.320],
-  ["M9", 66.000, 102.320],
-  ["M9", 66.000, 107.320],
-  ["M9", 66.000, 112.320],
-  ["M9", 66.000, 117.320],
-  ["M9", 66.000, 122.320],
-  ["M9", 81.000, 202.320],
-  ["M9", 81.000, 207.320],
-  ["M9", 81.000, 212.320],
-  ["M9", 81.000, 217.320],
-  ["M9", 81.000, 222.320],
-  ["M9", 71.000, 202.320],
-  ["M9", 71.000, 207.320],
-  ["M9", 71.000, 212.320],
-  ["M9", 71.000, 217.320],
-  ["M9", 71.000, 222.320],
-  ["M9", 66.000, 202.320],
-  ["M9", 66.000, 207.320],
-  ["M9", 66.000, 212.320],
-  ["M9", 66.000, 217.320],
-  ["M9", 66.000, 222.320],
-  ["M9", 131.000, 52.320],
-  ["M9", 131.000, 57.320],
-  ["M9", 131.000, 62.320],
-  ["M9", 131.000, 67.320],
-  ["M9", 131.000, 72.320],
-  ["M9", 121.000, 52.320],
-  ["M9", 121.000, 57.320],
-  ["M9", 121.000, 62.320],
-  ["M9", 121.000, 67.320],
-  ["M9", 121.000, 72.320],
-  ["M9", 131.000, 152.320],
-  ["M9", 131.000, 157.320],
-  ["M9", 131.000, 162.320],
-  ["M9", 131.000, 167.320],
-  ["M9", 131.000, 172.320],
-  ["M9", 121.000, 152.320],
-  ["M9", 121.000, 157.320],
-  ["M9", 121.000, 162.320],
-  ["M9", 121.000, 167.320],
-  ["M9", 121.000, 172.320],
+  ["M9", 31.000, 53.400],
+  ["M9", 31.000, 58.400],
+  ["M9", 31.000, 63.400],
+  ["M9", 31.000, 68.400],
+  ["M9", 31.000, 73.400],
+  ["M9", 21.000, 53.400],
+  ["M9", 21.000, 58.400],
+  ["M9", 21.000, 63.400],
+  ["M9", 21.000, 68.400],
+  ["M9", 21.000, 73.400],
+  ["M9", 16.000, 53.400],
+  ["M9", 16.000, 58.400],
+  ["M9", 16.000, 63.400],
+  ["M9", 16.000, 68.400],
+  ["M9", 16.000, 73.400],
+  ["M9", 26.000, 53.400],
+  ["M9", 26.000, 58.400],
+  ["M9", 26.000, 63.400],
+  ["M9", 26.000, 68.400],
+  ["M9", 26.000, 73.400],
+  ["M9", 31.000, 153.400],
+  ["M9", 31.000, 158.400],
+  ["M9", 31.000, 163.400],
+  ["M9", 31.000, 168.400],
+  ["M9", 31.000, 173.400],
+  ["M9", 21.000, 153.400],
+  ["M9", 21.000, 158.400],
+  ["M9", 21.000, 163.400],
+  ["M9", 21.000, 168.400],
+  ["M9", 21.000, 173.400],
+  ["M9", 16.000, 153.400],
+  ["M9", 16.000, 158.400],
+  ["M9", 16.000, 163.400],
+  ["M9", 16.000, 168.400],
+  ["M9", 16.000, 173.400],
+  ["M9", 26.000, 153.400],
+  ["M9", 26.000, 158.400],
+  ["M9", 26.000, 163.400],
+  ["M9", 26.000, 168.400],
+  ["M9", 26.000, 173.400],
+  ["M9", 81.000, 3.400],
+  ["M9", 81.000, 8.400],
+  ["M9", 81.000, 13.400],
+  ["M9", 81.000, 18.400],
+  ["M9", 81.000, 23.400],
+  ["M9", 71.000, 3.400],
+  ["M9", 71.000, 8.400],
+  ["M9", 71.000, 13.400],
+  ["M9", 71.000, 18.400],
+  ["M9", 71.000, 23.400],
+  ["M9", 66.000, 3.400],
+  ["M9", 66.000, 8.400],
+  ["M9", 66.000, 13.400],
+  ["M9", 66.000, 18.400],
+  ["M9", 66.000, 23.400],
+  ["M9", 81.000, 103.400],
+  ["M9", 81.000, 108.400],
+  ["M9", 81.000, 113.400],
+  ["M9", 81.000, 118.400],
+  ["M9", 81.000, 123.400],
+  ["M9", 71.000, 103.400],
+  ["M9", 71.000, 108.400],
+  ["M9", 71.000, 113.400],
+  ["M9", 71.000, 118.400],
+  ["M9", 71.000, 123.400],
+  ["M9", 66.000, 103.400],
+  ["M9", 66.000, 108.400],
+  ["M9", 66.000, 113.400],
+  ["M9", 66.000, 118.400],
+  ["M9", 66.000, 123.400],
+  ["M9", 81.000, 203.400],
+  ["M9", 81.000, 208.400],
+  ["M9", 81.000, 213.400],
+  ["M9", 81.000, 218.400],
+  ["M9", 81.000, 223.400],
+  ["M9", 71.000, 203.400],
+  ["M9", 71.000, 208.400],
+  ["M9", 71.000, 213.400],
+  ["M9", 71.000, 218.400],
+  ["M9", 71.000, 223.400],
+  ["M9", 66.000, 203.400],
+  ["M9", 66.000, 208.400],
+  ["M9", 66.000, 213.400],
+  ["M9", 66.000, 218.400],
+  ["M9", 66.000, 223.400],
+  ["M9", 131.000, 53.400],
+  ["M9", 131.000, 58.400],
+  ["M9", 131.000, 63.400],
+  ["M9", 131.000, 68.400],
+  ["M9", 131.000, 73.400],
+  ["M9", 121.000, 53.400],
+  ["M9", 121.000, 58.400],
+  ["M9", 121.000, 63.400],
+  ["M9", 121.000, 68.400],
+  ["M9", 121.000, 73.400],
+  ["M9", 131.000, 153.400],
+  ["M9", 131.000, 158.400],
+  ["M9", 131.000, 163.400],
+  ["M9", 131.000, 168.400],
+  ["M9", 131.000, 173.400],
+  ["M9", 121.000, 153.400],
+  ["M9", 121.000, 158.400],
+  ["M9", 121.000, 163.400],
+  ["M9", 121.000, 168.400],
+  ["M9", 121.000, 173.400],
 ]
 VSS = [
-  ["M9", 33.500, 2.320],
-  ["M9", 33.500, 7.320],
-  ["M9", 33.500, 12.320],
-  ["M9", 33.500, 17.320],
-  ["M9", 33.500, 22.320],
-  ["M9", 23.500, 2.320],
-  ["M9", 23.500, 7.320],
-  ["M9", 23.500, 12.320],
-  ["M9", 23.500, 17.320],
-  ["M9", 23.500, 22.320],
-  ["M9", 18.500, 2.320],
-  ["M9", 18.500, 7.320],
-  ["M9", 18.500, 12.320],
-  ["M9", 18.500, 17.320],
-  ["M9", 18.500, 22.320],
-  ["M9", 28.500, 2.320],
-  ["M9", 28.500, 7.320],
-  ["M9", 28.500, 12.320],
-  ["M9", 28.500, 17.320],
-  ["M9", 28.500, 22.320],
-  ["M9", 33.500, 102.320],
-  ["M9", 33.500, 107.320],
-  ["M9", 33.500, 112.320],
-  ["M9", 33.500, 117.320],
-  ["M9", 33.500, 122.320],
-  ["M9", 23.500, 102.320],
-  ["M9", 23.500, 107.320],
-  ["M9", 23.500, 112.320],
-  ["M9", 23.500, 117.320],
-  ["M9", 23.500, 122.320],
-  ["M9", 18.500, 102.320],
-  ["M9", 18.500, 107.320],
-  ["M9", 18.500, 112.320],
-  ["M9", 18.500, 117.320],
-  ["M9", 18.500, 122.320],
-  ["M9", 28.500, 102.320],
-  ["M9", 28.500, 107.320],
-  ["M9", 28.500, 112.320],
-  ["M9", 28.500, 117.320],
-  ["M9", 28.500, 122.320],
-  ["M9", 33.500, 202.320],
-  ["M9", 33.500, 207.320],
-  ["M9", 33.500, 212.320],
-  ["M9", 33.500, 217.320],
-  ["M9", 33.500, 222.320],
-  ["M9", 23.500, 202.320],
-  ["M9", 23.500, 207.320],
-  ["M9", 23.500, 212.320],
-  ["M9", 23.500, 217.320],
-  ["M9", 23.500, 222.320],
-  ["M9", 18.500, 202.320],
-  ["M9", 18.500, 207.320],
-  ["M9", 18.500, 212.320],
-  ["M9", 18.500, 217.320],
-  ["M9", 18.500, 222.320],
-  ["M9", 28.500, 202.320],
-  ["M9", 28.500, 207.320],
-  ["M9", 28.500, 212.320],
-  ["M9", 28.500, 217.320],
-  ["M9", 28.500, 222.320],
-  ["M9", 83.500, 52.320],
-  ["M9", 83.500, 57.320],
-  ["M9", 83.500, 62.320],
-  ["M9", 83.500, 67.320],
-  ["M9", 83.500, 72.320],
-  ["M9", 73.500, 52.320],
-  ["M9", 73.500, 57.320],
-  ["M9", 73.500, 62.320],
-  ["M9", 73.500, 67.320],
-  ["M9", 73.500, 72.320],
-  ["M9", 68.500, 52.320],
-  ["M9", 68.500, 57.320],
-  ["M9", 68.500, 62.320],
-  ["M9", 68.500, 67.320],
-  ["M9", 68.500, 72.320],
-  ["M9", 83.500, 152.320],
-  ["M9", 83.500, 157.320],
-  ["M9", 83.500, 162.320],
-  ["M9", 83.500, 167.320],
-  ["M9", 83.500, 172.320],
-  ["M9", 73.500, 152.320],
-  ["M9", 73.500, 157.320],
-  ["M9", 73.500, 162.320],
-  ["M9", 73.500, 167.320],
-  ["M9", 73.500, 172.320],
-  ["M9", 68.500, 152.320],
-  ["M9", 68.500, 157.320],
-  ["M9", 68.500, 162.320],
-  ["M9", 68.500, 167.320],
-  ["M9", 68.500, 172.320],
-  ["M9", 133.500, 2.320],
-  ["M9", 133.500, 7.320],
-  ["M9", 133.500, 12.320],
-  ["M9", 133.500, 17.320],
-  ["M9", 133.500, 22.320],
-  ["M9", 123.500, 2.320],
-  ["M9", 123.500, 7.320],
-  ["M9", 123.500, 12.320],
-  ["M9", 123.500, 17.320],
-  ["M9", 123.500, 22.320],
-  ["M9", 133.500, 102.320],
-  ["M9", 133.500, 107.320],
-  ["M9", 133.500, 112.320],
-  ["M9", 133.500, 117.320],
-  ["M9", 133.500, 122.320],
-  ["M9", 123.500, 102.320],
-  ["M9", 123.500, 107.320],
-  ["M9", 123.500, 112.320],
-  ["M9", 123.500, 117.320],
-  ["M9", 123.500, 122.320],
-  ["M9", 133.500, 202.320],
-  ["M9", 133.500, 207.320],
-  ["M9", 133.500, 212.320],
-  ["M9", 133.500, 217.320],
-  ["M9", 133.500, 222.320],
-  ["M9", 123.500, 202.320],
-  ["M9", 123.500, 207.320],
-  ["M9", 123.500, 212.320],
-  ["M9", 123.500, 217.320],
-  ["M9", 123.500, 222.320],
+  ["M9", 33.500, 3.400],
+  ["M9", 33.500, 8.400],
+  ["M9", 33.500, 13.400],
+  ["M9", 33.500, 18.400],
+  ["M9", 33.500, 23.400],
+  ["M9", 23.500, 3.400],
+  ["M9", 23.500, 8.400],
+  ["M9", 23.500, 13.400],
+  ["M9", 23.500, 18.400],
+  ["M9", 23.500, 23.400],
+  ["M9", 18.500, 3.400],
+  ["M9", 18.500, 8.400],
+  ["M9", 18.500, 13.400],
+  ["M9", 18.500, 18.400],
+  ["M9", 18.500, 23.400],
+  ["M9", 28.500, 3.400],
+  ["M9", 28.500, 8.400],
+  ["M9", 28.500, 13.400],
+  ["M9", 28.500, 18.400],
+  ["M9", 28.500, 23.400],
+  ["M9", 33.500, 103.400],
+  ["M9", 33.500, 108.400],
+  ["M9", 33.500, 113.400],
+  ["M9", 33.500, 118.400],
+  ["M9", 33.500, 123.400],
+  ["M9", 23.500, 103.400],
+  ["M9", 23.500, 108.400],
+  ["M9", 23.500, 113.400],
+  ["M9", 23.500, 118.400],
+  ["M9", 23.500, 123.400],
+  ["M9", 18.500, 103.400],
+  ["M9", 18.500, 108.400],
+  ["M9", 18.500, 113.400],
+  ["M9", 18.500, 118.400],
+  ["M9", 18.500, 123.400],
+  ["M9", 28.500, 103.400],
+  ["M9", 28.500, 108.400],
+  ["M9", 28.500, 113.400],
+  ["M9", 28.500, 118.400],
+  ["M9", 28.500, 123.400],
+  ["M9", 33.500, 203.400],
+  ["M9", 33.500, 208.400],
+  ["M9", 33.500, 213.400],
+  ["M9", 33.500, 218.400],
+  ["M9", 33.500, 223.400],
+  ["M9", 23.500, 203.400],
+  ["M9", 23.500, 208.400],
+  ["M9", 23.500, 213.400],
+  ["M9", 23.500, 218.400],
+  ["M9", 23.500, 223.400],
+  ["M9", 18.500, 203.400],
+  ["M9", 18.500, 208.400],
+  ["M9", 18.500, 213.400],
+  ["M9", 18.500, 218.400],
+  ["M9", 18.500, 223.400],
+  ["M9", 28.500, 203.400],
+  ["M9", 28.500, 208.400],
+  ["M9", 28.500, 213.400],
+  ["M9", 28.500, 218.400],
+  ["M9", 28.500, 223.400],
+  ["M9", 83.500, 53.400],
+  ["M9", 83.500, 58.400],
+  ["M9", 83.500, 63.400],
+  ["M9", 83.500, 68.400],
+  ["M9", 83.500, 73.400],
+  ["M9", 73.500, 53.400],
+  ["M9", 73.500, 58.400],
+  ["M9", 73.500, 63.400],
+  ["M9", 73.500, 68.400],
+  ["M9", 73.500, 73.400],
+  ["M9", 68.500, 53.400],
+  ["M9", 68.500, 58.400],
+  ["M9", 68.500, 63.400],
+  ["M9", 68.500, 68.400],
+  ["M9", 68.500, 73.400],
+  ["M9", 83.500, 153.400],
+  ["M9", 83.500, 158.400],
+  ["M9", 83.500, 163.400],
+  ["M9", 83.500, 168.400],
+  ["M9", 83.500, 173.400],
+  ["M9", 73.500, 153.400],
+  ["M9", 73.500, 158.400],
+  ["M9", 73.500, 163.400],
+  ["M9", 73.500, 168.400],
+  ["M9", 73.500, 173.400],
+  ["M9", 68.500, 153.400],
+  ["M9", 68.500, 158.400],
+  ["M9", 68.500, 163.400],
+  ["M9", 68.500, 168.400],
+  ["M9", 68.500, 173.400],
+  ["M9", 133.500, 3.400],
+  ["M9", 133.500, 8.400],
+  ["M9", 133.500, 13.400],
+  ["M9", 133.500, 18.400],
+  ["M9", 133.500, 23.400],
+  ["M9", 123.500, 3.400],
+  ["M9", 123.500, 8.400],
+  ["M9", 123.500, 13.400],
+  ["M9", 123.500, 18.400],
+  ["M9", 123.500, 23.400],
+  ["M9", 133.500, 103.400],
+  ["M9", 133.500, 108.400],
+  ["M9", 133.500, 113.400],
+  ["M9", 133.500, 118.400],
+  ["M9", 133.500, 123.400],
+  ["M9", 123.500, 103.400],
+  ["M9", 123.500, 108.400],
+  ["M9", 123.500, 113.400],
+  ["M9", 123.500, 118.400],
+  ["M9", 123.500, 123.400],
+  ["M9", 133.500, 203.400],
+  ["M9", 133.500, 208.400],
+  ["M9", 133.500, 213.400],
+  ["M9", 133.500, 218.400],
+  ["M9", 133.500, 223.400],
+  ["M9", 123.500, 203.400],
+  ["M9", 123.500, 208.400],
+  ["M9", 123.500, 213.400],
+  ["M9", 123.500, 218.400],
+  ["M9", 123.500, 223.400],
 ]

@@ -1,0 +1,128 @@
+Layout of the 950 MHz grade
+===========================
+
+Three layouts were built from the RTL with release 1.2's change folded in,
+each with the grade's constraints (core clock 1.052 ns) in synthesis and in
+every repair, and judged by the flow's own timing after each stage. L0
+changed nothing but the constraints. L1 added the picker's row masks, and
+L2 kept L0's netlist and ordered the scan chains by clock leaf after the
+tree. L2 is the layout of record, built at commit d8c73a8 with the outline
+frozen at 151.2 by 226.8 um (``make route gds`` at eight threads).
+
+Release 1.2's layout timed at 1.052 ns missed by 83.3 ps on 363 endpoints,
+mostly in the picker (run record Release 1.2 timed at the 950 MHz grade).
+Synthesis at the grade's period alone took the whole layout to +7.0 ps
+after the last repair. Every layout kept the picker's path from its thread
+and age registers to ``pick_index`` as the worst.
+
+Result
+------
+
+Setup at SS and hold at FF in mode ``func`` by the flow's timing, in ps.
+TNS is given where setup failed.
+
+=======================  ===================  ===================  ===================
+stage                    L0                   L1 (row masks)       L2 (scan order)
+=======================  ===================  ===================  ===================
+synthesis, cells         81,807, 15,273.5     88,002, 15,827.8     81,807, 15,273.5
+and um2
+outline                  151.2 x 226.8 um,    152.658 x 228.96     151.2 x 226.8 um,
+                         47.57%               um, 48.28%           47.57%
+placement, ideal clocks  -86.1                -1.2                 -86.1
+after the tree           +2.7                 +21.6                +3.7
+global route             -33.3 (TNS -618.2)   -23.9 (TNS -277.7)   -29.3 (TNS -373.6)
+detailed route           -31.5                -15.5                -34.5 (TNS -428.0)
+after the last repair    +7.0, hold +13.9     +13.1, hold +14.3    +5.5, hold +16.4
+hold cells (hold<N>)     6,921                6,549                4,046
+of them on scan paths    3,321                3,405                569
+=======================  ===================  ===================  ===================
+
+Global routing of L2 left 277 tracks of overflow on 274 gcell edges, all
+with free tracks beside them, and detailed routing ended clean. The final
+layout of L2, in mode ``shift``, keeps +841.1 ps of setup at SS and +16.4
+ps of hold at FF.
+
+The picker
+----------
+
+L0's worst path after global routing, from ``u_cancel_picker.thread[58]``
+to ``pick_index[27]``, carried 34 levels of cells, with the launching clock
+at 398.1 ps and the capturing one, behind the picker's clock gate, at 390.1
+ps::
+
+   u_cancel_picker.pick_index[27]$_SDFF_PP0_/D (SDFHx2_ASAP7_75t_R) 1348.5 1381.9  -33.3 (VIOLATED)
+
+L1 replaced the encoding of the two oldest ages and the compare of every
+row with a per-row mask of older ages (design plan, 950 MHz grade). It was
+proved equal to release 1.2's picker (``make equivalence-release
+RELEASE_COMMIT=7ce564b``, equivalent in 4 minutes). Its worst path after
+global routing had 29 levels, 855 ps of cells against 900, but started at a
+matrix age register whose gated branch clocked it at 464.4 ps, 31 ps after
+the picker's capture, so the path gained only about 10 ps there and 6.1 ps
+at the end. Synthesis gave 554 um2 more cells and the outline grew to the
+locked maximum of 34,953 um2, so the change was taken back.
+
+Scan order
+----------
+
+L2 orders each chain after the tree by clock leaf and then by place
+(``flow/scan_order.tcl``). Leaf changes along the chains fell from 4,029 to
+719, and 157 buffers and inverters that placement had put on the old links
+were removed. On L0's placement the tree stage's repair inserted 1,704 hold
+cells with the new order against 2,942, 181 of them on scan paths against
+1,406. The reordered netlist passes the scan shift simulation (16 chains,
+781 shift cycles). Setup repair after the tree works harder, 785 failing
+endpoints before repair against 617, since each SI pin now loads its
+predecessor's output net directly and chain wire grew by 6.6%.
+
+Hold cells by path on the final layout, ``make hold-cells`` (cells named
+``hold<N>``) and the wider class of ``make area`` (every delay cell and
+``hold<N>`` cell):
+
+===================  =========  =========  ============  ============
+class                1.1 named  L2 named   1.1 area      L2 area
+                                           class         class
+===================  =========  =========  ============  ============
+scan                 3,426      569        3,546         878
+input                2,988      2,762      4,247         4,018
+output               0          0          372           348
+register             323        715        1,371         2,144
+total                6,737      4,046      9,536         7,388
+===================  =========  =========  ============  ============
+
+Release 1.2 has the same cells as 1.1. The review of release 1.1 quoted
+9,727 hold cells, 4,043 on scan paths and 2,599 on input paths; those
+figures came from release 1.0.1's final layout by a trace that was not kept,
+and no kept definition reproduces them on 1.1 (the area class gives 9,536).
+The register class grew by about 400 cells with the tighter period.
+
+Final layout
+------------
+
+=============================  ====================================
+figure                         L2
+=============================  ====================================
+setup, func, SS                +5.5 ps (flow), 0 failing endpoints
+                               (``make grade-paths``)
+hold, func, FF                 +16.4 ps
+W1 path to ``cancel_n``        +130.2 ps
+wake inputs at 421 ps          +17.7 ps
+SRAM read into reissue lanes   +40.5 ps
+utilization at the floorplan   48.02% (``make check-util``)
+SLVT share                     20.58% (``make check-slvt``)
+core_clk skew, SS and FF       24.2 ps and 32.2 ps (``make check-skew``)
+ring_clk skew, SS and FF       4.2 ps and 3.4 ps
+standard cells                 108,392, 13,756.0 um2 (``make area``)
+=============================  ====================================
+
+The core tree spreads 32.2 ps at FF, 2.2 ps over the plan's aim, and stands
+on the pending list. Sign-off's own figures of this layout are in the run
+record Sign-off of the 950 MHz layout.
+
+Not checked
+-----------
+
+The scan shift simulation reads only the chain lengths from the chain
+record, so a record with two flops of one chain swapped also passes. The
+netlist itself is shifted through, so the chains are checked, but the
+record's order is not.
