@@ -187,17 +187,21 @@ bist-sim-bad: $(CELL_MODELS)
 # four-state run of the RTL from reset
 X_RESET_MODELS = tb/models/fakeram7_128x64.sv tb/models/fakeram7_256x32.sv
 
-x-reset:
+# the final netlist, whose scan outputs the run leaves out (tests/x_reset)
+x-reset: $(CELL_MODELS)
+	$(call check_inputs,$(CHECK_NETLIST))
 	mkdir -p $(CHECKS_DIR)/x_reset
-	$(SIM_X_RESET) tb/models/ICGx1_ASAP7_75t_R.sv $(X_RESET_MODELS) $(RTL_FILES) tests/x_reset/tb_x_reset.sv \
-	  > $(CHECKS_DIR)/x_reset/x_reset.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/x_reset/x_reset.log; exit 1; }
+	$(SIM_X_RESET) +stitched $(CELL_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv $(X_RESET_MODELS) $(CHECK_NETLIST) \
+	  tests/x_reset/tb_x_reset.sv > $(CHECKS_DIR)/x_reset/x_reset.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/x_reset/x_reset.log; exit 1; }
 	$(call sim_verdict,$(CHECKS_DIR)/x_reset/x_reset.log,X_RESET PASS)
 
 # a clock gate model that never opens
-x-reset-bad:
+# the same run with a clock gate model that never opens
+x-reset-bad: $(CELL_MODELS)
+	$(call check_inputs,$(CHECK_NETLIST))
 	mkdir -p $(CHECKS_DIR)/x_reset_bad
-	! $(SIM_X_RESET) tests/cases/x_reset_bad_icg.sv $(X_RESET_MODELS) $(RTL_FILES) tests/x_reset/tb_x_reset.sv \
-	  > $(CHECKS_DIR)/x_reset_bad/x_reset.log 2>&1
+	! $(SIM_X_RESET) +stitched $(CELL_MODELS) tests/cases/x_reset_bad_icg.sv $(X_RESET_MODELS) $(CHECK_NETLIST) \
+	  tests/x_reset/tb_x_reset.sv > $(CHECKS_DIR)/x_reset_bad/x_reset.log 2>&1
 	tail -n 2 $(CHECKS_DIR)/x_reset_bad/x_reset.log
 	grep -q "^X_RESET FAIL" $(CHECKS_DIR)/x_reset_bad/x_reset.log
 
