@@ -13,8 +13,8 @@ Behaviour at the ports is defined by the Novara-RPL interface specification.
 These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
-Figures come from the layout of release 1.3 built by commit d8c73a8 (run
-record Layout of the 950 MHz grade) and are renewed by the make target or
+Figures come from the layout of release 1.3 built by commit a7875bd (run
+record Layout of the 950 MHz grade, L3) and are renewed by the make target or
 report named with each. Release 1.3 is not signed off yet. Releases 1.0
 (commit f2ad02e), 1.0.1 (1dcea7f), 1.1 (52fd282) and 1.2 (7ce564b) keep
 their own notes at those commits.
@@ -218,28 +218,28 @@ registers, from the clock pin, on the extracted layout without derates.
      - skew
    * - ``core_clk``
      - SS
-     - 297.2 to 321.4 ps
-     - 308.3 ps
-     - 24.2 ps
+     - 306.6 to 326.0 ps
+     - 314.4 ps
+     - 19.5 ps
    * - ``core_clk``
      - FF
-     - 152.6 to 184.8 ps
-     - 171.1 ps
-     - 32.2 ps
+     - 158.7 to 189.6 ps
+     - 175.2 ps
+     - 30.9 ps
    * - ``ring_clk``
      - SS
-     - 129.8 to 134.0 ps
-     - 132.7 ps
+     - 129.5 to 133.7 ps
+     - 132.4 ps
      - 4.2 ps
    * - ``ring_clk``
      - FF
-     - 66.1 to 69.5 ps
-     - 68.1 ps
+     - 66.0 to 69.3 ps
+     - 67.9 ps
      - 3.4 ps
 
 The figures come from ``make check-skew`` on the extracted layout without
 derates. The SRAM clock pins are sinks of the register tree like the flops,
-and lie from 306.7 to 314.7 ps at SS. The core tree's 32.2 ps at FF is 2.2
+and lie from 310.3 to 319.9 ps at SS. The core tree's 30.9 ps at FF is 0.9
 ps over the plan's aim, and the item stands on the pending list.
 
 The port budgets count from the mean clock arrival at the registers with

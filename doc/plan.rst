@@ -1159,10 +1159,14 @@ the taps (placement parasitics).
 Routing the leaves widens the skew by about 20 ps, which a tighter bound on
 the tree builder did not prevent (12.2 ps at a bound of 20 ps, 32.6 ps after
 routing). After detailed routing the router's own tree repair therefore
-evens the routed tree out to a bound of 25 ps, rerouting and extracting each
-round. The final layout of release 1.1 reaches 26.8 ps over every sink at
-SS (registers 338.3 to 363.4 ps, SRAM clock pins 347.0 to 365.1 ps) and
-23.5 ps at FF, with 365.1 ps of insertion at SS.
+evens the routed tree out at SS, rerouting and extracting each round. The
+repair sees only the slow corner, and the gated branches scale differently
+from the free ones at FF. With a bound of 25 ps the layout of the 950 MHz
+grade reached 24.2 ps at SS and 32.2 ps at FF. With 18 ps a trial on the
+same global routes reached 25.4 ps and 29.4 ps, and the layout rebuilt by
+the flow 19.5 ps and 30.9 ps (``make check-skew``), still 0.9 ps over the
+aim at FF. The final layout of release 1.1 reached 26.8 ps at SS and 23.5 ps at FF
+with the bound of 25 ps.
 
 ``report_clock_skew -setup`` printed 234.2 ps at SS on the final layout of
 release 1.0.1. That figure pairs a launching register,
@@ -1815,8 +1819,11 @@ that a shift path between two flops of one leaf needs no hold cell. On L0's
 netlist and placement the final layout then held 4,046 hold cells against
 release 1.1's 6,737, 569 of them on scan paths against 3,426, and closed at
 +5.5 ps of setup at SS and +16.4 ps of hold at FF by the flow's timing. L2
-is the layout of both grades. The ring node's clear-mask registers now hang
-on the ring's own tree, which spreads 4.2 ps at SS.
+was then finished with the routed tree evened out to 18 ps instead of 25
+ps (layout L3), which brought the core tree to 19.5 ps at SS and 30.9 ps at
+FF, against 24.2 and 32.2 ps, and ended at +10.4 ps of setup by the flow's
+timing. L3 is the layout of both grades. The ring node's clear-mask registers now hang on the
+ring's own tree, which spreads 4.2 ps at SS.
 
 Outline. The outline is derived from the grade's netlist at 48%, with the
 west edge 1.5 times the north edge, in steps of the placement grid (see
@@ -1824,7 +1831,7 @@ west edge 1.5 times the north edge, in steps of the placement grid (see
 cells), within the 34,953 um2 fixed at the RTL freeze of the 850 MHz part.
 
 Threshold voltage. Repair may use SLVT cells up to the limit of 28% of
-cells. The final layout of L2 holds 20.58% (``make check-slvt``), against
+cells. The final layout of L3 holds 20.79% (``make check-slvt``), against
 17.74% in release 1.2.
 
 Power and IR drop. The macros count their stated power at both grades, as

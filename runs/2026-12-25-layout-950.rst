@@ -1,13 +1,15 @@
 Layout of the 950 MHz grade
 ===========================
 
-Three layouts were built from the RTL with release 1.2's change folded in,
+Four layouts were built from the RTL with release 1.2's change folded in,
 each with the grade's constraints (core clock 1.052 ns) in synthesis and in
 every repair, and judged by the flow's own timing after each stage. L0
-changed nothing but the constraints. L1 added the picker's row masks, and
-L2 kept L0's netlist and ordered the scan chains by clock leaf after the
-tree. L2 is the layout of record, built at commit d8c73a8 with the outline
-frozen at 151.2 by 226.8 um (``make route gds`` at eight threads).
+changed nothing but the constraints. L1 added the picker's row masks. L2
+kept L0's netlist and ordered the scan chains by clock leaf after the tree,
+and L3 finished L2's tree with the routed tree repair bounded to 18 ps
+instead of 25 ps. L3 is the layout of record, built at commit a7875bd with
+the outline frozen at 151.2 by 226.8 um (``make route gds`` at eight
+threads).
 
 Release 1.2's layout timed at 1.052 ns missed by 83.3 ps on 363 endpoints,
 mostly in the picker (run record Release 1.2 timed at the 950 MHz grade).
@@ -36,6 +38,13 @@ after the last repair    +7.0, hold +13.9     +13.1, hold +14.3    +5.5, hold +1
 hold cells (hold<N>)     6,921                6,549                4,046
 of them on scan paths    3,321                3,405                569
 =======================  ===================  ===================  ===================
+
+L3 rebuilt L2's routing from the tree on. Its global routes came out 1.7 ps
+worse than L2's (-31.0 ps, TNS -370.5 ps) although the inputs were the
+same, so the router's results are not exactly repeatable between runs on
+a loaded machine. After detailed routing it read -25.4 ps and after the
+last repair +10.4 ps of setup at SS and +14.8 ps of hold at FF, with 4,184
+hold cells, 569 of them on scan paths.
 
 Global routing of L2 left 277 tracks of overflow on 274 gcell edges, all
 with free tracks beside them, and detailed routing ended clean. The final
@@ -96,28 +105,43 @@ figures came from release 1.0.1's final layout by a trace that was not kept,
 and no kept definition reproduces them on 1.1 (the area class gives 9,536).
 The register class grew by about 400 cells with the tighter period.
 
+Clock tree
+----------
+
+The routed tree repair sees the slow corner only. With its bound at 25 ps,
+L2's core tree spread 24.2 ps at SS and 32.2 ps at FF, 2.2 ps over the
+plan's aim (``make check-skew``, which now judges FF as well). A trial with
+the bound at 18 ps on L2's global routes reached 25.4 ps and 29.4 ps with
++3.3 ps of setup, and L3, built by the flow with that bound, 19.5 ps and
+30.9 ps with +10.4 ps. The tree stays 0.9 ps over the aim at FF and stands
+on the pending list. The ring tree spreads 4.2 ps at SS and 3.4 ps at FF,
+since the clear-mask registers now sit with the ring's other registers.
+
 Final layout
 ------------
 
 =============================  ====================================
-figure                         L2
+figure                         L3
 =============================  ====================================
-setup, func, SS                +5.5 ps (flow), 0 failing endpoints
+setup, func, SS, 1.052 ns      +10.4 ps (flow), 0 failing endpoints
                                (``make grade-paths``)
-hold, func, FF                 +16.4 ps
-W1 path to ``cancel_n``        +130.2 ps
-wake inputs at 421 ps          +17.7 ps
-SRAM read into reissue lanes   +40.5 ps
+setup, func, SS, 1.176 ns      +89.7 ps (flow)
+hold, func, FF                 +14.8 ps
+W1 path to ``cancel_n``        +116.9 ps at 1.052 ns
+wake inputs at 421 ps          +14.7 ps
+SRAM read into reissue lanes   +38.9 ps
 utilization at the floorplan   48.02% (``make check-util``)
-SLVT share                     20.58% (``make check-slvt``)
-core_clk skew, SS and FF       24.2 ps and 32.2 ps (``make check-skew``)
+SLVT share                     20.79% (``make check-slvt``)
+core_clk skew, SS and FF       19.5 ps and 30.9 ps (``make check-skew``)
 ring_clk skew, SS and FF       4.2 ps and 3.4 ps
-standard cells                 108,392, 13,756.0 um2 (``make area``)
+hold cells                     4,184 (``make hold-cells``)
+standard cells                 108,593, 13,781.7 um2 (``make area``)
+scan shift, BIST, X reset      passed on the final netlist (``make
+                               scan-sim bist-sim x-reset``)
 =============================  ====================================
 
-The core tree spreads 32.2 ps at FF, 2.2 ps over the plan's aim, and stands
-on the pending list. Sign-off's own figures of this layout are in the run
-record Sign-off of the 950 MHz layout.
+Sign-off's own figures of this layout are in the run record Sign-off of
+the 950 MHz layout.
 
 Not checked
 -----------
