@@ -5,8 +5,12 @@ Layout L3 of the run record Layout of the 950 MHz grade (commit a7875bd,
 views of commit 3849526) was given to the sign-off command in the working
 build: a whole run of ``signoff/novara_rpl_950.toml`` with ``--record`` at
 four jobs (98 minutes), then a whole run of ``signoff/novara_rpl.toml``
-with ``--record``. These are runs of the working build, not the release
-run from a clean checkout.
+with ``--record`` (87 minutes). These are runs of the working build, not
+the release run from a clean checkout.
+
+The 850 MHz configuration ended in SIGNOFF PASS with nothing pending::
+
+   SIGNOFF PASS novara_rpl: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The 950 MHz configuration ended in SIGNOFF FAIL. Every check of the layout
 passed: timing in both modes at SS, TT and FF, crossings, electrical rules,
@@ -38,16 +42,23 @@ Timing
 
 Worst slack by sign-off's own extraction, in ps:
 
-=======  ======  ===================  ===================
-mode     corner  setup, 950 MHz       hold
-=======  ======  ===================  ===================
-func     SS      +20.2                +39.0
-func     TT      +171.4               +23.7
-func     FF      +227.7               +14.7
-shift    SS      +843.7               +39.0
-shift    TT      +916.0               +23.7
-shift    FF      +955.1               +14.7
-=======  ======  ===================  ===================
+=======  ======  ===============  ===============  =====
+mode     corner  setup, 850 MHz   setup, 950 MHz   hold
+=======  ======  ===============  ===============  =====
+func     SS      +96.8            +20.2            +39.0
+func     TT      +229.4           +171.4           +23.7
+func     FF      +285.7           +227.7           +14.7
+shift    SS      +967.7           +843.7           +39.0
+shift    TT      +1,040.0         +916.0           +23.7
+shift    FF      +1,079.1         +955.1           +14.7
+=======  ======  ===============  ===============  =====
+
+Shift mode has the same clocks in both configurations, and its setup
+differs only through the crossing bound, 1,176 ps or 1,052 ps. At 850 MHz
+the worst setup path is the wake index input into the W0 gather at its 470
+ps budget::
+
+   0.0968 iq_wake_index[14] -> u_matrix.g_wake[2].base_q[2]$_DFF_P_
 
 The worst setup path at 1.052 ns is the picker's, 10 ps better than the
 flow's +10.4 ps::
@@ -70,16 +81,16 @@ and 171.8 ps at FF for ``core_clk``, and 126.9, 87.4 and 65.6 ps for
 Power and IR drop
 -----------------
 
-The virus run at 1.052 ns draws 41.30 mW, 23.08 mW of it in the macros.
-Static drop at 1.25 times that power (``make check-ir`` on the run, ``make
-ir-phase`` for the other phase):
+The virus run draws 39.58 mW at 1.176 ns and 41.30 mW at 1.052 ns, 23.0 mW
+and 23.1 mW of it in the macros. Static drop at 1.25 times that power
+(``make check-ir`` on each run, ``make ir-phase`` for the other phase):
 
-============================  ======================  ======================
-bump phase                    VDD                     VSS
-============================  ======================  ======================
-VDD at the centre (sign-off)  16.77 mV, 2.66%         11.36 mV, 1.80%
-VSS at the centre             13.27 mV, 2.11%         14.11 mV, 2.24%
-============================  ======================  ======================
+============================  ================  ================  ================  ================
+bump phase                    VDD, 850 MHz      VSS, 850 MHz      VDD, 950 MHz      VSS, 950 MHz
+============================  ================  ================  ================  ================
+VDD at the centre (sign-off)  16.15 mV, 2.56%   11.23 mV, 1.78%   16.77 mV, 2.66%   11.36 mV, 1.80%
+VSS at the centre             12.65 mV, 2.01%   13.68 mV, 2.17%   13.27 mV, 2.11%   14.11 mV, 2.24%
+============================  ================  ================  ================  ================
 
 The worst VDD pin is a clock leaf buffer at the north edge (139.4, 226.0
 um), and the worst VSS pin in the first phase a payload macro. Each rail
@@ -113,14 +124,17 @@ Release 1.2 against 1.3
 =================================  ========================  ========================
 figure                             release 1.2 (7ce564b)     release 1.3 layout L3
 =================================  ========================  ========================
-setup func SS / TT / FF, 850 MHz   +50.0 / +202.3 / +266.1   see the 850 MHz run
+setup func SS / TT / FF, 850 MHz   +50.0 / +202.3 / +266.1   +96.8 / +229.4 / +285.7
 setup func SS / TT / FF, 950 MHz   -83.3 at SS (flow)        +20.2 / +171.4 / +227.7
 setup shift SS / TT / FF           +868.6 / +977.5 /         +843.7 / +916.0 /
                                    +1,034.5                  +955.1 (950 MHz run)
 hold SS / TT / FF, both modes      +29.8 / +18.2 / +9.4      +39.0 / +23.7 / +14.7
-power at the virus run             38.98 mW at 850 MHz       41.30 mW at 950 MHz
-IR VDD / VSS, first phase          2.28% / 1.66%             2.66% / 1.80% (950 MHz)
-IR VDD / VSS, other phase          1.78% / 1.97%             2.11% / 2.24% (950 MHz)
+power at the virus run             38.98 mW at 850 MHz       39.58 mW at 850 MHz,
+                                                             41.30 mW at 950 MHz
+IR VDD / VSS, first phase          2.28% / 1.66%             2.56% / 1.78% (850 MHz),
+                                                             2.66% / 1.80% (950 MHz)
+IR VDD / VSS, other phase          1.78% / 1.97%             2.01% / 2.17% (850 MHz),
+                                                             2.11% / 2.24% (950 MHz)
 core_clk skew SS / FF              26.8 / 23.5 ps            19.5 / 30.9 ps
 ring_clk skew SS / FF              94.3 / 45.5 ps            4.2 / 3.4 ps
 SLVT share                         17.74%                    20.79%

@@ -42,3 +42,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-25-layout-950-L2,d8c73a8,final,5.5,0,16.4,277,0,13756
 2026-12-25-layout-950-L3,a7875bd,final,10.4,0,14.8,238,0,13782
 2026-12-25-signoff-950,3849526,signoff,20.2,0,14.7,,0,13635
+2026-12-25-signoff-850,3849526,signoff,96.8,0,14.7,,0,13635
