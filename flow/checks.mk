@@ -152,15 +152,24 @@ scan-sim: $(CELL_MODELS)
 	$(call check_inputs,$(CHECK_NETLIST) $(SCAN_CHAINS))
 	mkdir -p $(CHECKS_DIR)/scan
 	python3 scripts/scan_chains.py --chains $(SCAN_CHAINS) --lengths $(CHECKS_DIR)/scan/lengths.txt
+	python3 scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) --order \
+	  > $(CHECKS_DIR)/scan/order.txt || { cat $(CHECKS_DIR)/scan/order.txt; exit 1; }
+	tail -n 1 $(CHECKS_DIR)/scan/order.txt
 	$(SIM_GATE) --top tb_scan_shift +lengths=$(CHECKS_DIR)/scan/lengths.txt $(GATE_MODELS) $(SRAM_MODELS) \
 	  $(CHECK_NETLIST) tests/scan/tb_scan_shift.sv > $(CHECKS_DIR)/scan/scan.log 2>&1 || \
 	  { tail -n 20 $(CHECKS_DIR)/scan/scan.log; exit 1; }
 	$(call sim_verdict,$(CHECKS_DIR)/scan/scan.log,SCAN PASS)
 
-# one link of chain 7 cut halfway along, in a copy of the netlist
+# one link of chain 7 cut halfway along, in a copy of the netlist; and two flops of chain 7 swapped in a copy
+# of the record, which the trace of the netlist must find
 scan-sim-bad: $(CELL_MODELS)
 	$(call check_inputs,$(CHECK_NETLIST) $(SCAN_CHAINS))
 	mkdir -p $(CHECKS_DIR)/scan_bad
+	python3 scripts/scan_chains.py --chains $(SCAN_CHAINS) --swap 7 --swapped $(CHECKS_DIR)/scan_bad/swapped.json
+	! python3 scripts/scan_chains.py --chains $(CHECKS_DIR)/scan_bad/swapped.json --netlist $(CHECK_NETLIST) --order \
+	  > $(CHECKS_DIR)/scan_bad/order.txt
+	grep "FAIL" $(CHECKS_DIR)/scan_bad/order.txt
+	grep -q "^ORDER FAIL: 1 of 16" $(CHECKS_DIR)/scan_bad/order.txt
 	python3 scripts/scan_chains.py --chains $(SCAN_CHAINS) --lengths $(CHECKS_DIR)/scan_bad/lengths.txt \
 	  --netlist $(CHECK_NETLIST) --cut 7 --out $(CHECKS_DIR)/scan_bad/novara_rpl_cut.v
 	! $(SIM_GATE) --top tb_scan_shift +lengths=$(CHECKS_DIR)/scan_bad/lengths.txt $(GATE_MODELS) $(SRAM_MODELS) \
