@@ -693,9 +693,10 @@ faults found.
      - The one-cycle wake path's +54.9 ps came from release 1.2's layout,
        not from the layout that is signed off.
      - moderate
-     - ``make grade-paths`` reports the path on every layout. On L3 it
-       keeps +116.9 ps to ``cancel_n`` and +100.5 ps on the latest path
-       into the cancel register at 1.052 ns (flow extraction).
+     - ``make grade-paths`` reports the path on every layout. On the
+       release layout (L3, clean build) it keeps +129.6 ps to ``cancel_n``
+       and +90.8 ps on the latest path into the cancel register at 1.052 ns
+       (flow extraction).
      - ``make grade-paths``, sign-off slack
      - covered by a run
    * - G-5

@@ -218,29 +218,29 @@ registers, from the clock pin, on the extracted layout without derates.
      - skew
    * - ``core_clk``
      - SS
-     - 306.6 to 326.0 ps
-     - 314.4 ps
-     - 19.5 ps
+     - 307.6 to 333.0 ps
+     - 317.9 ps
+     - 25.4 ps
    * - ``core_clk``
      - FF
-     - 158.7 to 189.6 ps
-     - 175.2 ps
-     - 30.9 ps
+     - 160.6 to 190.1 ps
+     - 175.8 ps
+     - 29.4 ps
    * - ``ring_clk``
      - SS
-     - 129.5 to 133.7 ps
-     - 132.4 ps
+     - 129.8 to 134.0 ps
+     - 132.7 ps
      - 4.2 ps
    * - ``ring_clk``
      - FF
-     - 66.0 to 69.3 ps
-     - 67.9 ps
+     - 66.1 to 69.5 ps
+     - 68.1 ps
      - 3.4 ps
 
 The figures come from ``make check-skew`` on the extracted layout without
 derates. The SRAM clock pins are sinks of the register tree like the flops,
-and lie from 310.3 to 319.9 ps at SS. The core tree's 30.9 ps at FF is 0.9
-ps over the plan's aim, and the item stands on the pending list.
+and lie from 314.1 to 322.4 ps at SS. Both trees are within the plan's aim
+of 30 ps at both corners.
 
 The port budgets count from the mean clock arrival at the registers with
 sign-off's derates (figure ``clock_arrival_CLOCK_func_CORNER_ns`` of the
@@ -464,7 +464,7 @@ at every corner, with twice the on-chip derate of the logic (10% on their
 own delays). Power counts each ``fakeram7_128x64`` as 2.0 mW and each
 ``fakeram7_256x32`` as 1.6 mW, 22.4 mW for the twelve. Both are estimates.
 
-.. list-table:: Worst slack of the SRAM paths, ``func`` (``make sram-slack``)
+.. list-table:: Worst slack of the SRAM paths, ``func`` at 850 MHz (``make sram-slack``)
    :header-rows: 1
    :widths: 40 20 20
 
@@ -472,19 +472,21 @@ own delays). Power counts each ``fakeram7_128x64`` as 2.0 mW and each
      - SS
      - FF
    * - macro read data to a register
-     - 66.1 ps
-     - 425.5 ps
+     - 164.5 ps
+     - 461.3 ps
    * - register to a macro input, setup
-     - 58.8 ps
-     - 433.0 ps
+     - 174.4 ps
+     - 485.7 ps
    * - register to a macro input, hold
-     - 112.3 ps
-     - 29.5 ps
+     - 108.4 ps
+     - 27.7 ps
 
-The read path is the margin that matters. Its 66.1 ps at SS cover a macro
-clock-to-output of up to about 306 ps, 40% over the typical 218 ps, since
-the derated figure of 240 ps already holds 22 ps of it. Release 1.0.1 had
-83.1 ps on this path. A slow macro moves
+The read path is the margin that matters. At 850 MHz its 164.5 ps at SS
+cover a macro clock-to-output of up to about 404 ps, 86% over the typical
+218 ps, since the derated figure of 240 ps already holds 22 ps of it. At
+950 MHz the same path keeps 40.5 ps (``make grade-paths``, flow
+extraction), which covers up to about 280 ps, 29% over the typical figure.
+A slow macro moves
 only paths inside the block, so the ports and the Liberty views are not
 affected. If real SRAM views are slower than that, the block must be timed
 again before the top can rely on its views. The IR drop rests on the stated

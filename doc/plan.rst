@@ -1164,10 +1164,11 @@ routing). After detailed routing the router's own tree repair therefore
 evens the routed tree out at SS, rerouting and extracting each round. The
 repair sees only the slow corner, and the gated branches scale differently
 from the free ones at FF. With a bound of 25 ps the layout of the 950 MHz
-grade reached 24.2 ps at SS and 32.2 ps at FF. With 18 ps a trial on the
-same global routes reached 25.4 ps and 29.4 ps, and the layout rebuilt by
-the flow 19.5 ps and 30.9 ps (``make check-skew``), still 0.9 ps over the
-aim at FF. The final layout of release 1.1 reached 26.8 ps at SS and 23.5 ps at FF
+grade reached 24.2 ps at SS and 32.2 ps at FF. With 18 ps the release
+layout, built from a clean checkout, reaches 25.4 ps and 29.4 ps (``make
+check-skew``), within the aim at both corners. A rebuild in the working
+build that had read a stray constraint file from global routing on reached
+19.5 ps and 30.9 ps. The final layout of release 1.1 reached 26.8 ps at SS and 23.5 ps at FF
 with the bound of 25 ps.
 
 ``report_clock_skew -setup`` printed 234.2 ps at SS on the final layout of
@@ -1822,9 +1823,10 @@ netlist and placement the final layout then held 4,046 hold cells against
 release 1.1's 6,737, 569 of them on scan paths against 3,426, and closed at
 +5.5 ps of setup at SS and +16.4 ps of hold at FF by the flow's timing. L2
 was then finished with the routed tree evened out to 18 ps instead of 25
-ps (layout L3), which brought the core tree to 19.5 ps at SS and 30.9 ps at
-FF, against 24.2 and 32.2 ps, and ended at +10.4 ps of setup by the flow's
-timing. L3 is the layout of both grades. The ring node's clear-mask registers now hang on the
+ps (layout L3), which brought the core tree to 25.4 ps at SS and 29.4 ps at
+FF, against 24.2 and 32.2 ps, and ended at +3.3 ps of setup at 1.052 ns and
++15.0 ps of hold by the flow's timing (clean build of commit 6e54414). L3
+is the layout of both grades. The ring node's clear-mask registers now hang on the
 ring's own tree, which spreads 4.2 ps at SS.
 
 Outline. The outline is derived from the grade's netlist at 48%, with the
@@ -1833,7 +1835,7 @@ west edge 1.5 times the north edge, in steps of the placement grid (see
 cells), within the 34,953 um2 fixed at the RTL freeze of the 850 MHz part.
 
 Threshold voltage. Repair may use SLVT cells up to the limit of 28% of
-cells. The final layout of L3 holds 20.79% (``make check-slvt``), against
+cells. The final layout of L3 holds 20.53% (``make check-slvt``), against
 17.74% in release 1.2.
 
 Power and IR drop. The macros count their stated power at both grades, as

@@ -7,9 +7,11 @@ every repair, and judged by the flow's own timing after each stage. L0
 changed nothing but the constraints. L1 added the picker's row masks. L2
 kept L0's netlist and ordered the scan chains by clock leaf after the tree,
 and L3 finished L2's tree with the routed tree repair bounded to 18 ps
-instead of 25 ps. L3 is the layout of record, built at commit a7875bd with
-the outline frozen at 151.2 by 226.8 um (``make route gds`` at eight
-threads).
+instead of 25 ps. L3 is the layout of record, built by the flow of commit
+a7875bd with the outline frozen at 151.2 by 226.8 um (``make route gds`` at
+eight threads). The working build's first L3 had read a stray constraint
+file from global routing on; the release layout is L3 as a clean checkout
+builds it (see Rebuild from the committed files).
 
 Release 1.2's layout timed at 1.052 ns missed by 83.3 ps on 363 endpoints,
 mostly in the picker (run record Release 1.2 timed at the 950 MHz grade).
@@ -39,12 +41,15 @@ hold cells (hold<N>)     6,921                6,549                4,046
 of them on scan paths    3,321                3,405                569
 =======================  ===================  ===================  ===================
 
-L3 rebuilt L2's routing from the tree on. Its global routes came out 1.7 ps
-worse than L2's (-31.0 ps, TNS -370.5 ps) although the inputs were the
-same, so the router's results are not exactly repeatable between runs on
-a loaded machine. After detailed routing it read -25.4 ps and after the
-last repair +10.4 ps of setup at SS and +14.8 ps of hold at FF, with 4,184
-hold cells, 569 of them on scan paths.
+The working build's first L3 rebuilt L2's routing from the tree on. Its
+global routes came out 1.7 ps worse than L2's (-31.0 ps, TNS -370.5 ps),
+because its routing read the constraints that a second, overlapping run of
+the tree step had written back (see Rebuild from the committed files), not
+because the router does not repeat. After detailed routing it read -25.4 ps
+and after the last repair +10.4 ps of setup at SS and +14.8 ps of hold at
+FF, with 4,184 hold cells, 569 of them on scan paths. A clean build of L3
+gives L2's global routes again and ends at +3.3 ps of setup and +15.0 ps of
+hold, with 4,341 hold cells, 566 of them on scan paths.
 
 Global routing of L2 left 277 tracks of overflow on 274 gcell edges, all
 with free tracks beside them, and detailed routing ended clean. The final
@@ -112,16 +117,16 @@ The routed tree repair sees the slow corner only. With its bound at 25 ps,
 L2's core tree spread 24.2 ps at SS and 32.2 ps at FF, 2.2 ps over the
 plan's aim (``make check-skew``, which now judges FF as well). A trial with
 the bound at 18 ps on L2's global routes reached 25.4 ps and 29.4 ps with
-+3.3 ps of setup, and L3, built by the flow with that bound, 19.5 ps and
-30.9 ps with +10.4 ps. The tree stays 0.9 ps over the aim at FF and stands
-on the pending list. The ring tree spreads 4.2 ps at SS and 3.4 ps at FF,
++3.3 ps of setup, and the working build's first L3 19.5 ps and 30.9 ps
+with +10.4 ps. A clean build of L3 gives the trial's layout again: 25.4 ps
+and 29.4 ps, within the aim at both corners. The ring tree spreads 4.2 ps at SS and 3.4 ps at FF,
 since the clear-mask registers now sit with the ring's other registers.
 
-Final layout
-------------
+Final layout of the working build
+---------------------------------
 
 =============================  ====================================
-figure                         L3
+figure                         working build's first L3
 =============================  ====================================
 setup, func, SS, 1.052 ns      +10.4 ps (flow), 0 failing endpoints
                                (``make grade-paths``)
@@ -143,10 +148,55 @@ scan shift, BIST, X reset      passed on the final netlist (``make
 Sign-off's own figures of this layout are in the run record Sign-off of
 the 950 MHz layout.
 
+Rebuild from the committed files
+--------------------------------
+
+The first clean checkout of commit 15ac6ef (2026-12-25, 14:52 UTC) rebuilt
+synthesis, floorplan, placement and the clock tree byte for byte, but its
+global routes, and every stage after them, differed from the working
+build's L3. The working build's tree step had run twice at once (its log
+holds two runs, the second ending after the first had written the stage's
+constraint file), so the second run's own copy of the constraints,
+written back by the router without derates, replaced the flow's file. The
+routing, its tree repair and the last repair of the working build's L3 read
+that copy, which no committed file gives. The earlier note that the router
+does not repeat exactly under load came from this same difference.
+
+The committed flow gives the layout of the trial above, with the bound at
+18 ps: two clean builds of commit 6e54414 gave the same DEF, netlist and
+GDS byte for byte. It is the release layout, and its views are those of
+commit 6e54414:
+
+=============================  ====================================
+figure                         release layout (clean build)
+=============================  ====================================
+setup, func, SS, 1.052 ns      +3.3 ps (flow), 0 failing endpoints
+                               (``make grade-paths``)
+setup, func, SS, 1.176 ns      +85.2 ps (flow)
+hold, func, FF                 +15.0 ps (flow)
+W1 path to ``cancel_n``        +129.6 ps at 1.052 ns
+wake inputs at 421 ps          +10.2 ps
+SRAM read into reissue lanes   +40.5 ps
+utilization at the floorplan   48.02% (``make check-util``)
+SLVT share                     20.53% (``make check-slvt``)
+core_clk skew, SS and FF       25.4 ps and 29.4 ps (``make check-skew``)
+ring_clk skew, SS and FF       4.2 ps and 3.4 ps
+hold cells                     4,341: scan 566, input 3,086, output 0,
+                               register 689 (``make hold-cells``)
+=============================  ====================================
+
+The core tree is within the plan's 30 ps aim at both corners, so its row
+left the pending list. The worst setup path at 1.052 ns is the picker's,
+``u_matrix.g_group[1].age_n[53]`` to ``u_cancel_picker.pick_index[24]``.
+
 Not checked
 -----------
 
 The scan shift simulation reads only the chain lengths from the chain
-record, so a record with two flops of one chain swapped also passes. The
-netlist itself is shifted through, so the chains are checked, but the
-record's order is not.
+record, so a record with two flops of one chain swapped also passed it.
+Since commit 3b033f6, ``make scan-sim`` also traces each chain
+through the final netlist, from ``scan_in`` through buffers, inverters and
+hold cells to each flop's scan input and on to ``scan_out``, and compares
+the order with the record: on the release layout all 16 chains match
+(10,353 flops), and ``make scan-sim-bad`` sees a record copy with two
+neighbouring flops of chain 7 swapped fail (``ORDER FAIL: 1 of 16``).

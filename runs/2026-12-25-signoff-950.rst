@@ -6,7 +6,11 @@ views of commit 3849526) was given to the sign-off command in the working
 build: a whole run of ``signoff/novara_rpl_950.toml`` with ``--record`` at
 four jobs (98 minutes), then a whole run of ``signoff/novara_rpl.toml``
 with ``--record`` (87 minutes). These are runs of the working build, not
-the release run from a clean checkout.
+the release run from a clean checkout. The working build's L3 had been
+routed from a stray constraint file and is not the layout that the
+committed flow builds (run record Layout of the 950 MHz grade, Rebuild from
+the committed files); the release layout's figures are in the run record
+Release 1.3.
 
 The 850 MHz configuration ended in SIGNOFF PASS with nothing pending::
 
