@@ -13,9 +13,10 @@ Behaviour at the ports is defined by the Novara-RPL interface specification.
 These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
-Figures come from the layout of release 1.3 built by commit a7875bd (run
-record Layout of the 950 MHz grade, L3) and are renewed by the make target or
-report named with each. Release 1.3 is not signed off yet. Releases 1.0
+Figures come from the layout of release 1.3, commit 6e54414, as its release
+run built and judged it (run record Release 1.3), and are renewed by the
+make target or report named with each. Release 1.3 is signed off at 850 MHz;
+its 950 MHz grade is not (README, Status). Releases 1.0
 (commit f2ad02e), 1.0.1 (1dcea7f), 1.1 (52fd282) and 1.2 (7ce564b) keep
 their own notes at those commits.
 
@@ -417,43 +418,46 @@ layout with the same power and the same check (``make ir-phase``). It also
 meets 3% at 1.25 times virus power, because the drop mostly swaps rails
 with the phase.
 
-.. list-table:: Worst instance drop, percent of 0.63 V
+.. list-table:: Worst instance drop at 1.25 times virus power, percent of 0.63 V
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - bump at the centre
      - rail
-     - virus power
-     - 1.25 times
+     - 850 MHz
+     - 950 MHz
    * - VDD (signed off)
      - VDD
-     - 1.82
-     - 2.28
+     - 2.56
+     - 2.66
    * - VDD (signed off)
      - VSS
-     - 1.33
-     - 1.66
-   * - VSS
-     - VDD
-     - 1.43
      - 1.78
+     - 1.80
+   * - VSS
+     - VDD
+     - 1.96
+     - 2.06
    * - VSS
      - VSS
-     - 1.58
-     - 1.97
+     - 2.18
+     - 2.25
 
 A pitch that is an odd multiple of 50 um would therefore hold the IR limit.
 The rule of 100 um stands until the sign-off configuration covers both
-phases, because only the VDD phase is signed off.
+phases, because only the VDD phase is signed off; the VSS phase is solved
+by the same check but not signed off.
 
 Sign-off treats each bump as an ideal source. The drop in the bumps and the
 package adds to the block's drop and is not part of its budget.
 
-On the die of 149.796 by 224.64 um the array lands 7 VDD and 8 VSS bumps
+On the die of 151.2 by 226.8 um the array lands 7 VDD and 8 VSS bumps
 (``signoff/power_sources.toml``, written by the flow from the DEF). Power at
-the virus workload is 38.97 mW at SS, of which 22.99 mW are the stated SRAM
-figures and 2.91 mW the clock trees (sign-off report), and the drop at that
-power is 1.82% of the supply on VDD and 1.33% on VSS.
+the virus workload is 39.46 mW at SS at 850 MHz and 41.17 mW at 950 MHz, of
+which 23.0 mW are the stated SRAM figures and 2.8 and 3.1 mW the clock trees
+(sign-off reports of the release run), and the drop at that power is 2.05%
+of the supply on VDD and 1.42% on VSS at 850 MHz, 2.13% and 1.44% at 950
+MHz.
 
 SRAM timing and power
 ---------------------
