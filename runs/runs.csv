@@ -43,3 +43,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-25-layout-950-L3,a7875bd,final,10.4,0,14.8,238,0,13782
 2026-12-25-signoff-950,3849526,signoff,20.2,0,14.7,,0,13635
 2026-12-25-signoff-850,3849526,signoff,96.8,0,14.7,,0,13635
+2026-12-25-layout-950-L3-clean,6e54414,final,3.3,0,15.0,277,0,13770
+2026-12-25-release-1.3-950,6e54414,signoff,14.7,0,14.9,,0,13623
+2026-12-25-release-1.3-850,6e54414,signoff,92.6,0,14.9,,0,13623
