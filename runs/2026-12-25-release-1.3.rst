@@ -11,14 +11,15 @@ the sign-off command at four jobs:
 step                                       time (UTC)       duration
 =========================================  ===============  ====================
 synthesis, layout, GDS and views           15:09 to 15:19   10 minutes
-``signoff run signoff/novara_rpl_950.toml  15:19 to 16:44   5,106 s
---release -j 4``
-``signoff run signoff/novara_rpl.toml      16:44 to 18:04   4,797 s
---release -j 4``
+sign-off, 950 MHz configuration            15:19 to 16:44   5,106 s
+sign-off, 850 MHz configuration            16:44 to 18:04   4,797 s
 the project's own checks, hold cells       18:04 to 18:08   4 minutes
 the other bump phase at 950 MHz            18:08 to 18:32   24 minutes
-(``ir-phase``)
 =========================================  ===============  ====================
+
+Each sign-off step is ``signoff run CONFIG --release -j 4`` with
+``signoff/novara_rpl_950.toml`` and then ``signoff/novara_rpl.toml``, and
+the other bump phase is ``make ir-phase``.
 
 The other bump phase at 850 MHz, which ``make signoff`` does not run, was
 solved on the same build with ``make ir-phase
@@ -91,8 +92,8 @@ hold-cells``, ``make ir-phase``)::
 
    PASS utilization 48.02%, 47 to 49% allowed
    PASS SLVT 20.53% of cells, at most 28%
-   PASS clock tree at SS          (core_clk 25.4 ps, ring_clk 4.2 ps)
-   PASS clock tree at FF          (core_clk 29.4 ps, ring_clk 3.4 ps)
+   PASS clock tree at SS
+   PASS clock tree at FF
    PASS VDD: 13.39 mV at virus power, 16.74 mV (2.66%) at 1.25 times, limit 18.9 mV (3%)
    PASS VSS: 9.08 mV at virus power, 11.35 mV (1.80%) at 1.25 times, limit 18.9 mV (3%)
    SCAN PASS: 16 chains, 781 shift cycles
@@ -102,7 +103,8 @@ hold-cells``, ``make ir-phase``)::
    PASS VDD: 10.36 mV at virus power, 12.95 mV (2.06%) at 1.25 times, limit 18.9 mV (3%)   (VSS at the centre)
    PASS VSS: 11.35 mV at virus power, 14.19 mV (2.25%) at 1.25 times, limit 18.9 mV (3%)   (VSS at the centre)
 
-and at 850 MHz, with the VSS bump at the centre::
+The clock trees spread 25.4 ps (core_clk) and 4.2 ps (ring_clk) at SS, and
+29.4 ps and 3.4 ps at FF. At 850 MHz, with the VSS bump at the centre::
 
    PASS VDD: 9.89 mV at virus power, 12.36 mV (1.96%) at 1.25 times, limit 18.9 mV (3%)
    PASS VSS: 11.00 mV at virus power, 13.75 mV (2.18%) at 1.25 times, limit 18.9 mV (3%)
@@ -136,13 +138,17 @@ IR at 1.25 x virus power, VSS bump     3% on each rail        VDD 1.96%, VSS 2.1
 at the centre (``make ir-phase``)
 power at the virus run, SS             (reported)             39.46 mW, 23.01 mW of   41.17 mW, 23.08 mW of
                                                               it the macros           it the macros
-core_clk skew SS / FF                  about 30 ps            25.4 / 29.4 ps (``make check-skew``, one layout)
-ring_clk skew SS / FF                  about 30 ps            4.2 / 3.4 ps
-SLVT share                             at most 28% of cells   20.53% (``make check-slvt``)
-utilization at the floorplan           47 to 49%              48.02% (``make check-util``)
-die area, outline                      at most 34,953 um2,    34,292.2 um2, 151.2 x 226.8 um, aspect 1.500
-                                       aspect 1.49 to 1.51
-spare cells                            about 1%               1,062 cells, 117.0 um2 (``views/novara_rpl_spares.txt``)
+core_clk skew SS / FF                  about 30 ps            25.4 / 29.4 ps          the same layout
+(``make check-skew``)
+ring_clk skew SS / FF                  about 30 ps            4.2 / 3.4 ps            the same layout
+SLVT share (``make check-slvt``)       at most 28% of cells   20.53%                  the same layout
+utilization at the floorplan           47 to 49%              48.02%                  the same layout
+(``make check-util``)
+die area, outline                      at most 34,953 um2,    34,292.2 um2,           the same layout
+                                       aspect 1.49 to 1.51    151.2 x 226.8 um,
+                                                              aspect 1.500
+spare cells (listed in                 about 1%               1,062 cells,            the same layout
+``views/novara_rpl_spares.txt``)                              117.0 um2
 picks and reissues a cycle             4 and 2                4, 2                    4, 2
 miss to cancel, fill to reissue        at most 3 and 5        3, 4                    3, 4
 mutants caught                         85% and 70%            29 of 30, 20 of 20      not run (baseline
@@ -151,14 +157,16 @@ coverage, lines and branches           90% each               887 of 887, 309 of
 bench runs                             all                    16 of 16                15 of 16 (pending)
 gate simulation, both netlists         all runs               24 of 24                22 of 24 (pending)
 equivalence, routed to synthesized     proved                 6 of 6                  6 of 6
-scan shift, BIST, X reset on the       pass                   passed (``make scan-sim bist-sim x-reset``)
-final netlist
-Liberty model against the block        0.5 ps                 0 of 300 arcs (``make view-check``, working
-                                                              copy of the same build)
+scan shift, BIST, X reset on the       pass                   passed                  the same netlist
+final netlist (``make checks``)
+Liberty model against the block        0.5 ps                 0 of 300 arcs           the same views
+(``make view-check``), first clean
+build
 =====================================  =====================  ======================  ======================
 
-The clock and port skew limits scale with each grade's period; the layout
-is the same, so one figure serves both where one column is filled.
+The port skew limit scales with each grade's period. The layout, netlist
+and views are the same at both grades, so their own checks give one
+figure.
 
 Worst paths
 -----------
