@@ -60,8 +60,7 @@ module novara_rpl #(
   // picker to list manager
   logic [3:0]         pick_bank;
   logic [63:0]        pick_mask;
-  logic [3:0]         bank_credit1;
-  logic [3:0]         bank_credit2;
+  logic [3:0]         bank_credit;
 
   // list manager to memories and reissue
   logic [3:0]         mem_ce;
@@ -200,8 +199,7 @@ module novara_rpl #(
     .row_pickable(row_pickable),
     .row_age(row_age),
     .row_mask(row_mask),
-    .bank_credit1(bank_credit1),
-    .bank_credit2(bank_credit2),
+    .bank_credit(bank_credit),
     .pick_valid(iq_pick_valid),
     .pick_index(iq_pick_index),
     .pick_bank(pick_bank),
@@ -226,8 +224,7 @@ module novara_rpl #(
     .fill_valid(dc_fill_valid),
     .fill_id(dc_fill_id),
     .c1_fill_set(c1_fill_set),
-    .bank_credit1(bank_credit1),
-    .bank_credit2(bank_credit2),
+    .bank_credit(bank_credit),
     .mem_ce(mem_ce),
     .mem_we(mem_we),
     .mem_addr(mem_addr),

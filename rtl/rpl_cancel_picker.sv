@@ -9,8 +9,7 @@ module rpl_cancel_picker (
   input  logic [128*4-1:0]   row_age,
   input  logic [128*16-1:0]  row_mask,
 
-  input  logic [3:0]         bank_credit1,
-  input  logic [3:0]         bank_credit2,
+  input  logic [3:0]         bank_credit,
 
   output logic [3:0]         pick_valid,
   output logic [27:0]        pick_index,
@@ -23,6 +22,7 @@ module rpl_cancel_picker (
   localparam int ROWS = 128;
   localparam int THREADS = 2;
   localparam int AGES = 16;
+  localparam int RANKS = AGES + 1;
   localparam int FILLS = 16;
   localparam int GROUP = 4;
   localparam int GROUPS = ROWS / GROUP;
@@ -90,6 +90,7 @@ module rpl_cancel_picker (
   logic [THREADS-1:0][ROWS-1:0] candidate;
   logic [ROWS-1:0][3:0]         age_high;
   logic [ROWS-1:0][3:0]         age_low;
+  logic [ROWS-1:0]              saturated;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
@@ -99,69 +100,86 @@ module rpl_cancel_picker (
         age_high[r][v] = row_age[r*4+2 +: 2] == 2'(v);
         age_low[r][v] = row_age[r*4 +: 2] == 2'(v);
       end
+      saturated[r] = age_high[r][3] & age_low[r][3];
     end
   end
 
-  // per thread, the rows of the oldest age present and of the next age below it
+  // Rows at the saturated age 15 are taken in round robin by index: each thread keeps the rows after its last
+  // pick at age 15 (ahead), and these rank above the other rows at age 15. The picker thus orders the rows by
+  // a rank of 0 to 16: the wake age below 15, 15 for a saturated row behind the start and 16 for one ahead.
+  logic [THREADS-1:0][ROWS-1:0] ahead;
+  logic [THREADS-1:0][ROWS-1:0] ahead_next;
+  logic [THREADS-1:0]           ahead_load;
+
+  // per thread, the rows of the oldest rank present and of the next rank below it
   logic [THREADS-1:0][ROWS-1:0] first;
   logic [THREADS-1:0][ROWS-1:0] second;
   logic [THREADS-1:0]           has_first;
   logic [THREADS-1:0]           has_second;
+  logic [THREADS-1:0]           two_first;
+  logic [THREADS-1:0]           wrap_second;
+  logic [THREADS-1:0][ROWS-1:0] after_first;
+  logic [THREADS-1:0][ROWS-1:0] after_second;
+  logic [THREADS-1:0][ROWS-1:0] after_wrap;
+  logic [THREADS-1:0]           saturated_first;
 
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
-    logic [AGES-1:0] present;
-    logic [3:0]      oldest_age;
-    logic [3:0]      next_age;
-    logic            two_ages;
-    logic [ROWS-1:0] oldest;
-    logic [ROWS-1:0] next_oldest;
+    logic [RANKS-1:0] present;
+    logic [4:0]       oldest_rank;
+    logic [4:0]       next_rank;
+    logic             two_ranks;
+    logic [ROWS-1:0]  oldest;
+    logic [ROWS-1:0]  next_oldest;
 
     always_comb begin
-      for (int a = 0; a < AGES; a++) begin
+      for (int a = 0; a < AGES - 1; a++) begin
         present[a] = 1'b0;
         for (int r = 0; r < ROWS; r++) begin
           present[a] = present[a] | (candidate[t][r] & age_high[r][a/4] & age_low[r][a%4]);
         end
       end
+      present[AGES-1] = |(candidate[t] & saturated & ~ahead[t]);
+      present[AGES] = |(candidate[t] & saturated & ahead[t]);
     end
 
     always_comb begin
-      logic [AGES-1:0][1:0] above;
-      logic [AGES-1:0][1:0] wider;
-      for (int a = 0; a < AGES - 1; a++) begin
+      logic [RANKS-1:0][1:0] above;
+      logic [RANKS-1:0][1:0] wider;
+      for (int a = 0; a < RANKS - 1; a++) begin
         above[a] = {1'b0, present[a+1]};
       end
-      above[AGES-1] = '0;
-      for (int span = 1; span < AGES; span = span * 2) begin
+      above[RANKS-1] = '0;
+      for (int span = 1; span < RANKS; span = span * 2) begin
         wider = above;
-        for (int a = 0; a < AGES - span; a++) begin
+        for (int a = 0; a < RANKS - span; a++) begin
           wider[a] = count_two(above[a], above[a+span]);
         end
         above = wider;
       end
-      oldest_age = '0;
-      next_age = '0;
-      two_ages = 1'b0;
-      for (int a = 0; a < AGES; a++) begin
+      oldest_rank = '0;
+      next_rank = '0;
+      two_ranks = 1'b0;
+      for (int a = 0; a < RANKS; a++) begin
         if (present[a] && !above[a][0]) begin
-          oldest_age = oldest_age | 4'(a);
+          oldest_rank = oldest_rank | 5'(a);
         end
         if (present[a] && above[a][0] && !above[a][1]) begin
-          next_age = next_age | 4'(a);
-          two_ages = 1'b1;
+          next_rank = next_rank | 5'(a);
+          two_ranks = 1'b1;
         end
       end
     end
 
-    // each row's age is compared with the two ages, which is cheaper than a decoder per row
+    // each row's rank is compared with the two ranks, which is cheaper than a decoder per row
     always_comb begin
       for (int r = 0; r < ROWS; r++) begin
-        oldest[r] = candidate[t][r] & (row_age[r*4 +: 4] == oldest_age);
-        next_oldest[r] = candidate[t][r] & (row_age[r*4 +: 4] == next_age);
+        oldest[r] = candidate[t][r] & (oldest_rank[4] ? saturated[r] & ahead[t][r]
+                                                      : row_age[r*4 +: 4] == oldest_rank[3:0] & ~(saturated[r] & ahead[t][r]));
+        next_oldest[r] = candidate[t][r] & (row_age[r*4 +: 4] == next_rank[3:0] & ~(saturated[r] & ahead[t][r]));
       end
     end
 
-    // first pick, and the second from the same age or else the next
+    // first pick, and the second from the same rank or else the next
     logic [ROWS-1:0][1:0] oldest_below;
     logic [ROWS-1:0][1:0] next_below;
     logic                 oldest_two;
@@ -174,37 +192,34 @@ module rpl_cancel_picker (
         first[t][r] = oldest[r] & ~oldest_below[r][0];
         second[t][r] = oldest_two ? oldest[r] & oldest_below[r][0] & ~oldest_below[r][1]
                                   : next_oldest[r] & ~next_below[r][0];
+        // the rows after the first pick, after the second from the same rank, and after the first of rank 15
+        after_first[t][r] = oldest_below[r][0];
+        after_second[t][r] = oldest_below[r][1];
+        after_wrap[t][r] = next_below[r][0];
       end
     end
 
-    // the valids come from the ages present, which settle well before the rows are filtered
+    // the valids come from the ranks present, which settle well before the rows are filtered
     assign has_first[t] = |present;
-    assign has_second[t] = oldest_two | two_ages;
+    assign has_second[t] = oldest_two | two_ranks;
+    assign two_first[t] = oldest_two;
+    assign saturated_first[t] = oldest_rank >= 5'(AGES - 1);
+    assign wrap_second[t] = oldest_rank[4] & two_ranks & next_rank == 5'(AGES - 1);
   end
 
   // banks, alternating per thread, each pick against the bank's credit
+  // The credit already counts the pick that is visible now, so it alone decides whether the bank takes one more.
   logic [THREADS-1:0] next_bank;
   logic [3:0]         valid_next;
   logic [3:0]         bank_next;
   logic [THREADS-1:0] next_bank_next;
 
   always_comb begin
-    logic [3:0] visible;
-    logic [3:0] bank_open;
-    logic       preferred;
-    logic       other;
-    visible = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (pick_valid[lane]) begin
-        visible[2 * (lane / 2) + int'(pick_bank[lane])] = 1'b1;
-      end
-    end
-    for (int b = 0; b < 4; b++) begin
-      bank_open[b] = visible[b] ? bank_credit2[b] : bank_credit1[b];
-    end
+    logic preferred;
+    logic other;
     for (int t = 0; t < THREADS; t++) begin
-      preferred = bank_open[2*t + int'(next_bank[t])];
-      other = bank_open[2*t + int'(!next_bank[t])];
+      preferred = bank_credit[2*t + int'(next_bank[t])];
+      other = bank_credit[2*t + int'(!next_bank[t])];
       valid_next[2*t] = !pick_block && has_first[t] && (preferred || other);
       bank_next[2*t] = preferred ? next_bank[t] : !next_bank[t];
       valid_next[2*t+1] = !pick_block && has_second[t] && preferred && other;
@@ -215,6 +230,20 @@ module rpl_cancel_picker (
         next_bank_next[t] = !bank_next[2*t];
       end else begin
         next_bank_next[t] = next_bank[t];
+      end
+    end
+  end
+
+  // the round-robin start moves past the last row picked at age 15
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      ahead_load[t] = valid_next[2*t] & saturated_first[t];
+      if (valid_next[2*t+1] && two_first[t]) begin
+        ahead_next[t] = after_second[t];
+      end else if (valid_next[2*t+1] && wrap_second[t]) begin
+        ahead_next[t] = after_wrap[t];
+      end else begin
+        ahead_next[t] = after_first[t];
       end
     end
   end
@@ -236,6 +265,7 @@ module rpl_cancel_picker (
       pick_bank <= '0;
       pick_clear <= '0;
       next_bank <= '0;
+      ahead <= '1;
     end else begin
       pick_valid <= valid_next;
       pick_bank <= bank_next;
@@ -247,6 +277,11 @@ module rpl_cancel_picker (
       pick_clear <= (valid_next[0] ? first[0] : '0) | (valid_next[1] ? second[0] : '0)
                   | (valid_next[2] ? first[1] : '0) | (valid_next[3] ? second[1] : '0);
       next_bank <= next_bank_next;
+      for (int t = 0; t < THREADS; t++) begin
+        if (ahead_load[t]) begin
+          ahead[t] <= ahead_next[t];
+        end
+      end
     end
   end
 

@@ -7,8 +7,7 @@ module rpl_list_bank (
   input  logic         pick_now,
   input  logic         pick_d1,
   input  logic         pick_d2,
-  output logic         credit1,
-  output logic         credit2,
+  output logic         credit,
 
   input  logic         load,
   input  logic         load_upper,
@@ -191,7 +190,6 @@ module rpl_list_bank (
   logic       room_positive;
   logic       room_ge1;
   logic       room_ge2;
-  logic       room_ge3;
 
   assign pending_next = 2'(pick_now) + 2'(pick_d1) + 2'(pick_d2);
   assign room_delta = 4'(release_valid[0]) + 4'(release_valid[1]) - 4'(park) - 4'(pending_next);
@@ -202,17 +200,15 @@ module rpl_list_bank (
     if (init) begin
       room_ge1 <= 1'b1;
       room_ge2 <= 1'b1;
-      room_ge3 <= 1'b1;
     end else begin
       room_ge1 <= room_positive & |room_next[7:0];
       room_ge2 <= room_positive & |room_next[7:1];
-      room_ge3 <= room_positive & (|room_next[7:2] | &room_next[1:0]);
     end
   end
 
-  // a waiting relink stops new picks, so the parks in flight drain and the bank comes free for it
-  assign credit1 = (pick_now ? room_ge2 : room_ge1) & ~relink_valid;
-  assign credit2 = (pick_now ? room_ge3 : room_ge2) & ~relink_valid;
+  // the credit: free entries, less the picks made into the bank and not yet written (the visible one too), number
+  // at least one. a waiting relink stops new picks, so the parks in flight drain and the bank comes free for it
+  assign credit = (pick_now ? room_ge2 : room_ge1) & ~relink_valid;
 
   // list state
   logic [6:0]  tail [LISTS];
@@ -256,7 +252,8 @@ module rpl_list_bank (
   assign read_pending = read_mask & outstanding;
   assign back_fill = lowest(read_pending);
   assign hold_back = |read_pending;
-  assign relink = relink_valid & ~park;
+  // a relink waits until every pick shown into the bank up to this cycle has been parked, so that it lands behind them
+  assign relink = relink_valid & ~park_valid & ~pick_now & ~pick_d1 & ~pick_d2;
   assign write_back = held & hold_back & ~park & ~relink & ~list_block;
 
   assign back_tail = first_entry({16'd0, read_pending}, tree_tail);

@@ -16,8 +16,7 @@ module rpl_list_manager (
   input  logic [7:0]   fill_id,
   input  logic [15:0]  c1_fill_set,
 
-  output logic [3:0]   bank_credit1,
-  output logic [3:0]   bank_credit2,
+  output logic [3:0]   bank_credit,
 
   output logic [3:0]   mem_ce,
   output logic [3:0]   mem_we,
@@ -225,8 +224,7 @@ module rpl_list_manager (
       .pick_now         (pick_now[b]),
       .pick_d1          (d1_valid[b]),
       .pick_d2          (d2_valid[b]),
-      .credit1          (bank_credit1[b]),
-      .credit2          (bank_credit2[b]),
+      .credit           (bank_credit[b]),
       .load             (load[b]),
       .load_upper       (load_upper[b]),
       .load_mask        (d2_mask[b] & park_outstanding),

@@ -50,20 +50,6 @@ module rpl_slot_tracker #(
     return bits & ~below;
   endfunction
 
-  function automatic logic [SLOTS-1:0] highest(input logic [SLOTS-1:0] bits);
-    logic [SLOTS-1:0] above;
-    logic [SLOTS-1:0] wider;
-    above = {1'b0, bits[SLOTS-1:1]};
-    for (int span = 1; span < SLOTS; span = span * 2) begin
-      wider = above;
-      for (int s = 0; s < SLOTS - span; s++) begin
-        wider[s] = above[s] | above[s+span];
-      end
-      above = wider;
-    end
-    return bits & ~above;
-  endfunction
-
   // reserve head and size
   logic [PORTS-1:0][SLOTS-1:0] head;
   logic [PORTS-1:0]            has_one;
@@ -99,56 +85,50 @@ module rpl_slot_tracker #(
 
   assign free = (~held & ~reserved) | release_slots;
 
-  // refill from the lowest and the highest free slot, for the first two ports in turn that ask
-  logic [SLOTS-1:0]            lowest_free;
-  logic [SLOTS-1:0]            highest_free;
-  logic                        one_free;
-  logic                        two_free;
+  // refill: one free slot to every port whose reserve would hold fewer than two, in turn from the pointer
+  // when fewer slots are free than ports ask. The k-th port in turn takes the k-th lowest free slot.
+  logic [PORTS-1:0][SLOTS-1:0] free_rank;
+  logic [PORTS-1:0]            rank_free;
   logic [PORTS-1:0]            demand;
   logic [PORTS-1:0]            refilled;
   logic [PORTS-1:0][SLOTS-1:0] refill_slot;
   logic [1:0]                  refill_pointer_next;
 
-  assign lowest_free = lowest(free);
-  assign highest_free = highest(free);
-  assign one_free = |free;
-  assign two_free = |(free & ~lowest_free);
+  always_comb begin
+    logic [SLOTS-1:0] rest;
+    rest = free;
+    for (int i = 0; i < PORTS; i++) begin
+      free_rank[i] = lowest(rest);
+      rank_free[i] = |rest;
+      rest = rest & ~free_rank[i];
+    end
+  end
+
   assign demand = ~has_two | accepted;
 
   always_comb begin
-    logic [PORTS-1:0][1:0]       turn;
-    logic [PORTS-1:0][PORTS-1:0] ahead_of;
-    logic                        one_ahead;
-    logic                        two_ahead;
-    logic                        served_later;
+    logic [PORTS-1:0][1:0] turn;
+    logic [PORTS-1:0][1:0] rank;
+    logic                  served_later;
     for (int k = 0; k < PORTS; k++) begin
       turn[k] = 2'(k) - refill_pointer;
     end
-    for (int j = 0; j < PORTS; j++) begin
-      for (int k = 0; k < PORTS; k++) begin
-        ahead_of[j][k] = turn[j] < turn[k];
-      end
-    end
     for (int k = 0; k < PORTS; k++) begin
-      one_ahead = 1'b0;
-      two_ahead = 1'b0;
+      rank[k] = '0;
       for (int j = 0; j < PORTS; j++) begin
-        if (demand[j] && ahead_of[j][k]) begin
-          two_ahead = two_ahead | one_ahead;
-          one_ahead = 1'b1;
+        if (demand[j] && turn[j] < turn[k]) begin
+          rank[k] = rank[k] + 2'd1;
         end
       end
-      refilled[k] = demand[k] && (one_ahead ? !two_ahead && two_free : one_free);
-      refill_slot[k] = '0;
-      if (refilled[k]) begin
-        refill_slot[k] = one_ahead ? highest_free : lowest_free;
-      end
+      refilled[k] = demand[k] && rank_free[rank[k]];
+      refill_slot[k] = refilled[k] ? free_rank[rank[k]] : '0;
     end
+    // the next turn starts after the last port served, so that ports left without a slot come first
     refill_pointer_next = refill_pointer;
     for (int k = 0; k < PORTS; k++) begin
       served_later = 1'b0;
       for (int j = 0; j < PORTS; j++) begin
-        served_later = served_later | (refilled[j] & ahead_of[k][j]);
+        served_later = served_later | (refilled[j] & (turn[k] < turn[j]));
       end
       if (refilled[k] && !served_later) begin
         refill_pointer_next = 2'(k + 1);
