@@ -22,7 +22,6 @@ module rpl_cancel_picker (
   localparam int ROWS = 128;
   localparam int THREADS = 2;
   localparam int AGES = 16;
-  localparam int RANKS = AGES + 1;
   localparam int FILLS = 16;
   localparam int GROUP = 4;
   localparam int GROUPS = ROWS / GROUP;
@@ -104,107 +103,134 @@ module rpl_cancel_picker (
     end
   end
 
-  // Rows at the saturated age 15 are taken in round robin by index: each thread keeps the rows after its last
-  // pick at age 15 (ahead), and these rank above the other rows at age 15. The picker thus orders the rows by
-  // a rank of 0 to 16: the wake age below 15, 15 for a saturated row behind the start and 16 for one ahead.
+  // round-robin start of each thread at age 15: the rows after its last pick at that age
   logic [THREADS-1:0][ROWS-1:0] ahead;
   logic [THREADS-1:0][ROWS-1:0] ahead_next;
   logic [THREADS-1:0]           ahead_load;
 
-  // per thread, the rows of the oldest rank present and of the next rank below it
+  // per thread, the rows of the oldest age present and of the next age below it
   logic [THREADS-1:0][ROWS-1:0] first;
   logic [THREADS-1:0][ROWS-1:0] second;
   logic [THREADS-1:0]           has_first;
   logic [THREADS-1:0]           has_second;
-  logic [THREADS-1:0]           two_first;
-  logic [THREADS-1:0]           wrap_second;
-  logic [THREADS-1:0][ROWS-1:0] after_first;
-  logic [THREADS-1:0][ROWS-1:0] after_second;
-  logic [THREADS-1:0][ROWS-1:0] after_wrap;
-  logic [THREADS-1:0]           saturated_first;
+  logic [THREADS-1:0]           oldest_saturated;
+  logic [THREADS-1:0]           rotate;
+  logic [THREADS-1:0]           ahead_two;
+  logic [THREADS-1:0]           wrap;
+  logic [THREADS-1:0]           saturated_two;
+  logic [THREADS-1:0][ROWS-1:0] after_ahead_first;
+  logic [THREADS-1:0][ROWS-1:0] after_ahead_second;
+  logic [THREADS-1:0][ROWS-1:0] after_saturated_first;
+  logic [THREADS-1:0][ROWS-1:0] after_saturated_second;
 
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
-    logic [RANKS-1:0] present;
-    logic [4:0]       oldest_rank;
-    logic [4:0]       next_rank;
-    logic             two_ranks;
-    logic [ROWS-1:0]  oldest;
-    logic [ROWS-1:0]  next_oldest;
+    logic [AGES-1:0] present;
+    logic [3:0]      oldest_age;
+    logic [3:0]      next_age;
+    logic            two_ages;
+    logic [ROWS-1:0] oldest;
+    logic [ROWS-1:0] next_oldest;
 
     always_comb begin
-      for (int a = 0; a < AGES - 1; a++) begin
+      for (int a = 0; a < AGES; a++) begin
         present[a] = 1'b0;
         for (int r = 0; r < ROWS; r++) begin
           present[a] = present[a] | (candidate[t][r] & age_high[r][a/4] & age_low[r][a%4]);
         end
       end
-      present[AGES-1] = |(candidate[t] & saturated & ~ahead[t]);
-      present[AGES] = |(candidate[t] & saturated & ahead[t]);
     end
 
     always_comb begin
-      logic [RANKS-1:0][1:0] above;
-      logic [RANKS-1:0][1:0] wider;
-      for (int a = 0; a < RANKS - 1; a++) begin
+      logic [AGES-1:0][1:0] above;
+      logic [AGES-1:0][1:0] wider;
+      for (int a = 0; a < AGES - 1; a++) begin
         above[a] = {1'b0, present[a+1]};
       end
-      above[RANKS-1] = '0;
-      for (int span = 1; span < RANKS; span = span * 2) begin
+      above[AGES-1] = '0;
+      for (int span = 1; span < AGES; span = span * 2) begin
         wider = above;
-        for (int a = 0; a < RANKS - span; a++) begin
+        for (int a = 0; a < AGES - span; a++) begin
           wider[a] = count_two(above[a], above[a+span]);
         end
         above = wider;
       end
-      oldest_rank = '0;
-      next_rank = '0;
-      two_ranks = 1'b0;
-      for (int a = 0; a < RANKS; a++) begin
+      oldest_age = '0;
+      next_age = '0;
+      two_ages = 1'b0;
+      for (int a = 0; a < AGES; a++) begin
         if (present[a] && !above[a][0]) begin
-          oldest_rank = oldest_rank | 5'(a);
+          oldest_age = oldest_age | 4'(a);
         end
         if (present[a] && above[a][0] && !above[a][1]) begin
-          next_rank = next_rank | 5'(a);
-          two_ranks = 1'b1;
+          next_age = next_age | 4'(a);
+          two_ages = 1'b1;
         end
       end
     end
 
-    // each row's rank is compared with the two ranks, which is cheaper than a decoder per row
+    // each row's age is compared with the two ages, which is cheaper than a decoder per row
     always_comb begin
       for (int r = 0; r < ROWS; r++) begin
-        oldest[r] = candidate[t][r] & (oldest_rank[4] ? saturated[r] & ahead[t][r]
-                                                      : row_age[r*4 +: 4] == oldest_rank[3:0] & ~(saturated[r] & ahead[t][r]));
-        next_oldest[r] = candidate[t][r] & (row_age[r*4 +: 4] == next_rank[3:0] & ~(saturated[r] & ahead[t][r]));
+        oldest[r] = candidate[t][r] & (row_age[r*4 +: 4] == oldest_age);
+        next_oldest[r] = candidate[t][r] & (row_age[r*4 +: 4] == next_age);
       end
     end
 
-    // first pick, and the second from the same rank or else the next
+    // saturated rows at or after the start, counted apart from the age order so that they settle early
+    logic [ROWS-1:0]      front;
+    logic [ROWS-1:0][1:0] front_below;
+    logic [ROWS-1:0][1:0] saturated_below;
+    logic                 front_any;
+    logic                 behind_any;
+
+    always_comb begin
+      front = candidate[t] & saturated & ahead[t];
+      front_below = count_below(front);
+      saturated_below = count_below(candidate[t] & saturated);
+      front_any = |front;
+      behind_any = |(candidate[t] & saturated & ~ahead[t]);
+    end
+
+    // first pick, and the second from the same age or else the next
+    // At age 15 the first row at or after the start goes first. The rows behind the start are all below it, so
+    // the lowest saturated row, which the age order gives, is the next once the front is used up.
     logic [ROWS-1:0][1:0] oldest_below;
     logic [ROWS-1:0][1:0] next_below;
     logic                 oldest_two;
+    logic [ROWS-1:0]      by_age_first;
+    logic [ROWS-1:0]      by_age_second;
 
     always_comb begin
       oldest_below = count_below(oldest);
       next_below = count_below(next_oldest);
       oldest_two = count_two(oldest_below[ROWS-1], {1'b0, oldest[ROWS-1]}) == 2'b11;
       for (int r = 0; r < ROWS; r++) begin
-        first[t][r] = oldest[r] & ~oldest_below[r][0];
-        second[t][r] = oldest_two ? oldest[r] & oldest_below[r][0] & ~oldest_below[r][1]
-                                  : next_oldest[r] & ~next_below[r][0];
-        // the rows after the first pick, after the second from the same rank, and after the first of rank 15
-        after_first[t][r] = oldest_below[r][0];
-        after_second[t][r] = oldest_below[r][1];
-        after_wrap[t][r] = next_below[r][0];
+        by_age_first[r] = oldest[r] & ~oldest_below[r][0];
+        by_age_second[r] = oldest_two ? oldest[r] & oldest_below[r][0] & ~oldest_below[r][1]
+                                      : next_oldest[r] & ~next_below[r][0];
+        if (rotate[t]) begin
+          first[t][r] = front[r] & ~front_below[r][0];
+          second[t][r] = ahead_two[t] ? front[r] & front_below[r][0] & ~front_below[r][1]
+                                      : (behind_any ? by_age_first[r] : by_age_second[r]);
+        end else begin
+          first[t][r] = by_age_first[r];
+          second[t][r] = by_age_second[r];
+        end
+        after_ahead_first[t][r] = front_below[r][0];
+        after_ahead_second[t][r] = front_below[r][1];
+        after_saturated_first[t][r] = saturated_below[r][0];
+        after_saturated_second[t][r] = saturated_below[r][1];
       end
     end
 
-    // the valids come from the ranks present, which settle well before the rows are filtered
+    // the valids come from the ages present, which settle well before the rows are filtered
     assign has_first[t] = |present;
-    assign has_second[t] = oldest_two | two_ranks;
-    assign two_first[t] = oldest_two;
-    assign saturated_first[t] = oldest_rank >= 5'(AGES - 1);
-    assign wrap_second[t] = oldest_rank[4] & two_ranks & next_rank == 5'(AGES - 1);
+    assign has_second[t] = oldest_two | two_ages;
+    assign oldest_saturated[t] = present[AGES-1];
+    assign rotate[t] = present[AGES-1] & front_any;
+    assign ahead_two[t] = count_two(front_below[ROWS-1], {1'b0, front[ROWS-1]}) == 2'b11;
+    assign wrap[t] = ~ahead_two[t] & behind_any;
+    assign saturated_two[t] = count_two(saturated_below[ROWS-1], {1'b0, candidate[t][ROWS-1] & saturated[ROWS-1]}) == 2'b11;
   end
 
   // banks, alternating per thread, each pick against the bank's credit
@@ -234,16 +260,23 @@ module rpl_cancel_picker (
     end
   end
 
-  // the round-robin start moves past the last row picked at age 15
+  // the start moves past the last row picked at age 15
+  // The saturated rows are counted apart from the age order, since with age 15 present they are the oldest rows.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      ahead_load[t] = valid_next[2*t] & saturated_first[t];
-      if (valid_next[2*t+1] && two_first[t]) begin
-        ahead_next[t] = after_second[t];
-      end else if (valid_next[2*t+1] && wrap_second[t]) begin
-        ahead_next[t] = after_wrap[t];
+      ahead_load[t] = valid_next[2*t] & oldest_saturated[t];
+      if (rotate[t]) begin
+        if (valid_next[2*t+1] && ahead_two[t]) begin
+          ahead_next[t] = after_ahead_second[t];
+        end else if (valid_next[2*t+1] && wrap[t]) begin
+          ahead_next[t] = after_saturated_first[t];
+        end else begin
+          ahead_next[t] = after_ahead_first[t];
+        end
+      end else if (valid_next[2*t+1] && saturated_two[t]) begin
+        ahead_next[t] = after_saturated_second[t];
       end else begin
-        ahead_next[t] = after_first[t];
+        ahead_next[t] = after_saturated_first[t];
       end
     end
   end
