@@ -155,7 +155,7 @@ is assumed to be driven by ``BUFx4_ASAP7_75t_R``, and each output drives
      - 2.0 ns
      - 2.0 ns
    * - north
-     - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
      - in, out
      - ``core_clk``
      - 588 ps
@@ -167,7 +167,10 @@ is assumed to be driven by ``BUFx4_ASAP7_75t_R``, and each output drives
      - 2.0 ns
      - 2.0 ns
 
-In mode ``shift`` all ports get half the shift period, 5.0 ns. The budgets
+In mode ``shift`` every timed port gets half the shift period, 5.0 ns.
+``scan_en`` is static in each mode, 0 in ``func`` and 1 in ``shift``, and is
+not timed in either. It must be changed only while both clocks are stopped.
+The budgets
 assume the clock uncertainty of the block's sign-off (35 ps for setup, 8 ps
 for hold), which the top must not exceed at the block's ports. The resets
 and the crossings are bounded to one core period (1.176 ns, or 1.052 ns in
@@ -371,8 +374,8 @@ Scan
 
 There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``, and in mode
-``shift`` both clocks run at 100 MHz. ``scan_en`` is held at 1 for shift and
-must be held at 0 in normal operation. The scan flops have only an inverted
+``shift`` both clocks run at 100 MHz. ``scan_en`` is 1 in ``shift`` and 0 in
+``func``, and changes only while both clocks are stopped. The scan flops have only an inverted
 output, so the data invert at each flop along a chain. Chain lengths are
 recorded at stitching and delivered with the netlist. ``make scan-sim``
 flushes every chain on the final netlist.

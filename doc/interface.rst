@@ -164,8 +164,10 @@ crossings between the clocks, and the resets       1176 ps   1052 ps
 =================================================  ========  ========  =====
 
 The scan budgets in the table are those of mode ``func``. In mode
-``shift`` both clocks run at 100 MHz in both grades, and every port has half
-the shift period. Minimum input and output delays are 0 in both grades. The
+``shift`` both clocks run at 100 MHz in both grades, and every port but
+``scan_en`` has half the shift period. ``scan_en`` is static in each mode (0
+in ``func``, 1 in ``shift``), is not timed, and is changed only while both
+clocks are stopped. Minimum input and output delays are 0 in both grades. The
 bounds of `Error clears`_ that are counted in ring cycles hold in both
 grades, and the figures in core cycles and nanoseconds are given there for
 each grade.
@@ -180,9 +182,14 @@ load in cycle *n* + 1 rests on the grant of cycle *n* alone. The unit keeps
 up to two slots reserved for each port and asserts the grant in cycle *n*
 only if, after taking the load of cycle *n* - 1 and the refill of that
 cycle, its reserve holds one slot more than the grant of cycle *n* - 1 may
-still use. A released slot can join a reserve at the end of the cycle in
-which it is released. A port that issues a
-load in every cycle therefore keeps its grant while free slots last.
+still use. Each cycle the refill gives one free slot to every port whose
+reserve, after the load of the cycle, holds fewer than two. When fewer
+slots are free than ports ask, the ports are served in turn, starting after
+the last port served. A released slot can join a reserve at the end of the
+cycle in which it is released. A port that issues a load in every cycle
+therefore keeps its grant while free slots last. A slot serves at most one
+load in eight cycles, so four ports sustain at most ``SLOTS`` / 8 loads a
+cycle.
 
 A slot is taken by a load in cycle *t* and released at the end of cycle
 *t* + 6, after its column has been cleared in every row. A load with
@@ -253,24 +260,32 @@ Pick
 ----
 
 An entry is pickable once it is cancelled, holds no slot bit, and neither
-became cancelled nor had a fill added to its mask in W1 of the last two
-cycles. The last rule makes sure that every wake which the issue queue
+became cancelled nor gained a fill ID that its mask did not hold, by a miss
+or by inheritance, in W1 of the last two cycles. The last rule makes sure that every wake which the issue queue
 could still send for the entry, before it saw the cancellation, has been
 applied.
 
 Each cycle the picker takes up to two pickable entries of each thread, as
 given by ``iq_entry_thread``, one into each bank of that thread. The
-oldest wake age goes first, and among equal ages the lower index. A pick of
-thread 0 appears on lane 0 or 1, of thread 1 on lane 2 or 3, and the lower
-lane of a thread always holds the older entry. A thread's banks are chosen
+oldest wake age goes first, and among equal ages below 15 the lower index.
+Entries at age 15 are taken in round robin by index: each thread starts
+after the last entry that it picked at age 15 (at entry 0 after a core
+reset), takes the entries at or above the start in index order and then
+wraps to the lowest. A pickable entry at age 15 is therefore among the next
+128 picks of its thread. A pick of thread 0 appears on lane 0 or 1, of
+thread 1 on lane 2 or 3, and the lower lane of a thread always holds the
+entry that comes first in this order. A single pick of a thread is on its
+lower lane (0 or 2). A thread's banks are chosen
 alternately. When the bank due for the next park is full, the pick goes into
 the other bank and the alternation continues from there. An entry picked in cycle *p* (``iq_pick_valid[j]`` = 1 in cycle
 *p*) has its row cleared at the end of cycle *p*, and is not picked again.
 
 A bank accepts a park while its free entries, less the picks already made
 into it and not yet written, number at least one, and no refused micro-op
-waits to be relinked into it (see `Fill return and reissue`_). A full bank stops picks
-into it only, and the entries wait in the issue queue.
+waits to be relinked into it (see `Fill return and reissue`_). An entry
+freed by a transfer in cycle *T* counts as free for picks shown from cycle
+*T* + 3. A full bank stops picks into it only, and the entries wait in the
+issue queue.
 
 Because a consumer is woken after its producer's last wake, the producer
 has the larger wake age, and is picked before or in the same cycle as the
@@ -278,7 +293,7 @@ consumer, on the lower lane. A cancelled entry is pickable at most eight
 cycles after its last wake, so the order holds for every producer that is
 picked within seven cycles of becoming pickable. Under a longer backlog
 (more than about fourteen pickable entries of one thread, or a full bank)
-saturated ages tie and are taken by index, and a consumer can then be
+saturated ages tie and are taken in round robin, and a consumer can then be
 parked ahead of its producer.
 
 Pick order is a performance rule only. The order in which parked micro-ops
@@ -496,10 +511,12 @@ register's value in data. Every other flit passes unchanged.
 address  name         type  content
 =======  ===========  ====  =====================================================
 0x00     ID           RO    [31:24] 0x52, [23:16] SLOTS, [11:8] metal revision,
-                            [5:0] NODE_ID. The revision reads 1 in release
-                            1.2 and 0 in release 1.1 (changed in 1.2)
+                            [5:0] NODE_ID. The revision reads 1 from release
+                            1.2 on and 0 in release 1.1 (changed in 1.2)
 0x01     BIST_CTRL    RW    write bit 0 = 1 requests a BIST run. Bit 0 reads 1
-                            until the core has taken the request
+                            until the core has taken the request. A request
+                            that the core takes while a run is busy starts no
+                            further run
 0x02     BIST_STATUS  RO    [0] busy, [1] done since reset, [2] fail,
                             [27:16] failing macro
 0x03     ERROR        W1C   sticky until cleared by a write of 1 to the bit

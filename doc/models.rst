@@ -244,8 +244,10 @@ that break it, and M-2 keeps each of them from deadlocking:
 - A consumer parked after its producer's fill returned joins the always-ready
   list and can pass the producer in its detached list. Test:
   ``model_always_ready.txt``.
-- Under a backlog the wake ages saturate and tie, and a consumer with the
-  lower index is picked and parked first. Test: ``model_age_tie.txt``.
+- Under a backlog the wake ages saturate and tie, the saturated entries are
+  taken in round robin by index, and a consumer that comes first in that
+  order is picked and parked before its producer. Test:
+  ``model_age_tie.txt``.
 - A producer written back onto a second fill's list gets a newer stamp than a
   consumer parked directly on that list. Test: ``model_relink_stamp.txt``.
 
@@ -258,8 +260,8 @@ other bank, and the alternation continues from that bank.**
 
 **M-7. The reserve that decides a grant is counted after the load of the
 cycle and after the refill from slots that were free in that cycle.** A slot
-released at the end of cycle t+6 is reserved at the end of cycle t+7 at the
-earliest.
+released at the end of cycle t+6 can join a reserve at that same edge, so it
+is granted in cycle t+7 and carries a load in t+8 at the earliest.
 
 **M-8. The pick shown in cycle p is decided in cycle p-1 from the registered
 rows, and its row is cleared at the end of cycle p after W1.** An entry that

@@ -43,8 +43,9 @@ Units
        masks and fill IDs of the responses.
    * - cancel picker
      - ``rpl_cancel_picker``
-     - up to two pickable rows per thread a cycle, oldest wake age first,
-       one into each bank of the thread, against the banks' free entries.
+     - up to two pickable rows per thread a cycle, oldest wake age first
+       and saturated ages in round robin, one into each bank of the
+       thread, against the banks' free entries.
    * - list manager
      - ``rpl_list_manager``
      - free entries and lists per thread, bank and fill ID, park writes,
@@ -613,12 +614,13 @@ um2 as in the unit synthesis.
      - 4,660 to 5,480
      - 6,305
    * - cancel picker
-     - 294 bits of pick state and the registered thread of each entry.
-       Per thread the ages present (16 x 128 terms), the rows of the
-       oldest and next age (512 four-bit compares), the counts below each
-       row for two picks, the index encoders and four 128 to 1 selections
-       of the 16-bit fill mask (8,192 terms)
-     - 294
+     - 550 bits of pick state, the round-robin start of each thread (2 x
+       128) among them, and the registered thread of each entry. Per thread
+       the ages present (16 x 128 terms), the rows of the oldest and next
+       age (512 four-bit compares), the counts below each row for two
+       picks, by age and among the saturated rows, the index encoders and
+       four 128 to 1 selections of the 16-bit fill mask (8,192 terms)
+     - 550
      - 1,550
      - 2,538
    * - list banks (four)

@@ -56,8 +56,8 @@ define stage_timing
 endef
 
 # The flow's constraints leave scan_en free, so that the chains' shift paths get hold repair with the rest.
-# scan_en itself changes only in shift mode, where it has half the 10 ns period, so the flow leaves its paths
-# untimed rather than hold them to the core clock. Sign-off times each mode with its own constraints.
+# scan_en is static in each mode (0 in func, 1 in shift) and changes only while both clocks are stopped, so no
+# path from it is timed, here or at sign-off.
 $(CTS_DIR)/flow.sdc: $(LAYOUT_SDC)
 	mkdir -p $(CTS_DIR)
 	grep -v "^set_case_analysis" $< > $@
