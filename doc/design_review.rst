@@ -217,7 +217,8 @@ Second review
        4 bits saturating at 15, oldest first. The age is bounded for newly
        cancelled rows. Under a backlog of more than about fourteen pickable
        entries of one thread, or with a full bank, saturated ages still tie
-       and go by index (interface specification, Pick).
+       and are taken in round robin by index (interface specification,
+       Pick).
      - ``long_chain``
      - covered by a run
    * - R2-4

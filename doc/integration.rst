@@ -174,7 +174,11 @@ The budgets
 assume the clock uncertainty of the block's sign-off (35 ps for setup, 8 ps
 for hold), which the top must not exceed at the block's ports. The resets
 and the crossings are bounded to one core period (1.176 ns, or 1.052 ns in
-the 950 MHz grade) without a hold check.
+the 950 MHz grade) without a hold check. The two crossings of the status handshake
+(``status_ack`` to the core's synchronizer and ``status_request`` to the ring
+node's) are bounded to 195 ps each in both grades, because the read-back
+rule of ERROR rests on the loop through both fitting in 0.472 ns (interface
+specification, Error clears).
 
 The 950 MHz grade keeps each budget's share of the period, which gives 421
 ps for the wake inputs, 475 ps for the payloads in and the cancel vector out,
@@ -313,7 +317,8 @@ and never reissues a micro-op ahead of an older one of the same list pair
 (one fill ID, or always-ready), so in ordinary operation the producer of a
 chain reaches the reserve first. The order is not guaranteed across list
 pairs, after a write-back, after a refusal, or under a long backlog in which
-wake ages tie (interface specification, section Pick).
+wake ages saturate at 15 and the tied entries are taken in round robin by
+index (interface specification, section Pick).
 
 The refusal covers those cases. A consumer whose producer is still parked
 in the unit, was refused, or waits itself for such a micro-op, cannot issue, so the issue queue refuses it

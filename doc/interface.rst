@@ -10,11 +10,13 @@ ports and ring registers, cycle by cycle, fully enough to verify the unit
 from. The plan (Novara-RPL design plan) derives the sizes, floorplan and
 clocking.
 
-This edition describes release 1.2, a metal-only change of release 1.1 that
-touches the ring registers alone: ERROR becomes write-one-to-clear, and ID
-carries the metal revision so that software can tell the two dies apart.
-Text that release 1.2 changed is marked "(changed in 1.2)", and everything
-else holds for both releases.
+This edition describes release 1.3.1, built in the two speed grades of
+release 1.3. Release 1.2, a metal-only change of release 1.1, touched the
+ring registers alone: ERROR became write-one-to-clear, and ID carries the
+metal revision so that software can tell the two dies apart. Text that
+release 1.2 changed is marked "(changed in 1.2)". Release 1.3.1 changes the
+refill of the load reserves, the order of picks at the saturated wake age
+and the cycle of a relink, marked "(changed in 1.3.1)".
 
 Conventions
 -----------
@@ -185,9 +187,9 @@ cycle, its reserve holds one slot more than the grant of cycle *n* - 1 may
 still use. Each cycle the refill gives one free slot to every port whose
 reserve, after the load of the cycle, holds fewer than two. When fewer
 slots are free than ports ask, the ports are served in turn, starting after
-the last port served. A released slot can join a reserve at the end of the
-cycle in which it is released. A port that issues a load in every cycle
-therefore keeps its grant while free slots last. A slot serves at most one
+the last port served (changed in 1.3.1). A released slot can join a reserve at the end of the
+cycle in which it is released. A port that issues a load
+in every cycle therefore keeps its grant while free slots last. A slot serves at most one
 load in eight cycles, so four ports sustain at most ``SLOTS`` / 8 loads a
 cycle.
 
@@ -272,7 +274,7 @@ Entries at age 15 are taken in round robin by index: each thread starts
 after the last entry that it picked at age 15 (at entry 0 after a core
 reset), takes the entries at or above the start in index order and then
 wraps to the lowest. A pickable entry at age 15 is therefore among the next
-128 picks of its thread. A pick of thread 0 appears on lane 0 or 1, of
+128 picks of its thread (changed in 1.3.1). A pick of thread 0 appears on lane 0 or 1, of
 thread 1 on lane 2 or 3, and the lower lane of a thread always holds the
 entry that comes first in this order. A single pick of a thread is on its
 lower lane (0 or 2). A thread's banks are chosen
@@ -383,9 +385,12 @@ micro-op behind the refused one no earlier than *n* + 2. While the refused
 micro-op waits for its bank, picks shown from cycle *n* + 2 on avoid that
 bank and go into the thread's other bank, so the thread is picked at most
 one entry a cycle. The write takes place in cycle *n* + 1 to *n* + 5, once
-the picks shown up to cycle *n* + 1 have been parked. When both lanes refuse
-micro-ops of one bank in one cycle, lane 0's is written first and lane 1's
-one cycle later, by cycle *n* + 6. A relinked micro-op is then walked and offered again
+the picks shown up to cycle *n* + 1 have been parked, and picks shown from
+two cycles after the write may go into the bank again. When both lanes
+refuse micro-ops of one bank in one cycle, lane 0's is written first and
+lane 1's one cycle later, by cycle *n* + 6. The same holds when lane 0
+refuses a micro-op of the bank in cycle *n* + 1 to *n* + 4 while lane 1's
+refusal of cycle *n* waits (changed in 1.3.1). A relinked micro-op is then walked and offered again
 like any other entry of the always-ready list, behind the entries already
 on it. A micro-op can be refused any number of times.
 
@@ -560,7 +565,13 @@ core applies the clear and drops its request. The core leaves the request
 low until it sees the acknowledge low again, and then loads the next word.
 Each response of the core to a change of the acknowledge is made within
 three core periods (3.528 ns, or 3.156 ns), which is less than one ring period, so it is
-made within the ring cycle in which the acknowledge changed. This fixes the
+made within the ring cycle in which the acknowledge changed. This holds
+while the two crossings of the loop, ``status_ack`` to the core's first
+synchronizer stage and ``status_request`` to the ring node's, take no more
+than 0.472 ns together (4.0 ns less three core periods of 1.176 ns), clock to
+output and setup included. The constraints of both grades bound each
+crossing to 195 ps, so that with 35 ps of clock uncertainty on each the loop
+fits with 12 ps to spare. This fixes the
 cycle of every step for a copy in ring cycle *k*:
 
 ==============  ===========================================================

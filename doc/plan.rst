@@ -299,36 +299,39 @@ Load-shadow slots
 
 A load issued in cycle *t* gets its response in *t* + 4 (C0), registered in
 *t* + 5 (C1) and applied in *t* + 6 (W1), at the end of which its slot is
-released. A slot is therefore held for seven cycles per load. Each port also
-keeps up to two slots in reserve, because a grant in cycle *n* permits a load
-in *n* + 1 and must rest on a slot that is already set aside. With all four
-reserves full, eight slots wait in reserves and the rest carry loads in flight.
+released. The released slot joins a reserve at that same edge, backs a grant
+in *t* + 7 and carries the next load in *t* + 8, so a slot serves one load
+every eight cycles. Each port keeps up to two slots in reserve, because a
+grant in cycle *n* permits a load in *n* + 1 and must rest on a slot that is
+already set aside, and the refill gives one free slot a cycle to every port
+whose reserve is short. Four ports that load whenever granted keep every
+slot in this cycle of eight, so the unit sustains ``SLOTS`` / 8 loads a
+cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 25 35 40
 
    * - ``SLOTS``
-     - in reserves (4 x 2)
-     - for loads in flight
-     - sustained loads a cycle (divided by 7)
+     - sustained loads a cycle (``SLOTS`` / 8)
+     - measured, four ports loading whenever granted
    * - 12
-     - 8
-     - 4
-     - 0.57
+     - 1.50
+     - 1.50
    * - 16
-     - 8
-     - 8
-     - 1.14
+     - 2.00
+     - 2.00
    * - 20
-     - 8
-     - 12
-     - 1.71
+     - 2.50
+     - 2.50
 
-A single port that issues a load every cycle needs 7 + 2 = 9 slots. With
-``SLOTS`` = 16 one port can run at full rate while the other three hold their
-reserves (9 + 6 = 15), and the four ports together sustain about 1.1 loads a
-cycle. A load that finds no slot waits for its grant. ``SLOTS`` is a parameter
+The measured figures come from the case ``grant_rate`` of the testbench run
+``slot_exhaust`` over 400 cycles, at ``SLOTS`` = 16 and 20 on copies of the
+RTL with the parameter's default changed (``slots_16`` and ``slots_20`` of
+the broken-copy cases). A single port that issues a load every cycle needs
+6 + 2 = 8 slots. With ``SLOTS`` = 16 one port can run at full rate while the
+other three hold their reserves (8 + 6 = 14). A load that finds no slot
+waits for its grant. ``SLOTS`` is a parameter
 of the top, accepted from 12 to 20 and planned at 16. It is fixed within that
 range after the first synthesis.
 
