@@ -48,10 +48,11 @@ NETLIST ?= $(SYNTH_DIR)/novara_rpl.v
 equivalence: $(NETLIST) $(SYNTH_DIR)/novara_rpl.v
 	$(EQUIV) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages --work $(SYNTH_DIR)/equivalence/$(basename $(notdir $(NETLIST)))
 
-# one module of the RTL against the same module of an earlier release, by default the picker against 1.0.1
+# one module of the RTL against the same module of an earlier commit, by default the picker against the first
+# form of its round robin at age 15. The start register is encoded anew, so the two are compared from reset.
 RELEASE_TOP ?= rpl_cancel_picker
-RELEASE_COMMIT ?= 1dcea7f
-RELEASE_RESET ?=
+RELEASE_COMMIT ?= 820967d
+RELEASE_RESET ?= rst=1
 
 equivalence-release:
 	$(EQUIV_RELEASE) --top $(RELEASE_TOP) --commit $(RELEASE_COMMIT) $(if $(RELEASE_RESET),--reset $(RELEASE_RESET)) \
@@ -67,7 +68,8 @@ equivalence-release-bad:
 	python3 -c "import json; d = json.load(open('design.json')); \
 	  d['files'] = ['$(RELEASE_BAD)/rpl_cancel_picker.sv' if f == 'rtl/rpl_cancel_picker.sv' else f for f in d['files']]; \
 	  json.dump(d, open('$(RELEASE_BAD)/design.json', 'w'))"
-	! $(EQUIV_RELEASE) --top rpl_cancel_picker --commit $(RELEASE_COMMIT) --design $(RELEASE_BAD)/design.json \
+	! $(EQUIV_RELEASE) --top rpl_cancel_picker --commit $(RELEASE_COMMIT) $(if $(RELEASE_RESET),--reset $(RELEASE_RESET)) \
+	  --design $(RELEASE_BAD)/design.json \
 	  --work $(RELEASE_BAD)/work > $(RELEASE_BAD)/result.txt 2>&1
 	tail -1 $(RELEASE_BAD)/result.txt
 	grep -q "NOT equivalent (exit 1)" $(RELEASE_BAD)/result.txt
