@@ -240,7 +240,8 @@ pin-table: $(VIEWS_DIR)/pins.txt
 # Sign-off from a clean checkout: the layout through GDS and the views, the sign-off command on the 850 MHz
 # and the 950 MHz configuration of the same database, then the project's own checks and the other bump phase at
 # the 950 MHz grade's power. The runs follow one another, since each takes most of the machine's memory, and a
-# failed one still leaves the others to run. SIGNOFF_FLAGS=--release gives the release run.
+# failed one still leaves the others to run, as does a failed own check. SIGNOFF_FLAGS=--release gives the release
+# run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT_950 ?= build/signoff_950
 
@@ -248,7 +249,7 @@ signoff: $(ROUTE_DIR)/novara_rpl.gds $(VIEW_FILES) $(SYNTH_DIR)/views/fakeram7_1
 	status=0; \
 	signoff run signoff/novara_rpl_950.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT_950) || status=1; \
 	signoff run signoff/novara_rpl.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory checks SIGNOFF_OUT=$(SIGNOFF_OUT_950) || { status=1; echo "FAIL checks"; }; \
+	$(MAKE) --no-print-directory -k checks SIGNOFF_OUT=$(SIGNOFF_OUT_950) || { status=1; echo "FAIL checks"; }; \
 	$(MAKE) --no-print-directory hold-cells || { status=1; echo "FAIL hold-cells"; }; \
 	$(MAKE) --no-print-directory ir-phase IR_PHASE_CONFIG=signoff/novara_rpl_950_vss_centre.toml \
 	  IR_PHASE_OUT=build/signoff_950_ir_vss_centre || { status=1; echo "FAIL ir-phase"; }; \
