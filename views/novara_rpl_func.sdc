@@ -24,8 +24,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
-set core [list -clock core_clk -reference_pin [get_pins {u_matrix.g_group[4].mask_n[59]$_SDFF_PP1_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_flit[23]$_SDFF_PP0_/CLK}]]
+set core [list -clock core_clk -reference_pin [get_pins {u_matrix.g_group[3].mask_n[221]$_SDFF_PP1_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_flit[22]$_SDFF_PP0_/CLK}]]
 
 # issue queue, wake
 set wake [get_ports iq_wake_*]
@@ -82,6 +82,14 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# status handshake
+# the core answers a change of status_ack within three core periods, and the ring node must see the answer by the
+# next ring edge: 4000 - 3 x 1176 = 472 ps for both crossings, clock to output and setup included. each crossing is
+# bounded to 195 ps, so with 35 ps of uncertainty on each the loop leaves 12 ps for ring clock skew. the 850 MHz
+# figure binds both grades, since they share one layout
+set_max_delay 195 -ignore_clock_latency -from [get_cells {u_ring_node.status_ack*}] -to [get_pins {u_ring_core.u_status_ack_sync.first_stage*/D}]
+set_max_delay 195 -ignore_clock_latency -from [get_cells {u_ring_core.status_request*}] -to [get_pins {u_ring_node.u_status_request_sync.first_stage*/D}]
 
 # resets
 # both resets are asynchronous and feed only their reset synchronizers, so they are bounded like a crossing with the hold check cut
