@@ -676,11 +676,12 @@ faults found.
        at 1.176 ns, and the figures in ns were those of 850 MHz.
      - moderate
      - The specification gives the window and every figure in ns for
-       each grade (Error clears). The locked testbench still checks the
-       850 MHz window, and its run ``resets`` at 1.052 ns saw E + 30; the
-       item stands on the pending list.
-     - ``resets`` at 1.176 ns; at 1.052 ns open
-     - open
+       each grade (Error clears), and the testbench checks the grade's
+       window (E + 26 to E + 30 below 1.1 ns). The run ``resets`` at
+       1.052 ns sees E + 26 to E + 30.
+     - ``resets`` at both grades; ``bench-bad`` case with the 950 MHz
+       window at 1.176 ns
+     - covered by a run
    * - G-3
      - The budget table charged 25 ps of clock derate to 370 ps of
        unshared clock, which is neither 5% of it (18.5 ps) nor of two
@@ -694,10 +695,10 @@ faults found.
      - The one-cycle wake path's +54.9 ps came from release 1.2's layout,
        not from the layout that is signed off.
      - moderate
-     - ``make grade-paths`` reports the path on every layout. On the
-       release layout (L3, clean build) it keeps +129.6 ps to ``cancel_n``
-       and +90.8 ps on the latest path into the cancel register at 1.052 ns
-       (flow extraction).
+     - ``make grade-paths`` reports the path on every layout. On release
+       1.3.1's layout it keeps +120.0 ps to ``cancel_n`` and +74.6 ps on the
+       latest path into the cancel register at 1.052 ns (flow
+       extraction).
      - ``make grade-paths``, sign-off slack
      - covered by a run
    * - G-5

@@ -1839,9 +1839,17 @@ west edge 1.5 times the north edge, in steps of the placement grid (see
 `Outline`_): 151.2 by 226.8 um (34,292.2 um2, 47.57% with taps and spare
 cells), within the 34,953 um2 fixed at the RTL freeze of the 850 MHz part.
 
+Release 1.3.1 keeps this outline and flow. Its repairs add the picker's
+round-robin start (two masks of 128 rows), the count of saturated rows at
+or after the start and the refill of every port, and synthesis gave 657 um2
+more cells, so the floorplan now holds 50.12% (``make check-util``, which
+allows 47 to 49%). Its picker path carries one more selection after release
+1.3's, and the layout ends at +33.5 ps of setup at 1.052 ns and +16.1 ps of
+hold by the flow's timing (run record Layout of release 1.3.1).
+
 Threshold voltage. Repair may use SLVT cells up to the limit of 28% of
-cells. The final layout of L3 holds 20.53% (``make check-slvt``), against
-17.74% in release 1.2.
+cells. The final layout of L3 held 20.53% (``make check-slvt``), against
+17.74% in release 1.2, and release 1.3.1's holds 24.97%.
 
 Power and IR drop. The macros count their stated power at both grades, as
 the limits give it. Release 1.2 drew 38.98 mW at the 850 MHz virus run, of
@@ -1868,16 +1876,22 @@ unit against a reference model. It has twelve runs.
      - random traffic
    * - ``+test=hazards``
      - requests that meet in one cycle, including grants used in
-       consecutive cycles with the reserve nearly empty
+       consecutive cycles with the reserve nearly empty, and a relink
+       behind the parks of picks already shown
    * - ``+test=double_miss``
-     - two misses on one micro-op, in one cycle and apart, and a
-       write-back
+     - two misses on one micro-op, in one cycle and apart, a write-back,
+       and refusals on both lanes relinked into one bank
    * - ``+test=slot_exhaust``
-     - all loads missing, grants held to the slot count
+     - all loads missing, grants held to the slot count; all four grants
+       after a core reset and after four loads with four free slots, and
+       ``SLOTS`` / 8 loads a cycle from four ports that load whenever
+       granted
    * - ``+test=fill_reuse``
      - fill ID reuse while the old generation drains
    * - ``+test=storage_full``
-     - one bank filled to its last entry across many fill IDs
+     - one bank filled to its last entry across many fill IDs, the last
+       free entry of a bank taken in time, and an entry at the saturated age
+       picked within its round-robin bound under a stream of lower ones
    * - ``+test=long_chain``
      - a dependency chain longer than the reissue reserve, and a loop of
        more than 20 iterations that ends in a miss
