@@ -500,6 +500,40 @@ remove them.
        age.
      - pick order, in a case the bench does not make
 
+Mutants of release 1.3.1
+------------------------
+
+The RTL of release 1.3.1 gets a new draw. The bench caught 29 of 30 mutants
+with one more proved equivalent, and 19 of 20 control mutants with one more
+proved equivalent (``make signoff-function``, 96.7% and 95% against 85% and
+70%) before the case ``age_pair`` was added, and two survived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - mutant
+     - reason
+     - port effect
+   * - 29: ``room_next[8]`` stuck at 0 in ``room_positive`` of
+       ``rpl_list_bank`` (bank 3)
+     - the survivor 27 of release 1.0.1 (see above). The picker now opens a
+       bank on its one credit, which counts the visible pick, so the count
+       stays zero or more as stated there.
+     - none
+   * - 95: the "two or more" output of one count in thread 1's ages present
+       stuck at 1 in ``rpl_cancel_picker`` (``two_ages``)
+     - The count is one of four (spans 1, 2, 4 and 8 at age 0) that force
+       the count of ages above age 0 to two or more, so age 0 can no longer
+       be the next age, and the second pick is lost when the oldest age
+       holds one row. The runs reached age 0 as the next age only through
+       random late wakes in the simulator, and never in sign-off's runs. The case ``age_pair``
+       (``storage_full``) makes each thread's oldest row alone at every age
+       from 1 to 15 with two rows waiting at each lower age, 120 pairs, and
+       all 49 forced counts of the prefix fail it (``make rtl-bad``,
+       ``next_age_0_span_1`` to ``_8``).
+     - pick count, now caught by ``age_pair``
+
 Review of the release 1.2 change
 --------------------------------
 

@@ -298,6 +298,10 @@ picked within seven cycles of becoming pickable. Under a longer backlog
 saturated ages tie and are taken in round robin, and a consumer can then be
 parked ahead of its producer.
 
+A pickable entry can have any wake age from 0 to 15. A wake that brings no
+slot and no fill ID, sent up to the cycle in which the entry's cancellation
+appears, leaves it pickable at age 0 or 1.
+
 Pick order is a performance rule only. The order in which parked micro-ops
 come back is stated under `Fill return and reissue`_, and no correctness
 rule of the issue queue rests on it.

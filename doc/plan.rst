@@ -1890,8 +1890,9 @@ unit against a reference model. It has twelve runs.
      - fill ID reuse while the old generation drains
    * - ``+test=storage_full``
      - one bank filled to its last entry across many fill IDs, the last
-       free entry of a bank taken in time, and an entry at the saturated age
-       picked within its round-robin bound under a stream of lower ones
+       free entry of a bank taken in time, an entry at the saturated age
+       picked within its round-robin bound under a stream of lower ones,
+       and both picks for every pair of oldest and next wake age
    * - ``+test=long_chain``
      - a dependency chain longer than the reissue reserve, and a loop of
        more than 20 iterations that ends in a miss

@@ -106,6 +106,11 @@ of cells, 146.6 um2 of taps and 4,293.7 um2 of macros in 34,292.2 um2:
 50.12% by ``make check-util``, which allows 47 to 49% and fails. Release 1.3
 measured 48.02%. The locked die area of 34,953 um2 would give 49.17% and
 still fail, so the miss stands as an open item rather than a new outline.
+After placement the layout holds 53.89% (``make check-layout``), against
+the 47 to 53% that the check allows for the port and repair buffers. The
+check lists this as a miss up to 54.5% and fails above it, so that CI still
+holds the placement to a bound, and ``make check-layout-bad`` shows it
+failing on the same placement with a die 3% narrower (55.55%).
 
 Unchecked here
 --------------
