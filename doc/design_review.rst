@@ -506,7 +506,10 @@ Mutants of release 1.3.1
 The RTL of release 1.3.1 gets a new draw. The bench caught 29 of 30 mutants
 with one more proved equivalent, and 19 of 20 control mutants with one more
 proved equivalent (``make signoff-function``, 96.7% and 95% against 85% and
-70%) before the case ``age_pair`` was added, and two survived.
+70%) before the case ``age_pair`` was added, and two survived. With it the
+850 MHz draw catches 29 of 30 and 20 of 20, and the 950 MHz configuration's
+draw, whose bench runs at 1.052 ns, catches 28 of 30 and 20 of 20 (release
+run), leaving mutants 2 and 29.
 
 .. list-table::
    :header-rows: 1
@@ -533,6 +536,19 @@ proved equivalent (``make signoff-function``, 96.7% and 95% against 85% and
        all 49 forced counts of the prefix fail it (``make rtl-bad``,
        ``next_age_0_span_1`` to ``_8``).
      - pick count, now caught by ``age_pair``
+   * - 2 (950 MHz draw): the wrap of the second pick below the round-robin
+       start forced to 0 for one row in ``rpl_cancel_picker``
+     - When exactly one saturated row lies at or after a thread's start,
+       the second pick is the lowest saturated row behind it, or else the
+       first row of the next age. The 950 MHz runs reach this selection for
+       only 49 of the 256 thread and row pairs, so the row forced off never
+       becomes the second pick there. The 850 MHz draw catches the mutant.
+       The case ``wrap_row`` (``storage_full``, after the release commit)
+       leaves one saturated row at or after each thread's start and checks
+       the second pick at every row, 0 to 124 behind the start and 0 to 127
+       from the next age. Six rows that the sign-off runs never reach, forced
+       off, fail it (``make rtl-bad``, ``wrap_second_thread_*``).
+     - pick count, now caught by ``wrap_row``
 
 Review of the release 1.2 change
 --------------------------------

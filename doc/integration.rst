@@ -13,12 +13,11 @@ Behaviour at the ports is defined by the Novara-RPL interface specification.
 These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
-Figures come from the layout of release 1.3, commit 6e54414, as its release
-run built and judged it (run record Release 1.3), and are renewed by the
-make target or report named with each. Release 1.3 is signed off at 850 MHz;
-its 950 MHz grade is not (README, Status). Releases 1.0
-(commit f2ad02e), 1.0.1 (1dcea7f), 1.1 (52fd282) and 1.2 (7ce564b) keep
-their own notes at those commits.
+Figures come from the layout of release 1.3.1, commit 1fc286c, as its
+release run built and judged it (run record Release 1.3.1), and are renewed
+by the make target or report named with each. Releases 1.0 (commit
+f2ad02e), 1.0.1 (1dcea7f), 1.1 (52fd282), 1.2 (7ce564b) and 1.3 (6e54414)
+keep their own notes at those commits.
 
 Pins
 ----
@@ -362,7 +361,7 @@ taking offers after the request. The register map is in the interface
 specification, section Register ring.
 
 From release 1.2 on, ERROR (0x03) is write-one-to-clear and ID[11:8] holds
-the metal revision, 1 in releases 1.2 and 1.3 and 0 in release 1.1, so software can
+the metal revision, 1 from release 1.2 on and 0 in release 1.1, so software can
 tell the two dies apart. A clear reaches the core register through the
 status handshake, a copy every sixth ring cycle. For a write in ring cycle
 *w*, the register is cleared in ring cycle *w* + 2 to *w* + 7, a read up to
@@ -388,7 +387,7 @@ flushes every chain on the final netlist.
 Spare cells
 -----------
 
-The block holds 118 spare groups for metal-only changes, 117.0 um2 or 1% of
+The block holds 128 spare groups for metal-only changes, 126.9 um2 or 1% of
 its standard cells at the floorplan. Each group stands in one row and holds
 a ``TIEHIx1``, ``TIELOx1``, ``NAND2x1``, ``NOR2x1``, ``INVx2``, ``BUFx2``,
 ``AOI21x1``, ``OAI21x1`` and ``SDFHx1`` of the R flavour, named
@@ -398,10 +397,11 @@ included, to its ``TIELO``. The outputs are open. A change must cut a spare
 input from its tie before it uses it, and a spare flop clocked by ``clk``
 must be stitched into a chain or listed as unscanned.
 
-The groups lie in 15 rows from 11.9 to 212.8 um up, about 14.3 um apart, and
-in columns about 14 um apart from 11.5 to 141.1 um from the west edge, moved
-aside where a macro pair, its channel or an M5 strap stands.
-``views/novara_rpl_spares.txt`` lists all 1,062 spare cells of the layout
+The groups lie in 16 rows from 9.7 to 217.1 um up, about 13.8 um apart, and
+in columns about 14 um apart, their first cells from 11.6 to 136.0 um from
+the west edge, moved aside where a macro pair, its channel or an M5 strap
+stands. ``views/novara_rpl_spares.txt`` lists all 1,152 spare cells of the
+layout
 with their masters, places and orientations. None is used.
 
 Power and bumps
@@ -436,20 +436,20 @@ with the phase.
      - 950 MHz
    * - VDD (signed off)
      - VDD
-     - 2.56
-     - 2.66
+     - not solved
+     - 2.49
    * - VDD (signed off)
      - VSS
-     - 1.78
-     - 1.80
+     - not solved
+     - 1.77
    * - VSS
      - VDD
-     - 1.96
-     - 2.06
+     - 1.81
+     - 1.89
    * - VSS
      - VSS
-     - 2.18
-     - 2.25
+     - 2.05
+     - 2.10
 
 A pitch that is an odd multiple of 50 um would therefore hold the IR limit.
 The rule of 100 um stands until the sign-off configuration covers both
@@ -461,11 +461,15 @@ package adds to the block's drop and is not part of its budget.
 
 On the die of 151.2 by 226.8 um the array lands 7 VDD and 8 VSS bumps
 (``signoff/power_sources.toml``, written by the flow from the DEF). Power at
-the virus workload is 39.46 mW at SS at 850 MHz and 41.17 mW at 950 MHz, of
-which 23.0 mW are the stated SRAM figures and 2.8 and 3.1 mW the clock trees
-(sign-off reports of the release run), and the drop at that power is 2.05%
-of the supply on VDD and 1.42% on VSS at 850 MHz, 2.13% and 1.44% at 950
-MHz.
+the virus workload is 40.84 mW at SS at 850 MHz and 42.63 mW at 950 MHz, of
+which 22.8 and 22.9 mW are the stated SRAM figures and 3.2 and 3.6 mW the
+clock trees
+(sign-off reports of the release run at 950 MHz and of the working build,
+whose layout is the same, at 850 MHz), and the drop at that power is
+2.00% of the supply on VDD and 1.41% on VSS at 950 MHz. The 850 MHz power
+was not solved with the VDD bump at the centre for release 1.3.1; it is
+lower than the 950 MHz power, and release 1.3 read 0.1 point less drop at
+850 MHz than at 950 MHz.
 
 SRAM timing and power
 ---------------------
@@ -484,20 +488,20 @@ own delays). Power counts each ``fakeram7_128x64`` as 2.0 mW and each
      - SS
      - FF
    * - macro read data to a register
-     - 164.5 ps
-     - 461.3 ps
+     - 161.8 ps
+     - 324.5 ps
    * - register to a macro input, setup
-     - 174.4 ps
-     - 485.7 ps
+     - 174.8 ps
+     - 458.2 ps
    * - register to a macro input, hold
-     - 108.4 ps
-     - 27.7 ps
+     - 123.7 ps
+     - 33.7 ps
 
-The read path is the margin that matters. At 850 MHz its 164.5 ps at SS
-cover a macro clock-to-output of up to about 404 ps, 86% over the typical
+The read path is the margin that matters. At 850 MHz its 161.8 ps at SS
+cover a macro clock-to-output of up to about 402 ps, 84% over the typical
 218 ps, since the derated figure of 240 ps already holds 22 ps of it. At
-950 MHz the same path keeps 40.5 ps (``make grade-paths``, flow
-extraction), which covers up to about 280 ps, 29% over the typical figure.
+950 MHz the same path keeps 37.8 ps (``make grade-paths``, flow
+extraction), which covers up to about 278 ps, 27% over the typical figure.
 A slow macro moves
 only paths inside the block, so the ports and the Liberty views are not
 affected. If real SRAM views are slower than that, the block must be timed
