@@ -13,8 +13,11 @@ Behaviour at the ports is defined by the Novara-RPL interface specification.
 These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
-Figures come from the layout of release 1.3.1, commit 1fc286c, as its
-release run built and judged it (run record Release 1.3.1), and are renewed
+Figures come from the layout of releases 1.3.1 (commit 1fc286c) and 1.3.2
+(commit 20ea510), which is one layout byte for byte, as their release runs
+built and judged it (run records Release 1.3.1 and Release 1.3.2): the
+950 MHz figures from release 1.3.1's run and the 850 MHz figures from
+release 1.3.2's. They are renewed
 by the make target or report named with each. Releases 1.0 (commit
 f2ad02e), 1.0.1 (1dcea7f), 1.1 (52fd282), 1.2 (7ce564b) and 1.3 (6e54414)
 keep their own notes at those commits.
@@ -436,11 +439,11 @@ with the phase.
      - 950 MHz
    * - VDD (signed off)
      - VDD
-     - not solved
+     - 2.47
      - 2.49
    * - VDD (signed off)
      - VSS
-     - not solved
+     - 1.75
      - 1.77
    * - VSS
      - VDD
@@ -464,12 +467,10 @@ On the die of 151.2 by 226.8 um the array lands 7 VDD and 8 VSS bumps
 the virus workload is 40.84 mW at SS at 850 MHz and 42.63 mW at 950 MHz, of
 which 22.8 and 22.9 mW are the stated SRAM figures and 3.2 and 3.6 mW the
 clock trees
-(sign-off reports of the release run at 950 MHz and of the working build,
-whose layout is the same, at 850 MHz), and the drop at that power is
-2.00% of the supply on VDD and 1.41% on VSS at 950 MHz. The 850 MHz power
-was not solved with the VDD bump at the centre for release 1.3.1; it is
-lower than the 950 MHz power, and release 1.3 read 0.1 point less drop at
-850 MHz than at 950 MHz.
+(sign-off reports of release 1.3.1's release run at 950 MHz and of release
+1.3.2's at 850 MHz, on the same layout), and the drop at that power is
+1.97% of the supply on VDD and 1.40% on VSS at 850 MHz, and 1.99% and 1.41%
+at 950 MHz.
 
 SRAM timing and power
 ---------------------

@@ -10,8 +10,8 @@ ports and ring registers, cycle by cycle, fully enough to verify the unit
 from. The plan (Novara-RPL design plan) derives the sizes, floorplan and
 clocking.
 
-This edition describes release 1.3.1, built in the two speed grades of
-release 1.3. Release 1.2, a metal-only change of release 1.1, touched the
+This edition describes releases 1.3.1 and 1.3.2, which share one design
+and layout, built in the two speed grades of release 1.3. Release 1.2, a metal-only change of release 1.1, touched the
 ring registers alone: ERROR became write-one-to-clear, and ID carries the
 metal revision so that software can tell the two dies apart. Text that
 release 1.2 changed is marked "(changed in 1.2)". Release 1.3.1 changes the

@@ -14,6 +14,8 @@ step                                       time (UTC)       duration
 synthesis, layout, GDS and views           05:03 to 05:15   11 minutes
 sign-off, 950 MHz configuration            06:02 to 08:27   8,761 s
 sign-off, 850 MHz configuration            08:04 on         not ended
+sign-off, 850 MHz configuration, again     09:16 to 10:29   stopped (gatesim
+                                                            had failed)
 the project's own checks, hold cells       08:30 to 08:33   3 minutes
 the other bump phase at 950 MHz            07:06 to 07:45   39 minutes
 =========================================  ===============  ====================
@@ -76,14 +78,42 @@ for the first clear after a core reset (E + 26 to E + 30).
    PASS  macros       11 of 11 items passed, 2919 s
 
 The run had not ended when the project landed, and the stop ended it: the
-checks above had passed, and the others (bench, coverage, mutants, gatesim,
-routing, power, ir, drc, corners, parasitics, slack, clocks, electrical,
-sdc, constrained, exceptions, levels, goals, faults, record) were still
-running, the constraint audit among them. The 850 MHz configuration is
-therefore not signed off by this release run. Its slack (36 of 36), power,
-bench, size, placement and routing passed on the working build, whose layout
-is the same byte for byte, and bench, coverage and mutants passed in CI on
-1fc286c.
+checks above had passed, and the others were still running, the constraint
+audit among them.
+
+The same command ran again, alone, in the same checkout and build
+(``signoff run signoff/novara_rpl.toml --release -j 4 --out
+build/signoff_full``, from 09:16)::
+
+   PASS  bench        16 of 16 items passed, 1172 s
+   PASS  coverage     3 of 3 items passed, 1331 s
+   PASS  electrical   13 of 13 items passed, 1895 s
+   PASS  parasitics   3 of 3 items passed, 1898 s
+   PASS  slack        36 of 36 items passed, 1899 s
+   PASS  corners      11 of 11 items passed, 1900 s
+   PASS  power        4 of 4 items passed, 1954 s
+   PASS  routing      6 of 6 items passed, 2210 s
+   PASS  ir           2 of 2 items passed, 2383 s
+   FAIL  gatesim      22 of 24 items passed, 2780 s
+           fail synth/test=double_miss: fails from seed2, seed3: BENCH FAIL cycle 902: entry 41 is not free for a directed case
+           fail final/test=double_miss: fails from seed2, seed3: BENCH FAIL cycle 902: entry 41 is not free for a directed case
+   PASS  drc          3 of 3 items passed, 3164 s
+   PASS  mutants      2 of 2 items passed, 3389 s
+
+and lock, rebuilt, size, design, structure, placement, grid, LVS,
+crossings, equiv, rtl and macros passed again. **The 850 MHz configuration
+of release 1.3.1 is not signed off: its gate simulation fails.** The run was
+stopped at 10:29, with the constraint audit still running, since its
+verdict could no longer pass.
+
+The failure lies in the testbench, not in the design. Run ``double_miss``
+from the random register starts 2 and 3 stops in the same cycle on the RTL
+(cycle 902, and 901 from start 3 with entry 47). Its case
+``relink_both_lanes`` takes entries 40 to 47 by index after two loads drawn
+from random free entries, and from those starts a load lands in that range.
+At 950 MHz the loads fell outside it from every start that sign-off runs.
+The repair is release 1.3.2 (run record Release 1.3.2), whose design and
+layout are this release's.
 
 The project's own checks (``make -k checks`` on the 950 MHz run, ``make
 hold-cells``, ``make ir-phase``)::
@@ -114,10 +144,12 @@ Targets at each grade
 ---------------------
 
 Figures by sign-off's own extraction from the release run unless a make
-target is named; slacks in ps. The 850 MHz run did not end, so its setup,
+target is named; slacks in ps. Neither 850 MHz run ended, so its setup,
 hold, power and bench figures come from the partial runs of the working
 build, whose layout is the same byte for byte, and its mutants and coverage
-from CI on 1fc286c.
+from CI on 1fc286c; the second run's verdicts are given where it reached
+them. Release 1.3.2's release run gives every 850 MHz figure of this
+layout (run record Release 1.3.2).
 
 =====================================  =====================  ======================  ======================
 target                                 limit                  850 MHz                 950 MHz
@@ -133,9 +165,9 @@ clock skew and port skew (sign-off)    port skew at most      not run (clocks)  
                                        5% of the period                               (limit 52.6 ps)
 clock slew                             at most 60 ps          not run                 36.2 ps
 crossings                              each listed            7 of 7 entries          7 of 7 entries
-slew, capacitance, port buffers        limits of the kit      not run                 0 pins over
+slew, capacitance, port buffers        limits of the kit      passed (second run)     0 pins over
 DRC, LVS, routing                      clean                  the same layout         0, 0, 0
-IR at 1.25 x virus power, VDD bump     3% on each rail        not run                 VDD 2.49%, VSS 1.77%
+IR at 1.25 x virus power, VDD bump     3% on each rail        passed at virus power   VDD 2.49%, VSS 1.77%
 at the centre
 IR at 1.25 x virus power, VSS bump     3% on each rail        VDD 1.81%, VSS 2.05%    VDD 1.89%, VSS 2.10%
 at the centre (``make ir-phase``)
@@ -158,7 +190,7 @@ mutants caught                         85% and 70%            29 of 30, 20 of 20
                                                               (CI)                    (1 equivalent each)
 coverage, lines and branches           90% each               100%, 100% (CI)         901 of 901, 317 of 317
 bench runs                             all                    16 of 16 (partial)      16 of 16
-gate simulation, both netlists         all runs               not run                 24 of 24
+gate simulation, both netlists         all runs               22 of 24 (fails)        24 of 24
 equivalence, routed to synthesized     proved                 6 of 6                  6 of 6
 scan shift, BIST, X reset on the       pass                   passed                  the same netlist
 final netlist (``make checks``)
@@ -194,7 +226,8 @@ Release 1.3 against release 1.3.1
 =================================  ==========================  ==========================
 figure                             release 1.3 (6e54414)       release 1.3.1 (1fc286c)
 =================================  ==========================  ==========================
-verdict, 850 MHz                   SIGNOFF PASS                not ended (see Verdicts)  
+verdict, 850 MHz                   SIGNOFF PASS                SIGNOFF FAIL, gatesim 22 of
+                                                               24 (testbench, see Verdicts)
 verdict, 950 MHz                   SIGNOFF FAIL (testbench     SIGNOFF PASS
                                    window, 4 pending rows)
 setup func SS / TT / FF, 850 MHz   +92.6 / +218.5 / +279.6     +54.7 / +103.1 / +127.3 (working build)  
@@ -202,7 +235,7 @@ setup func SS / TT / FF, 950 MHz   +14.7 / +160.5 / +221.6     +39.7 / +103.1 / 
 hold SS / TT / FF, both modes      +38.6 / +23.9 / +14.9       +32.8 / +22.5 / +15.7
 power at the virus run             39.46 mW at 850 MHz,        40.84 mW          at 850 MHz,
                                    41.17 mW at 950 MHz         42.63 mW at 950 MHz
-IR VDD / VSS, VDD bump at the      2.56% / 1.78% at 850 MHz,   not solved     at 850 MHz,
+IR VDD / VSS, VDD bump at the      2.56% / 1.78% at 850 MHz,   see release 1.3.2 at 850 MHz,
 centre, 1.25 x                     2.66% / 1.80% at 950 MHz    2.49% / 1.77% at 950 MHz
 IR VDD / VSS, VSS bump at the      1.96% / 2.18% at 850 MHz,   1.81% / 2.05% at 850 MHz,
 centre, 1.25 x                     2.06% / 2.25% at 950 MHz    1.89% / 2.10% at 950 MHz
