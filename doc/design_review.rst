@@ -512,8 +512,8 @@ draw, whose bench runs at 1.052 ns, catches 28 of 30 and 20 of 20 (release
 run of release 1.3.1), leaving mutants 2 and 29. Mutant 2 forces off the
 wrap of the second pick below the round-robin start. The case ``wrap_row``
 of release 1.3.2 catches it, and both draws of release 1.3.2 catch 29 of 30
-and 20 of 20, leaving mutant 29 (850 MHz release run, and a partial run of
-the 950 MHz configuration's testbench checks).
+and 20 of 20, leaving mutant 29 (release runs of release 1.3.2 at 850 and
+950 MHz).
 
 .. list-table::
    :header-rows: 1

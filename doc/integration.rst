@@ -16,8 +16,8 @@ that behaviour and for the block's sign-off to hold.
 Figures come from the layout of releases 1.3.1 (commit 1fc286c) and 1.3.2
 (commit 20ea510), which is one layout byte for byte, as their release runs
 built and judged it (run records Release 1.3.1 and Release 1.3.2): the
-950 MHz figures from release 1.3.1's run and the 850 MHz figures from
-release 1.3.2's. They are renewed
+sign-off figures of both grades from release 1.3.2's two release runs,
+which at 950 MHz equal release 1.3.1's. They are renewed
 by the make target or report named with each. Releases 1.0 (commit
 f2ad02e), 1.0.1 (1dcea7f), 1.1 (52fd282), 1.2 (7ce564b) and 1.3 (6e54414)
 keep their own notes at those commits.
@@ -466,11 +466,9 @@ On the die of 151.2 by 226.8 um the array lands 7 VDD and 8 VSS bumps
 (``signoff/power_sources.toml``, written by the flow from the DEF). Power at
 the virus workload is 40.84 mW at SS at 850 MHz and 42.63 mW at 950 MHz, of
 which 22.8 and 22.9 mW are the stated SRAM figures and 3.2 and 3.6 mW the
-clock trees
-(sign-off reports of release 1.3.1's release run at 950 MHz and of release
-1.3.2's at 850 MHz, on the same layout), and the drop at that power is
-1.97% of the supply on VDD and 1.40% on VSS at 850 MHz, and 1.99% and 1.41%
-at 950 MHz.
+clock trees (sign-off reports of release 1.3.2's release runs at 850 and
+950 MHz), and the drop at that power is 1.97% of the supply on VDD and
+1.40% on VSS at 850 MHz, and 1.99% and 1.41% at 950 MHz.
 
 SRAM timing and power
 ---------------------

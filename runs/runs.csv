@@ -49,3 +49,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-26-layout-1.3.1,3ae557c,final,33.5,0,16.1,323,0,14666
 2026-12-26-release-1.3.1-950,1fc286c,signoff,39.7,0,15.7,,0,14666
 2026-12-26-release-1.3.2-850,20ea510,signoff,54.7,0,15.7,,0,14666
+2026-12-26-release-1.3.2-950,20ea510,signoff,39.7,0,15.7,,0,14666
