@@ -6,3 +6,6 @@ SIM_X_RESET = poppy sim --timescale 1ns/1ps --no-assert --top tb_x_reset --seed 
 
 # testbench runs of the RTL with a failing variant, four-state
 SIM_BENCH = poppy sim --timescale 1ns/1ps --threads 4 --top tb_novara_rpl --seed 1
+
+# the picker's two forms of the start side by side, two-state
+SIM_PICKER = poppy sim --timescale 1ns/1ps --top tb_picker_start --seed 1

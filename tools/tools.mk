@@ -14,6 +14,9 @@ PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -exit -no_init
 # after detailed routing, the clock tree is evened out by the router's own repair
 export ROUTE_CLOCK_HOOK = $(CURDIR)/tools/route_clock_tree.tcl
+# settings of the setup repair after the tree and on the routed database
+export REPAIR_HOOK = $(CURDIR)/tools/repair_settings.tcl
+export REPAIR_DONE_HOOK = $(CURDIR)/tools/repair_done.tcl
 
 # simulation
 SIM = poppy sim
