@@ -33,6 +33,35 @@ bench-bad:
 rtl-bad:
 	SIM_BENCH="$(SIM_BENCH)" bash scripts/rtl_bad.sh tests/cases/rtl_bad.txt build/rtl_bad
 
+# the picker's start, held as a row index, against the row masks of release 1.3.2 in random traffic
+START_COMMIT ?= 20ea510
+START_DIR = build/picker_start
+START_SEEDS ?= 1 2 3 4
+START_CYCLES ?= 1000000
+START_FILES = tb/models/ICGx1_ASAP7_75t_R.sv rtl/rpl_clock_gate.sv $(START_DIR)/mask.sv
+
+$(START_DIR)/mask.sv:
+	mkdir -p $(START_DIR)
+	git show $(START_COMMIT):rtl/rpl_cancel_picker.sv | sed 's/^module rpl_cancel_picker (/module rpl_cancel_picker_mask (/' > $@.partial
+	grep -q "^module rpl_cancel_picker_mask (" $@.partial && grep -q "ahead\[t\] <= ahead_next\[t\];" $@.partial
+	mv $@.partial $@
+
+picker-start: $(START_DIR)/mask.sv
+	for seed in $(START_SEEDS); do \
+	  $(SIM_PICKER) $(START_FILES) rtl/rpl_cancel_picker.sv tests/picker_start/tb_picker_start.sv \
+	    +cycles=$(START_CYCLES) +seed=$$seed > $(START_DIR)/seed_$$seed.log 2>&1 || { tail -5 $(START_DIR)/seed_$$seed.log; exit 1; }; \
+	  tail -n 2 $(START_DIR)/seed_$$seed.log; grep -q "^PICKER START PASS" $(START_DIR)/seed_$$seed.log || exit 1; \
+	done
+
+# a start that never loads must differ
+picker-start-bad: $(START_DIR)/mask.sv
+	cp rtl/rpl_cancel_picker.sv $(START_DIR)/never_loads.sv
+	cd $(START_DIR) && patch -s never_loads.sv < $(CURDIR)/tests/cases/rtl_bad/saturated_by_index.patch
+	! $(SIM_PICKER) $(START_FILES) $(START_DIR)/never_loads.sv tests/picker_start/tb_picker_start.sv \
+	  +cycles=20000 > $(START_DIR)/never_loads.log 2>&1
+	tail -n 2 $(START_DIR)/never_loads.log
+	grep -q "^PICKER START FAIL" $(START_DIR)/never_loads.log
+
 # function group as CI runs it: bench, mutants and, from the RTL freeze on, coverage
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_function -j $(SIGNOFF_JOBS)
@@ -48,7 +77,7 @@ signoff-early: $(PLACE_DIR)/checks.txt
 equivalence-placed: $(PLACE_DIR)/checks.txt
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACE_DIR)/novara_rpl_placed.v
 
-CI_STAGES = signoff-function signoff-lock-950 bench-bad rtl-bad synth place check-layout check-layout-bad equivalence-placed signoff-early
+CI_STAGES = signoff-function signoff-lock-950 bench-bad rtl-bad picker-start picker-start-bad synth place check-layout check-layout-bad equivalence-placed signoff-early
 
 ci:
 	@pass=0; fail=0; failed=""; \

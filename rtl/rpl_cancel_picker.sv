@@ -104,9 +104,26 @@ module rpl_cancel_picker (
   end
 
   // round-robin start of each thread at age 15: the rows after its last pick at that age
+  // The start is held as that row's index. In the cycle in which the pick is visible, the index is taken from
+  // the pick's own index register, so that no row mask is stored. Until the first pick at age 15 every row is
+  // ahead.
+  logic [THREADS-1:0][6:0]      last_row;
+  logic [THREADS-1:0]           last_held;
+  logic [THREADS-1:0]           last_shown;
+  logic [THREADS-1:0]           last_second;
+  logic [THREADS-1:0][6:0]      start_row;
   logic [THREADS-1:0][ROWS-1:0] ahead;
-  logic [THREADS-1:0][ROWS-1:0] ahead_next;
   logic [THREADS-1:0]           ahead_load;
+  logic [THREADS-1:0]           load_second;
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      start_row[t] = last_shown[t] ? pick_index[(2*t + int'(last_second[t]))*7 +: 7] : last_row[t];
+      for (int r = 0; r < ROWS; r++) begin
+        ahead[t][r] = !(last_held[t] || last_shown[t]) || 7'(r) > start_row[t];
+      end
+    end
+  end
 
   // per thread, the rows of the oldest age present and of the next age below it
   logic [THREADS-1:0][ROWS-1:0] first;
@@ -118,10 +135,6 @@ module rpl_cancel_picker (
   logic [THREADS-1:0]           ahead_two;
   logic [THREADS-1:0]           wrap;
   logic [THREADS-1:0]           saturated_two;
-  logic [THREADS-1:0][ROWS-1:0] after_ahead_first;
-  logic [THREADS-1:0][ROWS-1:0] after_ahead_second;
-  logic [THREADS-1:0][ROWS-1:0] after_saturated_first;
-  logic [THREADS-1:0][ROWS-1:0] after_saturated_second;
 
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
     logic [AGES-1:0] present;
@@ -216,10 +229,6 @@ module rpl_cancel_picker (
           first[t][r] = by_age_first[r];
           second[t][r] = by_age_second[r];
         end
-        after_ahead_first[t][r] = front_below[r][0];
-        after_ahead_second[t][r] = front_below[r][1];
-        after_saturated_first[t][r] = saturated_below[r][0];
-        after_saturated_second[t][r] = saturated_below[r][1];
       end
     end
 
@@ -260,24 +269,11 @@ module rpl_cancel_picker (
     end
   end
 
-  // the start moves past the last row picked at age 15
-  // The saturated rows are counted apart from the age order, since with age 15 present they are the oldest rows.
+  // the start moves past the last row picked at age 15, which is the second pick when that one is at age 15 too
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       ahead_load[t] = valid_next[2*t] & oldest_saturated[t];
-      if (rotate[t]) begin
-        if (valid_next[2*t+1] && ahead_two[t]) begin
-          ahead_next[t] = after_ahead_second[t];
-        end else if (valid_next[2*t+1] && wrap[t]) begin
-          ahead_next[t] = after_saturated_first[t];
-        end else begin
-          ahead_next[t] = after_ahead_first[t];
-        end
-      end else if (valid_next[2*t+1] && saturated_two[t]) begin
-        ahead_next[t] = after_saturated_second[t];
-      end else begin
-        ahead_next[t] = after_saturated_first[t];
-      end
+      load_second[t] = valid_next[2*t+1] & (rotate[t] ? ahead_two[t] | wrap[t] : saturated_two[t]);
     end
   end
 
@@ -298,7 +294,10 @@ module rpl_cancel_picker (
       pick_bank <= '0;
       pick_clear <= '0;
       next_bank <= '0;
-      ahead <= '1;
+      last_row <= '0;
+      last_held <= '0;
+      last_shown <= '0;
+      last_second <= '0;
     end else begin
       pick_valid <= valid_next;
       pick_bank <= bank_next;
@@ -310,11 +309,10 @@ module rpl_cancel_picker (
       pick_clear <= (valid_next[0] ? first[0] : '0) | (valid_next[1] ? second[0] : '0)
                   | (valid_next[2] ? first[1] : '0) | (valid_next[3] ? second[1] : '0);
       next_bank <= next_bank_next;
-      for (int t = 0; t < THREADS; t++) begin
-        if (ahead_load[t]) begin
-          ahead[t] <= ahead_next[t];
-        end
-      end
+      last_row <= start_row;
+      last_held <= last_held | last_shown;
+      last_shown <= ahead_load;
+      last_second <= load_second;
     end
   end
 
