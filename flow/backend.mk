@@ -32,9 +32,10 @@ CTS_RESULTS = $(CTS_DIR)/orfs/results/asap7/novara_rpl/base
 ROUTE_RESULTS = $(ROUTE_DIR)/orfs/results/asap7/novara_rpl/base
 ROUTE_LOGS = $(ROUTE_DIR)/orfs/logs/asap7/novara_rpl/base
 
-CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/route_report.tcl flow/port_buffers.tcl
+CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/route_report.tcl flow/port_buffers.tcl \
+  $(REPAIR_HOOK) $(REPAIR_DONE_HOOK)
 ROUTE_SCRIPTS := flow/route_global.tcl flow/route_detail.tcl flow/route_fill.tcl $(ROUTE_CLOCK_HOOK)
-ECO_SCRIPTS := flow/eco_fix.tcl flow/port_buffers.tcl
+ECO_SCRIPTS := flow/eco_fix.tcl flow/port_buffers.tcl $(REPAIR_HOOK)
 
 # sign-off reads the picker's paths up to 15 ps better than the flow, but the clock trees of the matrix groups
 # and of the picker differ by up to 70 ps between draws, so the last repair keeps setup and hold margins in hand

@@ -13,7 +13,13 @@ puts "before repair"
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+if { [info exists ::env(REPAIR_HOOK)] } {
+  source $::env(REPAIR_HOOK)
+}
 repair_timing_helper
+if { [info exists ::env(REPAIR_DONE_HOOK)] } {
+  source $::env(REPAIR_DONE_HOOK)
+}
 source [file dirname [info script]]/port_buffers.tcl
 buffer_bare_input_ports BUFx3_ASAP7_75t_R
 detailed_placement

@@ -51,6 +51,9 @@ if { $setup >= $setup_margin && $hold >= $hold_margin && $bare == 0 } {
     $inst setDoNotTouch 1
   }
 
+  if { [info exists ::env(REPAIR_HOOK)] } {
+    source $::env(REPAIR_HOOK)
+  }
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
   foreach inst $port_cells {
