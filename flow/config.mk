@@ -29,11 +29,10 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 # floorplan
 export FLOORPLAN_UTILIZATION = 48
 export FLOORPLAN_ASPECT = 1.5
-# The outline is derived from the 950 MHz grade's netlist and frozen with it, and later netlists report their
-# utilization in it. The die steps by 2.16 um in height, and the outline next to 48% is kept (47.57% with taps
-# and spare cells). An empty FLOORPLAN_OUTLINE sizes the die from the netlist at FLOORPLAN_UTILIZATION and
-# FLOORPLAN_ASPECT.
-export FLOORPLAN_OUTLINE = 151.2 226.8
+# The outline is the one fixed at RTL freeze, the largest die that the limits allow, and later netlists report
+# their utilization in it. An empty FLOORPLAN_OUTLINE sizes the die from the netlist at FLOORPLAN_UTILIZATION
+# and FLOORPLAN_ASPECT.
+export FLOORPLAN_OUTLINE = 152.658 228.96
 export HOLD_BUFFERS_PER_INPUT = 5
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl

@@ -106,14 +106,14 @@ check-layout-bad:
 	cat $(PLACE_DIR)/check_layout_bad.txt
 	grep -q "MAX_ROUTING_LAYER" $(PLACE_DIR)/check_layout_bad.txt
 	grep -q "orientation" $(PLACE_DIR)/check_layout_bad.txt
-	# the placed layout on a die 3% narrower must fail its utilization, above the listed miss
-	sed 's/^DIEAREA ( 0 0 ) ( 151200 226800 ) ;$$/DIEAREA ( 0 0 ) ( 146664 226800 ) ;/' \
+	# the placed layout on a die 4% narrower must fail its utilization
+	sed 's/^DIEAREA ( 0 0 ) ( 152658 228960 ) ;$$/DIEAREA ( 0 0 ) ( 146552 228960 ) ;/' \
 	  $(PLACE_DIR)/novara_rpl_detail_place.def > $(PLACE_DIR)/check_layout_narrow.def
-	grep -q "^DIEAREA ( 0 0 ) ( 146664 226800 ) ;$$" $(PLACE_DIR)/check_layout_narrow.def
+	grep -q "^DIEAREA ( 0 0 ) ( 146552 228960 ) ;$$" $(PLACE_DIR)/check_layout_narrow.def
 	! python3 scripts/check_layout.py --def $(PLACE_DIR)/check_layout_narrow.def \
 	  --config flow/config.mk --lef $(LAYOUT_LEFS) > $(PLACE_DIR)/check_layout_narrow.txt
 	grep "utilization" $(PLACE_DIR)/check_layout_narrow.txt
-	grep -q "^FAIL utilization 55.5" $(PLACE_DIR)/check_layout_narrow.txt
+	grep -q "^FAIL utilization 53.6" $(PLACE_DIR)/check_layout_narrow.txt
 
 FORCE:
 

@@ -10,9 +10,6 @@ from collections import defaultdict
 UTILIZATION_TARGET = 48.0
 # the outline holds the synthesized cells at 48%, and placement then adds port and repair buffers
 UTILIZATION_RANGE = (47.0, 53.0)
-# a listed miss: release 1.3.1's repairs add 657 um2 of cells in release 1.3's kept outline (run record Layout
-# of release 1.3.1), so a placement up to this figure is reported as a miss, and anything above it fails
-UTILIZATION_LISTED = 54.5
 ASPECT_RANGE = (1.49, 1.51)
 MACRO_COUNT = 12
 CHAINS = 16
@@ -30,7 +27,6 @@ OUTPUT_PINS = {"Y", "GCLK"}
 SPARE_PREFIX = "spare_"
 
 failures = []
-misses = []
 
 
 def fail(message):
@@ -40,11 +36,6 @@ def fail(message):
 
 def ok(message):
     print(f"ok   {message}")
-
-
-def miss(message):
-    misses.append(message)
-    print(f"MISS {message}")
 
 
 def read_config(path):
@@ -215,9 +206,6 @@ def check_outline(design, views):
     utilization = 100.0 * area / (width * height)
     if UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
         ok(f"utilization {utilization:.2f}% within {UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]}%")
-    elif UTILIZATION_RANGE[1] < utilization <= UTILIZATION_LISTED:
-        miss(f"utilization {utilization:.2f}% outside {UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]}%, "
-             f"a listed miss up to {UTILIZATION_LISTED}%")
     else:
         fail(f"utilization {utilization:.2f}% outside {UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]}%")
 
@@ -536,11 +524,8 @@ def main():
     check_supply(design, settings)
 
     if failures:
-        print(f"layout check: {len(failures)} failures, {len(misses)} listed misses")
+        print(f"layout check: {len(failures)} failures")
         sys.exit(1)
-    if misses:
-        print(f"layout check: passed with {len(misses)} listed misses")
-        return
     print("layout check: passed")
 
 

@@ -25,8 +25,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
-set core [list -clock shift_clk -reference_pin [get_pins {u_matrix.g_group[3].mask_n[221]$_SDFF_PP1_/CLK}]]
-set ring [list -clock ring_shift_clk -reference_pin [get_pins {u_ring_node.ring_out_flit[22]$_SDFF_PP0_/CLK}]]
+set core [list -clock shift_clk -reference_pin [get_pins {u_list_manager.g_lane[0].payload_q[30]$_DFF_P_/CLK}]]
+set ring [list -clock ring_shift_clk -reference_pin [get_pins {u_ring_node.ring_out_flit[12]$_SDFF_PP0_/CLK}]]
 
 # core ports and chains 0 to 14, half the shift period
 set core_in [get_ports {iq_* dc_* scan_en} -filter "direction == input"]
