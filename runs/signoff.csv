@@ -25,17 +25,17 @@ novara_rpl_950,bench_miss_to_cancel_cycles,3
 novara_rpl_950,bench_pick_per_cycle,4
 novara_rpl_950,bench_reissue_per_cycle,2
 novara_rpl_950,bench_thread_reissue_per_cycle,2
-novara_rpl_950,cell_area_um2,14666.3
-novara_rpl_950,core_area_um2,34292.2
-novara_rpl_950,die_area_um2,34292.2
+novara_rpl_950,cell_area_um2,14361.9
+novara_rpl_950,core_area_um2,34952.6
+novara_rpl_950,die_area_um2,34952.6
 novara_rpl_950,die_aspect_ratio,1.5
 novara_rpl_950,excepted_endpoints,126
 novara_rpl_950,exceptions,16
-novara_rpl_950,hold_slack_ns,0.015746
+novara_rpl_950,hold_slack_ns,0.016022
 novara_rpl_950,max_delays_ns,1.247
 novara_rpl_950,period_ns,1.052
-novara_rpl_950,power_mw,42.631
-novara_rpl_950,setup_slack_ns,0.039667
-novara_rpl_950,synth_cells,88405
+novara_rpl_950,power_mw,42.075
+novara_rpl_950,setup_slack_ns,0.010551
+novara_rpl_950,synth_cells,85139
 novara_rpl_950,timed_endpoints,44982
-novara_rpl_950,wire_length_um,1.22994e+06
+novara_rpl_950,wire_length_um,1.26e+06
