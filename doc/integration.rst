@@ -3,9 +3,9 @@ Novara-RPL integration notes
 
 Novara-RPL is hardened once and placed in each core beside the issue queue.
 Its west edge faces the issue queue, its south edge the data cache and its
-north edge the register ring. The outline is 151.2 by 226.8 um, with the
-west edge 1.5 times the north edge, and is fixed with the netlist of the
-950 MHz grade. One layout serves both speed grades. Signals
+north edge the register ring. The outline is 152.658 by 228.96 um, with
+the west edge 1.5 times the north edge, and is the one fixed at the RTL
+freeze. One layout serves both speed grades. Signals
 inside the block use M1 to M7, and M8 and M9 carry only its power straps.
 The chip routes no signal over the block.
 
@@ -13,14 +13,15 @@ Behaviour at the ports is defined by the Novara-RPL interface specification.
 These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
-Figures come from the layout of releases 1.3.1 (commit 1fc286c) and 1.3.2
-(commit 20ea510), which is one layout byte for byte, as their release runs
-built and judged it (run records Release 1.3.1 and Release 1.3.2): the
-sign-off figures of both grades from release 1.3.2's two release runs,
-which at 950 MHz equal release 1.3.1's. They are renewed
-by the make target or report named with each. Releases 1.0 (commit
-f2ad02e), 1.0.1 (1dcea7f), 1.1 (52fd282), 1.2 (7ce564b) and 1.3 (6e54414)
-keep their own notes at those commits.
+The outline, pins, bumps, clock trees, power and IR drop are those of
+release 1.4 (8b6b4ba), from its layout and its 950 MHz release run (run
+record Release 1.4), and so are the SRAM paths (``make sram-slack``,
+``make grade-paths``) and the check of the Liberty model (``make
+view-check``). The port budgets and the 850 MHz sign-off figures come from
+the layout of releases 1.3.1 and 1.3.2 (commits 1fc286c and 20ea510) and
+have not been renewed on release 1.4's layout. Each figure is renewed by
+the make target or report named with it. Earlier releases keep their own
+notes at their commits.
 
 Pins
 ----
@@ -41,18 +42,18 @@ edge, layer, bit count and span along the edge from the routed DEF.
    * - west
      - ``iq_payload_data``, ``iq_reissue_payload``
      - M4, M6
-     - 0.6 to 226.3 um
+     - 0.6 to 228.4 um
    * - west
      - ``iq_wake_vector``, ``iq_entry_thread``, ``iq_cancel_vector``,
        ``iq_payload_valid``, ``iq_payload_index``, ``iq_reissue_valid``,
        ``iq_reissue_thread``, ``iq_reissue_ready``, ``iq_reissue_retry``
      - M4, M6
-     - 39.8 to 187.2 um
+     - 39.8 to 189.4 um
    * - west
      - ``clk``, ``iq_wake_valid``, ``iq_wake_index``, ``iq_wake_load``,
        ``iq_load_grant``, ``iq_pick_valid``, ``iq_pick_index``
      - M4, M6
-     - 107.3 to 119.5 um (``clk`` at 113.44 um, M4)
+     - 108.3 to 120.9 um (``clk`` at 114.54 um, M4)
    * - north
      - ``rst_n``, ``ring_rst_n``, ``ring_clk``
      - M5
@@ -61,16 +62,16 @@ edge, layer, bit count and span along the edge from the routed DEF.
      - ``ring_in_valid``, ``ring_in_flit``, ``ring_out_valid``,
        ``ring_out_flit``
      - M5, M7
-     - 2.3 to 36.6 um
+     - 2.3 to 37.2 um
    * - north
      - ``scan_en``, ``scan_in``, ``scan_out``
      - M5, M7
-     - 37.0 to 48.3 um
+     - 37.5 to 49.7 um
    * - south
      - ``dc_resp_valid``, ``dc_resp_hit``, ``dc_resp_fill_id``,
        ``dc_fill_valid``, ``dc_fill_id``
      - M5, M7
-     - 1.6 to 47.7 um
+     - 1.6 to 48.4 um
 
 ``iq_reissue_retry[1:0]`` sits on M6 beside ``iq_reissue_ready``. The supply pins are ``VDD`` and ``VSS``, with their
 straps on M9 (1.4 um wide, 10 um apart) as the contacts for the bumps
@@ -228,29 +229,29 @@ registers, from the clock pin, on the extracted layout without derates.
      - skew
    * - ``core_clk``
      - SS
-     - 307.6 to 333.0 ps
-     - 317.9 ps
-     - 25.4 ps
+     - 357.6 to 375.6 ps
+     - 366.5 ps
+     - 18.1 ps
    * - ``core_clk``
      - FF
-     - 160.6 to 190.1 ps
-     - 175.8 ps
-     - 29.4 ps
+     - 190.5 to 214.5 ps
+     - 204.5 ps
+     - 24.0 ps
    * - ``ring_clk``
      - SS
-     - 129.8 to 134.0 ps
-     - 132.7 ps
-     - 4.2 ps
+     - 127.6 to 129.5 ps
+     - 128.6 ps
+     - 1.9 ps
    * - ``ring_clk``
      - FF
-     - 66.1 to 69.5 ps
-     - 68.1 ps
-     - 3.4 ps
+     - 64.6 to 66.9 ps
+     - 65.9 ps
+     - 2.3 ps
 
-The figures come from ``make check-skew`` on the extracted layout without
-derates. The SRAM clock pins are sinks of the register tree like the flops,
-and lie from 314.1 to 322.4 ps at SS. Both trees are within the plan's aim
-of 30 ps at both corners.
+The figures come from ``make check-skew`` on the extracted layout of
+release 1.4 without derates. The SRAM clock pins are sinks of the register
+tree like the flops, and lie from 361.7 to 366.2 ps at SS. Both trees are
+within the plan's aim of 30 ps at both corners.
 
 The port budgets count from the mean clock arrival at the registers with
 sign-off's derates (figure ``clock_arrival_CLOCK_func_CORNER_ns`` of the
@@ -439,19 +440,19 @@ with the phase.
      - 950 MHz
    * - VDD (signed off)
      - VDD
-     - 2.47
-     - 2.49
+     - (not run)
+     - 2.14
    * - VDD (signed off)
      - VSS
-     - 1.75
-     - 1.77
+     - (not run)
+     - 1.73
    * - VSS
      - VDD
-     - 1.81
-     - 1.89
+     - (not run)
+     - 1.74
    * - VSS
      - VSS
-     - 2.05
+     - (not run)
      - 2.10
 
 A pitch that is an odd multiple of 50 um would therefore hold the IR limit.
@@ -462,13 +463,12 @@ by the same check but not signed off.
 Sign-off treats each bump as an ideal source. The drop in the bumps and the
 package adds to the block's drop and is not part of its budget.
 
-On the die of 151.2 by 226.8 um the array lands 7 VDD and 8 VSS bumps
+On the die of 152.658 by 228.96 um the array lands 7 VDD and 8 VSS bumps
 (``signoff/power_sources.toml``, written by the flow from the DEF). Power at
-the virus workload is 40.84 mW at SS at 850 MHz and 42.63 mW at 950 MHz, of
-which 22.8 and 22.9 mW are the stated SRAM figures and 3.2 and 3.6 mW the
-clock trees (sign-off reports of release 1.3.2's release runs at 850 and
-950 MHz), and the drop at that power is 1.97% of the supply on VDD and
-1.40% on VSS at 850 MHz, and 1.99% and 1.41% at 950 MHz.
+the virus workload is 42.08 mW at SS at 950 MHz, of which 23.0 mW are the
+stated SRAM figures and 3.7 mW the clock trees (release run of release 1.4),
+and the drop at that power is 1.71% of the supply on VDD and 1.38% on VSS.
+The 850 MHz grade draws less and has not been run on this layout.
 
 SRAM timing and power
 ---------------------
@@ -487,20 +487,20 @@ own delays). Power counts each ``fakeram7_128x64`` as 2.0 mW and each
      - SS
      - FF
    * - macro read data to a register
-     - 161.8 ps
-     - 324.5 ps
+     - 160.6 ps
+     - 405.6 ps
    * - register to a macro input, setup
-     - 174.8 ps
-     - 458.2 ps
+     - 164.6 ps
+     - 470.5 ps
    * - register to a macro input, hold
-     - 123.7 ps
-     - 33.7 ps
+     - 113.0 ps
+     - 31.4 ps
 
-The read path is the margin that matters. At 850 MHz its 161.8 ps at SS
-cover a macro clock-to-output of up to about 402 ps, 84% over the typical
+The read path is the margin that matters. At 850 MHz its 160.6 ps at SS
+cover a macro clock-to-output of up to about 401 ps, 84% over the typical
 218 ps, since the derated figure of 240 ps already holds 22 ps of it. At
-950 MHz the same path keeps 37.8 ps (``make grade-paths``, flow
-extraction), which covers up to about 278 ps, 27% over the typical figure.
+950 MHz the same path keeps 36.6 ps (``make grade-paths``, flow
+extraction), which covers up to about 277 ps, 27% over the typical figure.
 A slow macro moves
 only paths inside the block, so the ports and the Liberty views are not
 affected. If real SRAM views are slower than that, the block must be timed
@@ -565,7 +565,10 @@ It leaves out:
   cell-delay derates do not touch check arcs. ``make view-check`` compares
   the model with the flat block that way at SS and FF, and allows no arc of
   300 to be optimistic by more than 0.5 ps (Novara-RPL run record, Liberty
-  model against the routed block);
+  model against the routed block). Release 1.4's model misses this in 5
+  checks, all on setup at the wake inputs, by up to 4.3 ps
+  (``iq_wake_load[1]`` at SS), so the top must add that much to the setup of
+  ``iq_wake_valid`` and ``iq_wake_load`` until the model is mended;
 - the drivers of the inputs and the loads of the outputs, which come from
   the top's netlist;
 - the paths of exceptions with ``-through`` or ``-to``, and the shift mode,

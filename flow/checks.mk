@@ -204,7 +204,6 @@ x-reset: $(CELL_MODELS)
 	  tests/x_reset/tb_x_reset.sv > $(CHECKS_DIR)/x_reset/x_reset.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/x_reset/x_reset.log; exit 1; }
 	$(call sim_verdict,$(CHECKS_DIR)/x_reset/x_reset.log,X_RESET PASS)
 
-# a clock gate model that never opens
 # the same run with a clock gate model that never opens
 x-reset-bad: $(CELL_MODELS)
 	$(call check_inputs,$(CHECK_NETLIST))

@@ -50,3 +50,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-26-release-1.3.1-950,1fc286c,signoff,39.7,0,15.7,,0,14666
 2026-12-26-release-1.3.2-850,20ea510,signoff,54.7,0,15.7,,0,14666
 2026-12-26-release-1.3.2-950,20ea510,signoff,39.7,0,15.7,,0,14666
+2026-12-27-layout-1.4-default,85ae351-dirty,final,-11.7,-111.3,16.6,329,0,
+2026-12-27-layout-1.4-area20,85ae351-dirty,final,-5.2,-31.0,16.5,367,0,
+2026-12-27-layout-1.4-area30,85ae351-dirty,final,5.3,0,16.5,369,0,
+2026-12-27-layout-1.4,2969e34,final,0.3,0,16.2,369,0,14362
