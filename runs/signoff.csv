@@ -17,7 +17,7 @@ novara_rpl,period_ns,1.176
 novara_rpl,power_mw,40.8404
 novara_rpl,setup_slack_ns,0.05467
 novara_rpl,synth_cells,88405
-novara_rpl,timed_endpoints,44982
+novara_rpl,timed_endpoints,44038
 novara_rpl,wire_length_um,1.22994e+06
 novara_rpl_950,bench_cycles,3484
 novara_rpl_950,bench_fill_to_reissue_cycles,4
@@ -37,5 +37,5 @@ novara_rpl_950,period_ns,1.052
 novara_rpl_950,power_mw,42.075
 novara_rpl_950,setup_slack_ns,0.010551
 novara_rpl_950,synth_cells,85139
-novara_rpl_950,timed_endpoints,44982
+novara_rpl_950,timed_endpoints,44038
 novara_rpl_950,wire_length_um,1.26e+06
