@@ -132,9 +132,9 @@ Equivalence of the changed netlist
 
 After the release run, ``make eco-equivalence`` (commit 7067100) proved the
 changed routed netlist equal to the changed RTL in under 2 minutes at four
-threads, on the working build, whose netlist has the checksum above::
-
-   eqcheck: build/eco/route/novara_rpl.v against the RTL: equivalent (exit 0)
+threads, on the working build, whose netlist has the checksum above: the
+checker found ``build/eco/route/novara_rpl.v`` equivalent to the RTL and
+exited with 0.
 
 The job is guided by the stages of both syntheses (the changed RTL's and
 release 1.1's, from which the netlist comes) and names the eleven spare
