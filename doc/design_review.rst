@@ -513,9 +513,9 @@ run of release 1.3.1), leaving mutants 2 and 29. Mutant 2 forces off the
 wrap of the second pick below the round-robin start. The case ``wrap_row``
 of release 1.3.2 catches it, and both draws of release 1.3.2 catch 29 of 30
 and 20 of 20, leaving mutant 29 (release runs of release 1.3.2 at 850 and
-950 MHz). The RTL of release 1.4 gets a new draw, which at 850 MHz catches
-29 of 30 and 20 of 20 (``make signoff-function``) and at 950 MHz the same (release run of release 1.4), again leaving
-mutant 29.
+950 MHz). The RTL of release 1.4 gets a new draw, which catches 29 of 30 and
+20 of 20 in both release runs of release 1.4, at 850 and 950 MHz, again
+leaving mutant 29.
 
 .. list-table::
    :header-rows: 1

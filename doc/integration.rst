@@ -14,12 +14,13 @@ These notes give what the chip and the neighbouring units must provide for
 that behaviour and for the block's sign-off to hold.
 
 The outline, pins, bumps, clock trees, power and IR drop are those of
-release 1.4 (8b6b4ba), from its layout and its 950 MHz release run (run
-record Release 1.4), and so are the SRAM paths (``make sram-slack``,
-``make grade-paths``) and the check of the Liberty model (``make
-view-check``). The port budgets and the 850 MHz sign-off figures come from
-the layout of releases 1.3.1 and 1.3.2 (commits 1fc286c and 20ea510) and
-have not been renewed on release 1.4's layout. Each figure is renewed by
+release 1.4 (8b6b4ba), from its layout and the release runs of both grades
+in its ``make signoff`` run (run record Sign-off of release 1.4); the SRAM
+paths (``make sram-slack``, ``make grade-paths``) and the check of the
+Liberty model (``make view-check``) come from the same layout (run record
+Release 1.4). The port budgets come from the layout of releases 1.3.1 and
+1.3.2 (commits 1fc286c and 20ea510) and have not been renewed on release
+1.4's layout. Each figure is renewed by
 the make target or report named with it. Earlier releases keep their own
 notes at their commits.
 
@@ -440,11 +441,11 @@ with the phase.
      - 950 MHz
    * - VDD (signed off)
      - VDD
-     - (not run)
+     - 2.12
      - 2.14
    * - VDD (signed off)
      - VSS
-     - (not run)
+     - 1.71
      - 1.73
    * - VSS
      - VDD
@@ -466,9 +467,10 @@ package adds to the block's drop and is not part of its budget.
 On the die of 152.658 by 228.96 um the array lands 7 VDD and 8 VSS bumps
 (``signoff/power_sources.toml``, written by the flow from the DEF). Power at
 the virus workload is 42.08 mW at SS at 950 MHz, of which 23.0 mW are the
-stated SRAM figures and 3.7 mW the clock trees (release run of release 1.4),
-and the drop at that power is 1.71% of the supply on VDD and 1.38% on VSS.
-The 850 MHz grade draws less and has not been run on this layout.
+stated SRAM figures and 3.7 mW the clock trees, and the drop at that power
+is 1.71% of the supply on VDD and 1.38% on VSS. The 850 MHz grade draws
+40.33 mW, of which 22.9 mW are the SRAMs and 3.3 mW the clock trees, with a
+drop of 1.70% on VDD and 1.37% on VSS (release runs of release 1.4).
 
 SRAM timing and power
 ---------------------

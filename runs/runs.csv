@@ -55,3 +55,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-27-layout-1.4-area30,85ae351-dirty,final,5.3,0,16.5,369,0,
 2026-12-27-layout-1.4,2969e34,final,0.3,0,16.2,369,0,14362
 2026-12-27-release-1.4-950,8b6b4ba,signoff (no verdict),10.6,0,16.0,,0,14362
+2026-12-29-signoff-1.4-950,6926f49,signoff,10.6,0,16.0,,0,14362
+2026-12-29-signoff-1.4-850,6926f49,signoff,72.6,0,16.0,,0,14362
